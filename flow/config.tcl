@@ -1,0 +1,35 @@
+# block settings, by stage
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+# floorplan
+set utilization 0.53
+set aspect 1.4
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# layers
+set min_signal_layer M2
+set max_signal_layer M7
+
+# reservation of M7 for the top: blocked bands, one third of each period
+set m7_period 4.8
+set m7_band 1.6
+# the first band starts clear of the m5 supply pairs, so 25 of every 75 tracks are blocked across the die
+set m7_band_start 2.5
+
+# scan
+set scan_chains_clk 15
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+
+# placement
+set place_density 0.62
+set place_seed 7
