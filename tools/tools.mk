@@ -5,3 +5,4 @@ PNR_CMD = laypnr -exit
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 EQUIV_CMD = eqcheck
 SIM_CMD = poppy sim
+EQUIV_SCRIPT = tools/equiv.sh
