@@ -970,7 +970,7 @@ def check_layers(context, lines):
 
 # 6. scan chains
 def is_buffer(master):
-    return master.startswith(("BUF", "INV", "HB"))
+    return master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF"))
 
 
 def check_scan(context, lines):

@@ -1,0 +1,89 @@
+# tsu: rtl to layout
+
+SHELL := /bin/bash
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 8
+BUILD ?= build
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_BUILD := $(CURDIR)/$(BUILD)/flow
+export SDC_FUNC := $(CURDIR)/constraints/tsu_func.sdc
+export SDC_SHIFT := $(CURDIR)/constraints/tsu_shift.sdc
+export NETLIST := $(CURDIR)/$(BUILD)/synth/tsu.v
+
+MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include scripts/checks.mk
+include model/murphi/model.mk
+
+RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+STAMPS := $(BUILD)/stamps
+SIGNOFF := signoff run signoff/tsu.toml
+
+.PHONY: all synth floorplan place picture loop-slack equiv early function cases ci clean FORCE
+all: place
+
+# stages are redone when the content of their inputs changes, not their dates
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: rtl/files.f $(RTL) constraints/tsu_func.sdc tools/synth.tcl tools/tools.mk
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
+
+# synthesis
+synth: $(BUILD)/synth/tsu.v
+$(BUILD)/synth/tsu.v: $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	$(SYNTH_CMD) rtl/files.f constraints/tsu_func.sdc $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	@cat $(BUILD)/synth/results.txt
+
+# floorplan, power grid and scan flops
+floorplan: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/synth/tsu.v
+	@mkdir -p $(FLOW_BUILD)
+	$(PNR_CMD) flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 || (tail -30 $(FLOW_BUILD)/floorplan.log; exit 1)
+	@scripts/constraint_warnings.sh $(FLOW_BUILD)/floorplan.log
+	@cat $(FLOW_BUILD)/floorplan.txt
+
+# placement and scan chains
+place: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.odb
+	$(PNR_CMD) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || (tail -30 $(FLOW_BUILD)/place.log; exit 1)
+	@scripts/constraint_warnings.sh $(FLOW_BUILD)/place.log
+	@cat $(FLOW_BUILD)/place_wns.rpt $(FLOW_BUILD)/place_tns.rpt
+
+picture: $(FLOW_BUILD)/place.png
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
+	cd $(FLOW_BUILD) && PICTURE_DEF=place.def PICTURE_PNG=place.png $(VIEW_CMD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1
+
+loop-slack: $(FLOW_BUILD)/place.odb
+	LOOP_DB=$(FLOW_BUILD)/place.odb LOOP_REPORT=$(FLOW_BUILD)/loop_place.rpt $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_place.log; exit 1)
+	@grep loop_slack_ps $(FLOW_BUILD)/loop_place.rpt
+
+# equivalence of the placed netlist with the rtl
+equiv: $(FLOW_BUILD)/place.odb
+	$(EQUIV_SCRIPT) $(FLOW_BUILD)/place.v $(BUILD)/equiv/place $(BUILD)/synth/stages
+
+# sign-off's early checks on the placed design, and its function checks
+early: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# generated bench cases must match their generator
+cases:
+	python3 model/test_model.py
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code -- tests/cases
+
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)
+
+FORCE:
