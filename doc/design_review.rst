@@ -1,0 +1,177 @@
+=================
+TSU design review
+=================
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below is a failing case worked
+through the plan. Findings R1 to R11 come from the first review. S1 to S4
+come from a second review of the revised ordering rules, and each of them is
+settled in the TSU specification or in the interface specification. No
+target was relaxed.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A vertex write to slot 7 and a triangle (5, 6, 7) are accepted in one
+       cycle. With a registered in-use test the write sees the triangle that
+       it must precede, and waits for its credit while the triangle waits
+       for the write. Both ports stop.
+     - high
+     - The write is tested against the slot-in-use vector of triangles
+       accepted earlier, and lands before a triangle of the same cycle. The
+       combined input queue (ordering rules 1 and 2) now carries this rule.
+     - Testbench run interlock (write and triangle in one cycle in every
+       slot state). Murphi models, marked-triangle variant must fail.
+   * - R2
+     - The first triangle of a stream names three empty slots. The request
+       stage raises three warp requests in one cycle, the warp lane takes
+       one, and the other two entries stay pending forever.
+     - high
+     - 16-entry warp-request FIFO ahead of the lane. The request stage stalls
+       on a registered almost-full (fewer than three free entries).
+     - Testbench runs workload (stream start) and cross (four-quadrant first
+       triangle). Murphi scoreboard pipeline model (FIFO overflow check, and
+       the planted fault without almost-full must fail).
+   * - R3
+     - Lens center at 0, quadrant 3 with A = B = 0.5, triangle (−1.2, −1.2),
+       (1.0, −0.2), (−0.2, 1.0), w = 1. Vertex v0 gets w' = −0.2, the
+       emission is culled, and the part of the triangle near the center is
+       never drawn.
+     - high
+     - The block does not clip. Upstream clips to a guard band with w' > 0
+       in every quadrant and coordinates within 16.8. An emission that still
+       breaks this is culled and counted as an input error.
+     - Testbench run errors (precondition kept and broken, counters
+       checked).
+   * - R4
+     - Synchronous resets behind clock gates that open only on valid or
+       write enable. During rst_n the gates stay closed, so loaded bits,
+       scoreboard banks and configuration words keep their power-up values,
+       and ps_valid and ret_valid are unknown after reset.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset.
+       The minimum reset length counts the gate's latch cycle.
+     - Four-state simulation (no control output unknown after reset).
+       Testbench run reset (core reset in mid-traffic, then reuse of old
+       slots).
+   * - R5
+     - An APB write waits for the drain while ps_ready is low, and presetn
+       pulses. The next write loads the bridge's holding registers, and the
+       core applies it at the old write's address, or the old acknowledge
+       completes the new transfer.
+     - high
+     - The core copies address and data when it takes a request and shows a
+       synchronized busy level. After either reset the bridge starts no
+       transfer until acknowledge and busy are both low.
+     - Testbench runs apbreset (APB reset in each cycle of a transfer,
+       with a long drain, first access after the reset) and registers
+       (read-back of every word).
+   * - R6
+     - A lens-center write while idle. A vertex accepted one cycle before the
+       write applies is classified with the old center after the sweep has
+       passed its slot, and a triangle accepted after the apply is classified
+       during the sweep. Classification is no longer conservative.
+     - high
+     - Both ready outputs stay low from the start of the configuration write
+       until the sweep's last side-bit write, and the write applies only with
+       the input queue and the class unit empty (ordering rule 13).
+     - Testbench runs apply (lens-center writes with port traffic around
+       them) and config.
+   * - R7
+     - The unit estimates sum to about 50,500 synthesized cells, but the
+       target counts placed cells, and placement adds about 6,000.
+       ``SETUP_CYCLES`` moves plane setup by about one multiplier, so its
+       range cannot absorb the difference.
+     - medium
+     - ``SETUP_CYCLES`` is chosen from the first synthesized count plus the
+       growth measured at the first placement. If no value comes near the
+       target, the specification corrects the planned size.
+     - First synthesis and placement record in runs/.
+   * - R8
+     - WVS0 and WVS1 placed side by side at the north edge. All pins are on
+       each macro's left edge, so one macro's pins face the other's back or
+       share a narrow channel with the PSB, and the channel gets no taps.
+     - medium
+     - The WVS macros are stacked in one 67.2 um column, flush with the
+       north edge, facing the logic.
+     - Floorplan check script (macro orientation and pin edges).
+   * - R9
+     - With 16 triangles in flight at ``SETUP_CYCLES`` = 3, the block allows
+       53 cycles from acceptance to credit, against an estimated latency of
+       50 or more. Any growth stalls the stream.
+     - medium
+     - ``N_TRI`` = 24 and a look-ahead of 12. The specification gives a
+       latency budget per unit and the occupancy it needs.
+     - Testbench run workload (rate, latency and occupancy printed).
+   * - R10
+     - The plane-set bus over the PSB was planned on M5 to M7, but M5 and M7
+       are vertical and the macros block M1 to M4, so only M6 can carry it
+       east.
+     - low
+     - The bus runs on M6, and the east pins in front of the PSB are on M6.
+     - Floorplan check script (pin layers and sides).
+   * - R11
+     - Sixteen chains balanced by length cannot hold, because the pclk
+       domain has about 90 flops against about 570 per clk chain.
+     - low
+     - The 15 clk chains are balanced among themselves. The pclk chain is
+       shorter.
+     - Scan shift simulation through every chain.
+   * - S1
+     - Slot 5 is held by T0. A write W to slot 5 and a triangle T1 naming
+       slot 5 are accepted in one cycle. W waits for slot 5, T1 is marked
+       and waits for W, and T1 also holds slot 5, so when T0 retires W waits
+       for T1 and T1 for W. Both ports stay low forever.
+     - high
+     - Fixed by the combined input queue. A triangle holds its slots only
+       from the cycle it leaves the queue, and it leaves only after the
+       write of its own entry has landed. The marked triangle is gone.
+     - Testbench run interlock. Murphi models (deadlock check, and the
+       marked-triangle variant must fail).
+   * - S2
+     - Writes W1 (cycle 0) and W2 (cycle 4) to one free slot, then triangle
+       T naming it (cycle 5). W1's class result clears the single
+       class-pending bit in cycle 8, T is classified in cycle 9 with W1's
+       side bits, and W2's arrive in cycle 12. Emissions of T are missing
+       and no error is counted.
+     - high
+     - Fixed by the class-pending rule. A class result clears the bit only
+       if no younger write to the same slot is still in the class unit
+       (ordering rule 4).
+     - Testbench run interlock (repeated writes to one slot). Murphi models
+       (version check at classification, and the single-bit variant must
+       fail).
+   * - S3
+     - The bridge captures read data at the edge at which the core's
+       synchronous reset clears the configuration words. The bridge learns
+       of the reset 5 to 10 ns later, so the corrupted data is returned
+       without PSLVERR.
+     - high
+     - Fixed by a core read-data register that the core reset does not
+       clear and that loads only when a request is taken, and by the
+       bridge's own synchronizer on rst_n. The bridge waits three pclk
+       cycles after capturing the answer and ends the transfer with PSLVERR
+       if a core reset was seen at any time during it.
+     - Testbench run reset (core reset, alone and with an APB reset, in
+       each cycle of an APB transfer).
+   * - S4
+     - With ps_ready held low, the PSB fills, plane setup stops, credits stop,
+       slots stay held and a configuration write waits forever. If the
+       rasterizer waits for a register write on the same APB bus, the
+       system hangs.
+     - high
+     - Fixed in the specification. Plane setup takes an emission only with
+       a PSB entry reserved for it, so a full PSB stops credits, and the
+       interface requires that ps_ready never waits for a credit, a
+       configuration write or an APB transfer.
+     - Testbench run apbreset (configuration write with ps_ready and
+       ret_ready held low, completing after they rise). Murphi slot protocol
+       model (the variant in which the rasterizer waits for a configuration
+       write must fail).

@@ -1,0 +1,715 @@
+=============
+TSU interface
+=============
+
+The TSU has four streaming interfaces on the core clock (vertex write,
+triangle, retire credit and plane set), an APB slave on its own clock, and
+the scan ports. Upstream writes vertices into 32 slots and sends triangles
+that name them, the block returns one credit per triangle and sends one plane
+set per visible triangle-quadrant to the rasterizer, and the warp
+configuration is written over APB. The behaviour behind the ports is
+specified in the TSU specification.
+
+Ports
+=====
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1,111 ps
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - vtx_valid
+     - in
+     - 1
+     - clk
+     - vertex write valid
+   * - vtx_ready
+     - out
+     - 1
+     - clk
+     - vertex write ready, the same flop as tri_ready
+   * - vtx_slot
+     - in
+     - 5
+     - clk
+     - slot written
+   * - vtx_pos
+     - in
+     - 128
+     - clk
+     - x [31:0], y [63:32], z [95:64], w [127:96], FP32 each
+   * - tri_valid
+     - in
+     - 1
+     - clk
+     - triangle valid
+   * - tri_ready
+     - out
+     - 1
+     - clk
+     - triangle ready, the same flop as vtx_ready
+   * - tri_slot0, tri_slot1, tri_slot2
+     - in
+     - 5 each
+     - clk
+     - slots of vertices v0, v1 and v2
+   * - tri_tag
+     - in
+     - 16
+     - clk
+     - returned with the credit and in every plane set of the triangle
+   * - tri_cull
+     - in
+     - 2
+     - clk
+     - bit 0 culls clockwise (area < 0), bit 1 culls counter-clockwise
+       (area > 0)
+   * - ret_valid
+     - out
+     - 1
+     - clk
+     - retire credit valid
+   * - ret_ready
+     - in
+     - 1
+     - clk
+     - retire credit ready
+   * - ret_tag
+     - out
+     - 16
+     - clk
+     - tag of the retired triangle
+   * - ps_valid
+     - out
+     - 1
+     - clk
+     - plane set valid
+   * - ps_ready
+     - in
+     - 1
+     - clk
+     - plane set ready
+   * - ps_data
+     - out
+     - 384
+     - clk
+     - plane set (section Plane set)
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 5 ns, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB select, enable and direction
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - transfer complete
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - transfer error, valid with apb_pready
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 in test, selects the raw reset pins in place of the reset
+       synchronizers
+   * - scan_en
+     - in
+     - 1
+     - clk, pclk
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_in
+     - in
+     - 16
+     - clk, pclk
+     - chain inputs. Chains 0 to 14 are on clk and chain 15 on pclk.
+   * - scan_out
+     - out
+     - 16
+     - clk, pclk
+     - chain outputs, numbered as scan_in
+
+Every output comes from a flop, and no input reaches an output through logic
+alone. In the RTL, scan_in is unread and scan_out is tied to 0, because the
+chains are stitched after placement.
+
+Transfers
+=========
+
+The streaming ports are valid/ready. A transfer happens at a rising edge of
+clk at which valid and ready are both high. The sender must not make valid
+depend on ready, and once valid is high the payload must stay stable and
+valid must stay high until the transfer. The block's ready outputs come from
+flops and never depend on valid in the same cycle. vtx_ready and tri_ready
+are one flop, so they are always equal, and a vertex write and a triangle can
+transfer in the same cycle.
+
+The block accepts one vertex write and one triangle per cycle at most. It
+sends one credit and one plane set per cycle at most.
+
+Vertex writes and triangles
+===========================
+
+A vertex write stores vtx_pos in slot vtx_slot. A triangle names three slots
+in the order v0, v1, v2, which sets its winding. Upstream sees these
+ordering rules at the ports:
+
+1. A triangle sees every vertex write accepted in an earlier cycle and the
+   vertex write accepted in the same cycle. A write and a triangle in one
+   cycle are ordered write first, whatever slots they name.
+2. A triangle holds its three slots from acceptance until its credit
+   transfer. A vertex write to a held slot is accepted and waits at the head
+   of the block's two-entry input queue until the last triangle holding the
+   slot has transferred its credit, and nothing behind it moves. The queue
+   takes one more entry, and then vtx_ready and tri_ready stay low until the
+   write has landed. A triangle accepted with the write, or after it, waits
+   behind it. Upstream normally waits for the credit before it rewrites a
+   slot, to avoid this stall.
+3. Two or more writes to one free slot may be accepted in any cycles. A later
+   triangle naming the slot sees the last of them.
+4. A triangle that names a slot not written since the last core reset gets a
+   credit and no plane set, and CNT_ERR_UNWRITTEN counts it once.
+5. A triangle that names one slot twice or three times has zero area, so
+   every emission is culled and counted in CNT_ZERO_AREA. It gets a credit.
+6. At most 24 triangles lie between leaving the input queue and their credit
+   transfer. At that limit the next triangle waits in the queue, and once
+   the queue is full vtx_ready and tri_ready fall. While a configuration
+   write is pending they are low regardless.
+
+Retire credit
+=============
+
+The block returns exactly one credit per accepted triangle, in acceptance
+order, with the triangle's tag on ret_tag. Culled triangles and triangles
+with an unwritten slot get one too. A credit is issued when plane setup has
+finished the triangle's last emission, so it does not wait for its plane
+sets to leave the ``ps_`` port. The credit transfer frees the triangle's slots.
+
+The block keeps every triangle in flight in a 24-entry table until its
+credit transfer, so a held ret_ready never stops plane setup. It does keep slots held and triangles counted in flight, so it stops
+vertex writes to those slots, new triangles at the limit of 24, and
+configuration writes. ret_ready must never wait for vtx_ready, tri_ready, a
+configuration write or any APB transfer.
+
+Plane set
+=========
+
+Each emission that is not culled gives one plane set. Plane sets leave in
+triangle order, and the emissions of one triangle in ascending quadrant
+order.
+
+.. list-table:: ps_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:0
+     - z/w' at v0
+     - FP32
+   * - 63:32
+     - d(z/w')/dx
+     - FP32
+   * - 95:64
+     - d(z/w')/dy
+     - FP32
+   * - 127:96
+     - 1/w' at v0
+     - FP32
+   * - 159:128
+     - d(1/w')/dx
+     - FP32
+   * - 191:160
+     - d(1/w')/dy
+     - FP32
+   * - 215:192
+     - sx0
+     - signed 16.8
+   * - 239:216
+     - sy0
+     - signed 16.8
+   * - 263:240
+     - sx1
+     - signed 16.8
+   * - 287:264
+     - sy1
+     - signed 16.8
+   * - 311:288
+     - sx2
+     - signed 16.8
+   * - 335:312
+     - sy2
+     - signed 16.8
+   * - 351:336
+     - tag
+     - tri_tag of the triangle
+   * - 353:352
+     - quadrant
+     - 0 to 3
+   * - 354
+     - clockwise
+     - 1 if area < 0
+   * - 383:355
+     - zero
+     -
+
+The gradients are per pixel of the quadrant's screen space. The arithmetic
+is specified in the TSU specification, section Arithmetic.
+
+Plane setup writes a plane set only into a buffer entry reserved for it, so
+a full plane-set buffer (ps_ready held low) stops plane setup, and with it
+credits, configuration writes and vertex writes to held slots. ps_ready must
+never wait for a credit, a configuration write or any APB transfer.
+
+Clipping precondition
+=====================
+
+The block does not clip. Upstream must clip every triangle to a guard band
+in which w' = w + A·x + B·y > 0 for every vertex in every quadrant, and
+every screen coordinate of every quadrant lies within signed 16.8
+(−32,768 to 32,767.996). An emission that breaks this is culled and counted
+as an input error: CNT_ERR_WNEG for w' not positive or infinite,
+CNT_ERR_NONFINITE for a non-finite z/w' or 1/w', and CNT_ERR_RANGE for a
+coordinate out of range, checked in that order. A vertex with w ≤ 0 or a
+non-finite component is classified into every quadrant.
+
+APB
+===
+
+The APB slave has 12-bit byte addresses and 32-bit data. A transfer starts
+with a setup phase (apb_psel high, apb_penable low), followed by an access
+phase (apb_penable high) that lasts until apb_pready is high at a rising
+edge of pclk. apb_pready is high for exactly one cycle per transfer, and
+apb_pslverr and apb_prdata are valid in that cycle. Every transfer crosses to
+the core clock and back. A transfer starts at the pclk edge P that ends its
+setup phase, or at a later edge if the bridge is still closing an earlier
+handshake. A read, a write to CONTROL and every error response then complete
+at the 7th to 9th pclk edge after P, with the func clocks, so such a transfer
+takes 8 to 10 pclk cycles. A configuration write also waits until the block
+is empty and reclassified (section Configuration writes), which can take as
+long as the streaming ports allow. These figures are derived from the built
+bridge and core logic (``tsu_apb_bridge``, ``tsu_config``).
+
+A transfer ends with apb_pslverr high, no effect and read data 0 for any of
+these:
+
+* an address that is not mapped, including 0x018 and 0x01C of each quadrant;
+* an address with apb_paddr[1:0] not 0;
+* a write to a read-only register;
+* a read of CONTROL.
+
+Registers
+---------
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 22 22 8 14 34
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000 + 0x20·q
+     - Q{q}_A
+     - RW
+     - 0x00000000
+     - warp coefficient A of quadrant q, FP32
+   * - 0x004 + 0x20·q
+     - Q{q}_B
+     - RW
+     - 0x00000000
+     - warp coefficient B of quadrant q, FP32
+   * - 0x008 + 0x20·q
+     - Q{q}_SCALE_X
+     - RW
+     - 0x3F800000
+     - viewport scale in x of quadrant q, FP32
+   * - 0x00C + 0x20·q
+     - Q{q}_SCALE_Y
+     - RW
+     - 0x3F800000
+     - viewport scale in y of quadrant q, FP32
+   * - 0x010 + 0x20·q
+     - Q{q}_OFFSET_X
+     - RW
+     - 0x00000000
+     - viewport offset in x of quadrant q, FP32
+   * - 0x014 + 0x20·q
+     - Q{q}_OFFSET_Y
+     - RW
+     - 0x00000000
+     - viewport offset in y of quadrant q, FP32
+   * - 0x080
+     - LENS_CX
+     - RW
+     - 0x00000000
+     - lens center cx, FP32
+   * - 0x084
+     - LENS_CY
+     - RW
+     - 0x00000000
+     - lens center cy, FP32
+   * - 0x100
+     - CONTROL
+     - W
+     - 0x00000000
+     - see below
+   * - 0x104
+     - STATUS
+     - R
+     -
+     - see below
+   * - 0x108
+     - PARAMS
+     - R
+     -
+     - see below
+   * - 0x10C
+     - ID
+     - R
+     - 0x54535501
+     - block identifier
+   * - 0x140
+     - CNT_TRIANGLES
+     - R
+     - 0
+     - triangles that left the input queue
+   * - 0x144
+     - CNT_EMISSIONS
+     - R
+     - 0
+     - plane sets written to the plane-set buffer
+   * - 0x148
+     - CNT_ZERO_AREA
+     - R
+     - 0
+     - emissions culled for zero area
+   * - 0x14C
+     - CNT_BACKFACE
+     - R
+     - 0
+     - emissions culled by the cull mode
+   * - 0x150
+     - CNT_ERR_UNWRITTEN
+     - R
+     - 0
+     - triangles naming an unwritten slot
+   * - 0x154
+     - CNT_ERR_WNEG
+     - R
+     - 0
+     - emissions culled for w' not positive or infinite
+   * - 0x158
+     - CNT_ERR_NONFINITE
+     - R
+     - 0
+     - emissions culled for a non-finite z/w' or 1/w'
+   * - 0x15C
+     - CNT_ERR_RANGE
+     - R
+     - 0
+     - emissions culled for a coordinate outside 16.8
+
+The 26 words from 0x000 to 0x084 (24 quadrant words and the lens center) are
+the configuration words. The quadrant q is 0 to 3. Counters are 32 bits and
+wrap.
+
+.. list-table:: CONTROL (0x100)
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - CLEAR
+     - writing 1 sets every counter to 0. Writing 0 has no effect.
+   * - 31:1
+     -
+     - ignored
+
+.. list-table:: STATUS (0x104)
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - BUSY
+     - the input queue holds an entry or a triangle is in flight
+   * - 7:1
+     -
+     - zero
+   * - 12:8
+     - INFLIGHT
+     - triangles between leaving the input queue and their credit transfer
+   * - 31:13
+     -
+     - zero
+
+.. list-table:: PARAMS (0x108)
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Value
+   * - 3:0
+     - SETUP_CYCLES
+     - cycles per emission in plane setup (3 to 6)
+   * - 7:4
+     -
+     - zero
+   * - 15:8
+     - N_TRI
+     - 24
+   * - 23:16
+     - LOOKAHEAD
+     - 12
+   * - 31:24
+     -
+     - zero
+
+Configuration writes
+--------------------
+
+A write to a configuration word changes the arithmetic of later triangles
+only. When the core takes the write, it lowers vtx_ready and tri_ready, waits
+until every accepted vertex write and triangle has been finished, writes the
+word and invalidates every warped vertex. A write to LENS_CX or LENS_CY also
+reclassifies every loaded slot with the new center. Then the ports reopen.
+Every vertex write and triangle accepted before the ready outputs fall uses
+the old configuration, and every one accepted after they rise again uses the
+new one. The core takes the write three or four clk edges after P, and the
+ready outputs fall two clk edges later. They rise again more than five pclk
+cycles before the APB transfer completes, so traffic accepted in that
+interval already uses the new configuration. An upstream that must not send
+traffic under the new configuration before the transfer completes has to
+hold its valid signals low itself.
+
+Writes to CONTROL, reads and error responses do not touch the streaming
+ports. A counter event in the same clk cycle as a clear is lost, because the
+clear wins. A read of a counter or of STATUS during traffic returns the value
+in the clk cycle at which the core took the read.
+
+Requests that meet
+==================
+
+.. list-table:: Outcomes where requests meet on one address or resource
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Vertex write and a triangle naming its slot, accepted in one cycle
+     - The write is ordered first. The triangle uses the new vertex.
+   * - Vertex write to a held slot
+     - The write waits at the head of the input queue until the last
+       triangle holding the slot has transferred its credit, then lands. The
+       ready outputs are low once the queue is full.
+   * - Vertex write to a held slot and a triangle naming that slot, accepted
+       in one cycle
+     - The write waits for the slot as above. The triangle waits behind it,
+       does not hold any slot while it waits, and then uses the new vertex.
+   * - Two writes to one free slot in quick succession, then a triangle
+       naming it
+     - The triangle is classified and warped with the last write.
+   * - Credit transfer that frees a slot and a vertex write waiting for it
+     - The write lands in the clk cycle after the credit transfer.
+   * - Configuration write during traffic
+     - Ports low until the write has been applied. Traffic accepted before
+       the ports fall uses the old configuration, and traffic accepted after
+       they rise uses the new one, even before the APB transfer completes
+       (section Configuration writes).
+   * - Counter event and CONTROL.CLEAR in one clk cycle
+     - The clear wins and the event is not counted.
+   * - APB transfer overlapping a core reset
+     - PSLVERR and read data 0. A write may or may not take effect (section
+       Resets).
+   * - APB transfer overlapping an APB reset
+     - The transfer is abandoned. A write may or may not take effect.
+   * - Read and write of one vertex buffer entry
+     - Never in one cycle. A write lands only in a slot that no triangle in
+       flight holds, while reads serve triangles in flight, and the
+       reclassification sweep runs only with the block empty.
+   * - Read and write of one warped-vertex entry
+     - Never in one cycle. An entry is rewritten only after a vertex write to
+       its slot, which needs the slot free, and an entry becomes readable
+       one cycle after its write.
+   * - Plane-set buffer write and read
+     - Writes on even clk cycles and reads on odd ones, counted from reset.
+       A plane set becomes visible at the port in order, after every older
+       one.
+   * - Two triangles needing the warp of one vertex in one quadrant
+     - One warp, used by both.
+
+Resets
+======
+
+The two resets are independent. The lengths below are minimums with the
+clocks running. Their derivation is in the TSU specification, section
+Resets.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - rst_n (core)
+     - 8 clk cycles
+     - every pipeline, the scoreboard, loaded bits, buffers, in-flight
+       triangles and plane sets, configuration words, counters
+     - SRAM contents (don't-care, never read before rewritten), the APB
+       bridge
+   * - presetn (APB)
+     - 4 pclk cycles
+     - the APB bridge and the transfer in progress
+     - everything in the core, including traffic and configuration
+
+No port accepts a transfer while its domain is in reset.
+
+Counted from the first clk edge that samples rst_n low, the core reset takes
+effect at the third edge. From that edge vtx_ready, tri_ready, ret_valid and
+ps_valid are low until the reset ends. A vertex write or triangle accepted
+at the first three edges is dropped, and a credit or plane set transferred
+at them is a normal transfer. Counted from the first clk edge that samples
+rst_n high, vtx_ready and tri_ready rise at the third edge, so the first
+vertex write or triangle can be accepted at the fourth. A core reset drops
+every triangle in flight and every plane set in the buffer without a credit,
+so upstream must treat every slot as free and unwritten after it.
+
+Counted from the first pclk edge that samples presetn low, the APB reset
+takes effect at the third edge, and from then on apb_pready and apb_pslverr
+are low and apb_prdata is 0. After the reset ends, the bridge waits three
+pclk cycles and until the core has closed any handshake begun before the
+reset. A transfer presented earlier waits in its access phase and then
+proceeds normally. No answer that belongs to an earlier transfer can complete
+it.
+
+The bridge watches rst_n through its own synchronizer on pclk and flags a
+transfer if a core reset is seen at any time during it. Let P be the pclk
+edge at which the transfer starts and C the edge at which the bridge
+captures the core's answer, four pclk edges before the transfer completes.
+
+* If rst_n is low at any time from two pclk edges before P to C, the
+  transfer ends with PSLVERR and read data 0, and a write may or may not take
+  effect.
+* If rst_n is high throughout from three pclk edges before P to one edge
+  after C, the transfer completes normally.
+* Otherwise either outcome can occur. A transfer that completes normally took
+  effect before the reset, and the reset then cleared what it wrote.
+
+The first transfer that starts three or more pclk edges after rst_n has
+risen, and after the APB reset has ended as above, therefore completes
+normally.
+
+Timing at the ports
+===================
+
+Every port is constrained with a BUFx2_ASAP7_75t_R cell as its driver and a
+load of 3 fF.
+
+A budget is the share of the clock period outside the block, counted from
+the mean arrival of the clock at the block's port registers. An input arrives
+at most the budget after that clock edge, and an output must be valid the
+budget before the next edge.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - vtx_valid, vtx_slot, vtx_pos, tri_valid, tri_slot0, tri_slot1,
+       tri_slot2, tri_tag, tri_cull / vtx_ready, tri_ready
+     - clk
+     - 445 ps
+     - 445 ps
+   * - ret_ready / ret_valid, ret_tag
+     - clk
+     - 500 ps
+     - 500 ps
+   * - ps_ready / ps_valid, ps_data
+     - clk
+     - 555 ps
+     - 555 ps
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata /
+       apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     - 2.25 ns
+     - 2.25 ns
+   * - rst_n, presetn
+     - async
+     -
+     -
+   * - scan_mode (0), scan_en (0)
+     - static
+     -
+     -
+
+.. list-table:: Port budgets in shift (clk and pclk 10 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - scan_in, scan_en
+     - 3 ns
+     -
+   * - scan_out
+     -
+     - 3 ns
+   * - scan_mode (1), rst_n (1), presetn (1)
+     - static
+     -
+   * - every other port
+     - 3 ns
+     - 3 ns
+
+Chains 0 to 14 are timed against clk and chain 15 against pclk. In func,
+rst_n and presetn enter only the first stage of their synchronizers and of
+the bridge's rst_n synchronizer, and are bounded by a maximum delay of one
+clk period without a hold check.

@@ -1,0 +1,1007 @@
+=================
+TSU specification
+=================
+
+Design
+======
+
+The TSU (lens-matched warp setup unit) sits between the geometry pipeline and
+the rasterizer of one graphics cluster. Upstream writes clip-space vertices
+(x, y, z and w in IEEE FP32) into 32 slots and then sends triangles as three
+slot numbers. The block classifies each triangle conservatively into the lens
+quadrants that it covers, by the signs of its vertices against the lens
+center, and emits it once per covered quadrant. For each emission it replaces
+w with the quadrant's warped w' = w + A·x + B·y, computes 1/w', projects the
+vertices to signed 16.8 screen coordinates, culls zero-area and back-facing
+results, and builds the z/w' and 1/w' planes (the value at vertex 0 and the x
+and y gradients, in FP32). One 384-bit plane set per surviving emission goes
+to the rasterizer, and one retire credit per triangle goes back upstream so
+that its slots can be reused.
+
+The block is one flat ASAP7 hard macro named ``tsu``. It runs at 900 MHz
+(1,111 ps) and holds about 50,000 placed cells and seven SRAM macros. The
+warp coefficients, the lens center and the viewport are written over a 32-bit
+APB port on its own asynchronous clock. The ports and registers are specified
+in the interface specification.
+
+The sustained rate is one triangle-quadrant per ``SETUP_CYCLES`` cycles,
+which is the rate of plane setup. ``SETUP_CYCLES`` is the sizing parameter of
+the package ``tsu_pkg`` (3 to 6, first value 4), and the PARAMS register
+reports the value built. At four cycles, a triangle that lies in one quadrant
+issues every four cycles and a four-quadrant triangle every sixteen.
+
+Units
+=====
+
+A vertex write stores the position in the vertex buffer (VB) and starts the
+class unit, which computes the slot's side bits. A triangle waits until its
+slots are classified, then the quadrant sequencer replays it once per covered
+quadrant in ascending order. For every triangle-quadrant, the reuse scoreboard
+requests a warp of each vertex that is not yet warped for that quadrant, and
+issues the emission to plane setup once all three are valid. The warp lane
+finishes one vertex-quadrant per cycle into the warped-vertex store (WVS).
+Plane setup reads the three warped vertices, culls, builds the planes and
+writes the plane-set buffer (PSB), which drains to the east port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Function
+     - Rate
+   * - Input queue
+     - ``tsu_input_queue``
+     - two-entry queue shared by the vertex and triangle ports, slot-in-use
+       test of vertex writes
+     - 1 transfer per cycle
+   * - Vertex buffer
+     - ``tsu_vertex_buffer``
+     - VB macros, class unit (two FP32 multiplies, two subtracts, compares),
+       per-slot side, loaded and class-pending bits, reclassification sweep
+     - 1 vertex per cycle
+   * - Quadrant sequencer
+     - ``tsu_quadrant_sequencer``
+     - triangle table (24 entries, in order from leaving the input queue to
+       the credit, which serves as the classification queue and the credit
+       FIFO), classification, quadrant replay, slot use counts, in-flight
+       limit
+     - 1 triangle-quadrant per cycle
+   * - Reuse scoreboard
+     - ``tsu_scoreboard``
+     - 32 slots x 4 quadrants x 2-bit state (empty, pending, valid) in flops,
+       request stage, warp-request FIFO (16), look-ahead queue (11) and
+       issue register, together 12 triangle-quadrants
+     - 1 check per cycle
+   * - Warp lane
+     - ``tsu_warp_lane``
+     - VB read, w', 1/w', projection to signed 16.8, z/w', WVS write
+     - 1 vertex-quadrant per cycle
+   * - Plane setup
+     - ``tsu_plane_setup``
+     - three WVS reads, edge vectors, exact area, cull, 1/area, z/w' and 1/w'
+       gradients, multipliers shared over ``SETUP_CYCLES``
+     - 1 emission per ``SETUP_CYCLES``
+   * - Plane-set buffer
+     - ``tsu_plane_buffer``
+     - 64 entries, write and read on alternate cycles, holding, output and
+       skid registers, entry reservation for plane setup
+     - 1 read per 2 cycles
+   * - Configuration
+     - ``tsu_apb_bridge``, ``tsu_config``
+     - APB slave on pclk, handshake to the core, 26 configuration words,
+       status and counters
+     -
+
+The FP32 operators are shared library modules (``tsu_fp_mul``,
+``tsu_fp_add``, ``tsu_fp_recip``, ``tsu_fp_from_int``, ``tsu_fp_to_fix``).
+Macros, clock gates and synchronizers stand behind wrappers
+(``tsu_sram_vb``, ``tsu_sram_wvs``, ``tsu_sram_psb``, ``tsu_clock_gate``,
+``tsu_sync``, ``tsu_reset_sync``).
+
+Size
+----
+
+The unit estimates below sum to about 50,500 synthesized cells. The
+50,000-cell target counts placed cells, and placement adds hold buffers on
+SRAM inputs and scan paths, the clock tree and repair buffers, estimated at
+6,000. Plane setup needs about 14 FP32 multiplies per emission, shared over
+``SETUP_CYCLES``, so the values 3 to 6 give 5, 4, 3 and 3 multipliers and
+move the total by about one multiplier either way. ``SETUP_CYCLES`` is chosen
+from the first synthesized count plus the growth measured at the first
+placement, and the choice is recorded in runs/. If no value in the range
+comes near 50,000 placed cells, this section corrects the planned size. The
+design is neither padded nor cut to reach it.
+
+.. list-table:: Cell estimates (before synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Vertex buffer and class unit
+     - 4,500
+   * - Quadrant sequencer and input queue
+     - 3,500
+   * - Reuse scoreboard
+     - 1,000
+   * - Warp lane
+     - 23,000
+   * - Plane setup
+     - 14,500
+   * - Plane-set buffer
+     - 1,500
+   * - Configuration and APB
+     - 2,500
+   * - Total
+     - 50,500
+
+Pipeline and latency
+====================
+
+The FP32 operators have the latencies of ``tsu_pkg``: ``FP_MUL_LAT`` = 2 and
+``FP_ADD_LAT`` = 2 cycles from input to registered output, and
+``FP_RECIP_LAT`` = 1 + 2·``FP_MUL_LAT`` + ``FP_ADD_LAT`` = 7. The conversion
+from integer to FP32 takes ``FP_ADD_LAT`` cycles and the conversion to 16.8
+fixed point one cycle. Every unit derives its delay-matching registers from
+these constants, so that either FP latency can be raised by one for timing
+closure without other edits. The budgets below then grow by the counts of
+multiplies and adds in their derivations.
+
+The latency that matters is from a triangle's acceptance to its credit, for a
+triangle whose new vertex is written in the same cycle, because that triangle
+must wait for the class unit and for a new warp. The budget per unit was set
+from the FP latencies before the RTL was written. The built column is read
+from the RTL at ``SETUP_CYCLES`` = 4 and counts clk edges along the same path.
+A directed simulation of the RTL at ``SETUP_CYCLES`` = 6 (one triangle whose
+new vertex is written in the same cycle, ret_ready and ps_ready high) gave 54
+cycles from acceptance to ret_valid and 55 to ps_valid, as the table
+predicts for that value.
+
+.. list-table:: Latency per unit (clk cycles)
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Unit
+     - Budget
+     - Built
+     - Derivation of the budget, and where the built figure comes from
+   * - Input queue
+     - 1
+     - 1
+     - accepted at one edge, lands (vertex) and leaves (triangle) at the
+       next (``tsu_input_queue``)
+   * - Class unit
+     - 5
+     - 5
+     - c·w (``FP_MUL_LAT``), subtract (``FP_ADD_LAT``), side bits registered
+       (1). Built as 1 + ``FP_MUL_LAT`` + ``FP_ADD_LAT`` in
+       ``tsu_vertex_buffer``. The triangle's classification waits for it.
+   * - Classification
+     - 1
+     - 1
+     - quadrant mask from registered side bits. The triangle table write
+       and the class register load overlap the class unit
+       (``tsu_quadrant_sequencer``).
+   * - Request stage
+     - 1
+     - 1
+     - scoreboard read, merge, mark pending, write back (``tsu_scoreboard``)
+   * - Warp-request FIFO
+     - 1
+     - 0
+     - registered FIFO. Built, the lane reads the entry in the cycle after
+       the request, which is counted as the lane's first stage.
+   * - Warp lane
+     - 22
+     - 23
+     - VB read (1), A·x and B·y (``FP_MUL_LAT``), two adds (2·``FP_ADD_LAT``),
+       reciprocal (``FP_RECIP_LAT``), x·(1/w') and z·(1/w') (``FP_MUL_LAT``),
+       scale (``FP_MUL_LAT``), offset (``FP_ADD_LAT``), fixed point (1), WVS
+       write (1). Built with a register for the VB read data, so the WVS
+       write is at stage 22 and its edge the 23rd (``tsu_warp_lane``).
+   * - Completion
+     - 1
+     - 1
+     - entry valid in the cycle after the WVS write
+   * - Look-ahead queue and issue
+     - 1
+     - 2
+     - issue check of the head triangle-quadrant. Built, the issue register
+       checks the registered states and registers its own valid.
+   * - Plane setup
+     - 19
+     - 17
+     - three WVS reads and their data (4), edge vectors and area (2), cull
+       and conversion of the area (``FP_ADD_LAT``), reciprocal
+       (``FP_RECIP_LAT``), gradient times 1/area (``FP_MUL_LAT``), one
+       shared-multiplier slot (1), plane-set register (1). Built from the
+       operation schedule in ``tsu_plane_setup``, which overlaps the
+       reciprocal's steps with the gradient terms. The built figure is 17 at
+       ``SETUP_CYCLES`` = 3 and 4, and 18 at 5 and 6.
+   * - Credit
+     - 1
+     - 2
+     - credit FIFO to the ret_valid flop. Built, the done flag of the
+       triangle table is registered before the ret_valid flop.
+   * - Acceptance to ret_valid
+     - 53
+     - 53
+     - sum of the rows above (built 54 at ``SETUP_CYCLES`` = 5 and 6)
+   * - Plane-set buffer
+     - 4
+     - 3 or 4
+     - wait for the write phase, write, read, output register. Built, 4
+       when the plane set arrives on a read cycle and waits in the holding
+       register. Not in the credit path, because the credit is issued when
+       plane setup has finished.
+
+In terms of the package constants the budget from acceptance to ret_valid is
+21 + 9·``FP_MUL_LAT`` + 7·``FP_ADD_LAT`` cycles. The part from the request
+stage to issue (warp-request FIFO, warp lane, completion, issue) is 25
+cycles in the budget and 26 built.
+
+Two limits hold the in-flight work. ``N_TRI`` = 24 triangles may lie between
+leaving the input queue and the credit handshake, and ``LOOKAHEAD`` = 12
+triangle-quadrants (11 in the look-ahead queue and one in the issue
+register) may lie between the request stage and issue. By Little's law, full
+rate needs at least latency divided by issue interval in each. With ret_ready
+high a triangle is in flight from the edge after its acceptance until the
+edge after ret_valid rises, which is as long as the acceptance-to-ret_valid
+latency. On a one-quadrant strip the issue interval is ``SETUP_CYCLES``:
+
+.. list-table:: Occupancy needed at full rate
+   :header-rows: 1
+
+   * - ``SETUP_CYCLES``
+     - Triangles in flight, budget (built)
+     - ``N_TRI``
+     - Triangle-quadrants waiting for issue, budget (built)
+     - ``LOOKAHEAD``
+   * - 3
+     - 18 (18)
+     - 24
+     - 9 (9)
+     - 12
+   * - 4
+     - 14 (14)
+     - 24
+     - 7 (7)
+     - 12
+   * - 5
+     - 11 (11)
+     - 24
+     - 5 (6)
+     - 12
+   * - 6
+     - 9 (9)
+     - 24
+     - 5 (5)
+     - 12
+
+Both limits cover the latency over the whole range, with six triangles and
+three triangle-quadrants to spare at three cycles. On a strip, k triangles in
+flight hold k + 2 slots, which is 20 of 32 at three cycles, so the new vertex
+of every triangle finds a free slot without waiting for a credit.
+Multi-quadrant triangles lengthen the issue interval per triangle and need
+less. The throughput run of the testbench measures the rate that these
+figures predict.
+
+Arithmetic
+==========
+
+The Python model in model/ is the executable form of this section and is
+bit-exact with the RTL.
+
+FP32 rules
+----------
+
+Every FP32 value is IEEE 754 binary32, with these rules:
+
+* Denormal inputs are read as zero of the same sign.
+* A result is computed exactly, rounded to a 24-bit significand to nearest
+  with ties to even, with an unbounded exponent. A rounded magnitude below
+  2^-126 becomes zero of the result's sign, and a rounded magnitude of 2^128
+  or more becomes infinity.
+* Every NaN result is the quiet NaN 0x7FC00000, and a NaN input gives that
+  NaN.
+* fmul: infinity times zero is NaN. The sign is the XOR of the signs, for
+  zero and infinite results too.
+* fadd: infinity plus opposite infinity is NaN. An exact zero sum is +0,
+  except (−0) + (−0) = −0. fsub(a, b) is fadd of a and b with its sign
+  flipped.
+* i2f(n, k) is the integer n times 2^−k, rounded to FP32. n = 0 gives +0.
+* fix(v) is signed 16.8 fixed point in 24-bit two's complement, the integer
+  nearest to v·256 with ties to even. If v is NaN or infinite, or the rounded
+  value lies outside [−2^23, 2^23 − 1], the result is 0 and the out-of-range
+  flag is set.
+
+Reciprocal
+----------
+
+recip(x) is a seed table and one Newton-Raphson step:
+
+* x NaN gives NaN, x = ±0 (after denormal flush) gives ±infinity and
+  x = ±infinity gives ±0.
+* Otherwise x = (−1)^s · m · 2^e with m in [1, 2) and e unbiased. The index i
+  is the top seven fraction bits (bits 22:16 of x). The seed table holds
+  T[i] = round_half_even(512 / (1 + (2i + 1) / 256)) for i = 0 to 127, which
+  are integers from 256 to 511 (T[0] = 510). The seed
+  r0 = (−1)^s · (T[i] / 256) · 2^(−e−1) is an exact FP32 value, or ±0 if
+  −e−1 < −126.
+* t = fmul(x, r0), u = fsub(2.0, t), r1 = fmul(r0, u), and recip(x) = r1.
+
+Side classification
+-------------------
+
+The class unit computes four side bits per vertex against the lens center
+(cx, cy):
+
+* bad is set if w is not greater than +0 (after denormal flush) or is NaN,
+  or if any of x, y, z and w is NaN or infinite.
+* px = fmul(cx, w), dx = fsub(x, px), py = fmul(cy, w), dy = fsub(y, py).
+* E(v) is the biased exponent field (bits 30:23), 0 for a denormal.
+  near_x is set if dx is ±0 or E(dx) + 20 ≤ max(E(x), E(px)), and near_y
+  likewise from dy, y and py. A vertex this close to a split line is treated
+  as lying on both sides of it.
+* If bad, or dx or dy is NaN or infinite, the side bits are all ones.
+  Otherwise x_lo = near_x or dx < 0, x_hi = near_x or dx > 0, and y_lo and
+  y_hi likewise.
+* The bits are packed as side[3:0] = {y_hi, y_lo, x_hi, x_lo}.
+
+Quadrant q (0 to 3) is {y_bit, x_bit}: q0 = (x_lo, y_lo), q1 = (x_hi, y_lo),
+q2 = (x_lo, y_hi) and q3 = (x_hi, y_hi). With XL, XH, YL and YH the OR of
+each bit over the three vertices, quadrant q is covered if
+(x_bit ? XH : XL) and (y_bit ? YH : YL). A triangle covers 1, 2 or 4
+quadrants, and its emissions go in ascending q.
+
+Warp
+----
+
+Each quadrant q has six configuration words (A, B, scale_x, scale_y,
+offset_x, offset_y). One vertex is warped for quadrant q as follows:
+
+* p = fmul(A, x), t = fadd(w, p), r = fmul(B, y), wp = fadd(t, r) (this is
+  w').
+* iw = recip(wp) (this is 1/w').
+* sxf = fadd(fmul(fmul(x, iw), scale_x), offset_x), and syf likewise with y,
+  scale_y and offset_y. sx = fix(sxf), sy = fix(syf).
+* zw = fmul(z, iw).
+* flag_w is set if wp is not greater than +0, is NaN or is infinite.
+  flag_nf is set if zw or iw is NaN or infinite. flag_range is set if fix()
+  flags sx or sy.
+
+The result is stored as one WVS word (see Memories).
+
+Plane setup
+-----------
+
+An emission has the vertices v0, v1 and v2 (the triangle's slots in order)
+read from the WVS words of its quadrant.
+
+1. If any vertex has flag_w, the emission is culled and counted as err_wneg.
+   Otherwise if any has flag_nf, it is culled and counted as err_nonfinite.
+   Otherwise if any has flag_range, it is culled and counted as err_range.
+   An emission counts in at most one of these.
+2. e1x = sx1 − sx0, e1y = sy1 − sy0, e2x = sx2 − sx0, e2y = sy2 − sy0 as
+   25-bit signed integers, and area = e1x·e2y − e2x·e1y as an exact signed
+   integer (units of 2^−16 pixel²).
+3. If area = 0, the emission is culled as zero_area. Otherwise if
+   (cull bit 0 and area < 0) or (cull bit 1 and area > 0), it is culled as
+   backface. Duplicate slots always give area 0.
+4. FA = i2f(area, 16), ra = recip(FA), E1x = i2f(e1x, 8), E1y = i2f(e1y, 8),
+   E2x = i2f(e2x, 8) and E2y = i2f(e2y, 8).
+5. For a in (zw, iw): d1 = fsub(a1, a0), d2 = fsub(a2, a0),
+   gx = fsub(fmul(d1, E2y), fmul(d2, E1y)),
+   gy = fsub(fmul(d2, E1x), fmul(d1, E2x)), da/dx = fmul(gx, ra) and
+   da/dy = fmul(gy, ra).
+6. An emission that is not culled writes one plane set, with the layout given
+   in the interface specification (section Plane set).
+
+The block does not clip. Upstream must clip every triangle to a guard band in
+which w' > 0 in every quadrant and every screen coordinate fits 16.8. An
+emission that still breaks this is culled by step 1 and counted as an input
+error. Every cull reason and every input error has a counter.
+
+Ordering and hazard rules
+=========================
+
+These rules hold between the ports, the units and the memories.
+
+1. The vertex and triangle ports share one ready flop and feed one in-order
+   input queue of two entries. An entry holds what was accepted in one cycle
+   (a vertex write, a triangle or both), and its vertex write is handled
+   before its triangle. The ready flop is high when the queue will have a
+   free entry in the next cycle, no configuration write is pending and the
+   core is out of reset.
+2. The head entry's vertex write is tested against the registered
+   slot-in-use vector, which holds the triangles that left the queue in
+   earlier cycles. A write to a free slot lands in that cycle: it writes the
+   VB, sets the slot's loaded and class-pending bits, sets the slot empty in
+   all four quadrants of the scoreboard and starts the class unit. A write to
+   a slot in use waits at the head, and nothing behind it moves, until the
+   slot is free. A triangle in the same entry leaves the queue only after its
+   write has landed, in the same cycle at the earliest. At most one entry
+   leaves per cycle, so the next head's write is tested a cycle later,
+   against a vector that then includes a triangle that left in the previous
+   cycle.
+3. A slot is in use from the cycle in which a triangle naming it leaves the
+   queue until that triangle's credit handshake (ret_valid and ret_ready both
+   high). Each slot has a use count, and a triangle counts once per slot even
+   if it names the slot twice.
+4. A class result clears its slot's class-pending bit only if no younger
+   write to the same slot is still in the class unit. A write that lands in
+   the same cycle as a result for its slot sets the bit, and the set has
+   priority over the clear. A triangle's
+   classification waits while any of its slots is class-pending. Older
+   triangles never meet a set bit, because no write lands in a slot that an
+   unretired triangle names, and for the same reason no warp of a newly
+   written slot is pending.
+5. A triangle that names a slot whose loaded bit is clear is retired with a
+   credit and no emission, and err_unwritten counts it once.
+6. At most ``N_TRI`` = 24 triangles lie between leaving the queue and the
+   credit handshake. At the limit the head triangle waits, so the queue fills
+   and the ready flop falls. Every triangle keeps its entry in the
+   sequencer's table of ``N_TRI`` entries until its credit handshake, so a
+   held ret_ready never stops plane setup.
+7. The request stage merges this cycle's warp completion and vertex
+   invalidation into the three states it reads, marks the empty ones
+   pending, and writes all three back from the merged value. Without the
+   merge, a request that meets a completion writes pending over valid and the
+   entry never completes. Every pending entry has exactly one warp in the
+   warp-request FIFO, the warp lane or the completion register.
+8. Warp requests go into the 16-entry warp-request FIFO, from which the warp
+   lane takes one per cycle. The request stage stalls on a registered
+   almost-full (fewer than three free entries), so the three requests of one
+   triangle-quadrant are never lost. The flag is registered from the count
+   after the cycle's pushes and pop, so it is exact and needs no further
+   margin.
+9. A warp completion sets its scoreboard entry valid in the cycle after its
+   WVS write. The issue stage reads the registered states and has no
+   completion bypass, so a setup read never meets a write to the same WVS
+   entry.
+10. Duplicate slots in one triangle request one warp. The emission is then
+    zero-area and culled.
+11. Emissions leave in triangle order and ascending quadrant order. Credits
+    leave in triangle order. A triangle's credit becomes ready when plane
+    setup has finished its last emission (culled or written), or at
+    classification for a triangle with an unwritten slot, and never ahead of
+    an older triangle's credit.
+12. Plane setup accepts an emission only while the PSB, with its output
+    and skid registers, has a free place reserved for it. A culled emission gives its
+    reservation back. A full PSB (ps_ready held low) therefore stops plane
+    setup, and with it credits, configuration writes and vertex writes to
+    slots in use. The rasterizer must never hold ps_ready low while it waits
+    for a credit, a configuration write or any APB transfer.
+13. A write to a configuration word (addresses 0x000 to 0x084) first lowers
+    the ready flop. It waits until the input queue is empty, no triangle lies
+    between the queue and its credit handshake, and the class unit,
+    scoreboard, warp lane and plane setup are idle. These idle flags come
+    from registers in several units, so they must hold for four consecutive
+    cycles to cover work passing between units. Then the write updates the
+    word and sets every scoreboard entry empty. A write to LENS_CX or LENS_CY
+    also sweeps all 32 slots through the class unit, so every loaded slot
+    gets new side bits. After the sweep's last side-bit write, or two cycles
+    after the update for other words, the core acknowledges and the ready
+    flop rises in the next cycle. The APB transfer completes once the
+    acknowledge has crossed to pclk, after the ports have reopened.
+
+Two memories can see a read and a write of one entry. Neither happens in one
+cycle. A VB write lands only in a free slot (rule 2), while the warp lane
+reads only slots of triangles in flight, and the sweep runs only with the
+ports low and the block empty (rule 13). No warp of a slot is queued or in the
+lane when a write to the slot lands, so the lane's VB read needs no bypass. A WVS entry is written only after it
+was marked pending from empty, which needs a landed vertex write, so no
+triangle in flight can read the entry while it is being written, and the
+setup read of a newly warped entry comes at least one cycle after its write
+(rule 9).
+
+Model checking
+==============
+
+The ordering and hazard rules were checked in two Murphi models before the
+scoreboard RTL was written. Both carry a data version per slot: every
+triangle records the version of each slot it names as upstream sees it at
+acceptance, and classification and plane setup must read side bits and WVS
+entries made from exactly that version. Both models also check for deadlock,
+and both end with cover statements that must be reached.
+
+The slot protocol model holds the protocol as messages, so every step of
+every unit can interleave with every other. A step that a state does not
+expect is an error (a write landing in a slot in use or beside a warp of that
+slot, a completion for an entry that is not pending, a second warp request
+for one entry, a wrong version at classification or issue, an emission out of
+order). The scoreboard pipeline model holds the input queue, sequencer and
+scoreboard cycle by cycle, with one rule per clock, every stage reading the
+registered state of the cycle, and only the bypass of rule 7. It adds checks
+that the warp-request FIFO never overflows, that a setup read never meets a
+store write to its entry, and that every pending entry has exactly one warp
+in flight, and it bounds the cycles in which work is pending and nothing
+moves.
+
+.. list-table:: Model results (rules as specified)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - slot protocol
+     - 7,510,534
+     - 28,983,333
+     - 83 s
+     - no error
+   * - scoreboard pipeline
+     - 4,178,865
+     - 19,003,254
+     - 79 s
+     - no error
+
+The figures are from the model target (``make model``) on four threads.
+Each earlier rule, and two planted faults, is kept in the models as a
+constant, and the target requires each to fail with its own error:
+
+.. list-table:: Variants that must fail
+   :header-rows: 1
+
+   * - Variant
+     - Error found
+     - Scenario
+   * - marked triangle (both models)
+     - deadlock
+     - A write and a triangle naming a slot in use arrive in one cycle. The
+       triangle leaves marked and holds the slot, so after the older triangle
+       retires the write waits for the triangle and the triangle for the
+       write.
+   * - single class-pending bit (both models)
+     - classified with another write's side bits
+     - Two writes to one free slot land close together and a triangle naming
+       the slot follows. The first class result clears the bit while the
+       second write is still in the class unit.
+   * - rasterizer waits for a configuration write (slot protocol)
+     - deadlock
+     - A two-quadrant triangle fills the plane-set buffer with its first
+       emission. A configuration write waits for its credit, the credit for
+       the second emission's reservation, and ps_ready for the configuration
+       write.
+   * - no almost-full stall (scoreboard pipeline, planted)
+     - warp-request FIFO overflow
+     - A triangle naming three new slots covers two quadrants and pushes
+       three requests in each of two cycles.
+   * - no completion merge (scoreboard pipeline, planted)
+     - pending entry without a warp
+     - A request reads an entry as pending in the cycle its warp completes
+       and writes pending back over the completion.
+
+The models decided these points, which rules 2, 4, 7, 8, 9, 12 and 13 now
+state: one queue entry leaves per cycle and the next write is tested against
+the registered vector a cycle later, a triangle leaves only after its own
+entry's write has landed, a landing write's set of class-pending wins over a
+result's clear, the request stage writes back from the merged state, the
+almost-full margin equals the three requests of one triangle-quadrant, the
+issue stage has no completion bypass, plane setup reserves PSB space, and a
+configuration write applies only with the block empty. The credit of a
+triangle with an unwritten slot waits behind older credits (rule 11). Each
+counterexample is also a directed testbench case.
+
+What the models leave out:
+
+* Slot protocol model. Cycle timing, the FP data and the lens-center
+  arithmetic are left out. Side bits are reduced to the write version they
+  came from, and the quadrant cover is chosen freely at classification. A
+  triangle names a set of slots, so corner order and duplicate slots are not
+  distinguished, and the sweep after a lens-center write is one step. The
+  size is 2 slots, 2 quadrants, 3 triangles, 3 writes and 1 configuration
+  write per run, with ``N_TRI`` = 2 and queues of 2 (plane-set buffer 1).
+* Scoreboard pipeline model. Configuration writes, the sweep, culling and
+  the PSB's alternate-cycle access are left out, ps_ready and ret_ready are
+  one bit, and the latencies are shortened (class unit, warp lane and plane
+  setup 2 cycles each). The size is 3 slots (so one triangle-quadrant can
+  raise three requests), 2 quadrants, 2 triangles and 3 writes, with
+  ``N_TRI`` = 2, queues of 2 and a warp-request FIFO of 4 entries, cut so
+  that the margin of 3 still matters.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+     - Access per cycle
+   * - VB (3)
+     - fakeregfile_32x46
+     - 32 x 138
+     - x, y, z, w of one slot
+     - 1 write (input queue), 1 read (warp lane or sweep)
+   * - WVS (2)
+     - fakeregfile_128x64
+     - 128 x 128
+     - warped vertex of one slot and quadrant
+     - 1 write (warp lane), 1 read (plane setup)
+   * - PSB (2)
+     - fakeram7_64x256
+     - 64 x 512
+     - one 384-bit plane set
+     - write on even cycles, read on odd cycles
+
+Every macro runs on clk, and a read returns data in the cycle after its
+enable. The macro views are typical-only, so timing carries the 10% derate
+that sign-off applies, and figures that rest on these views are estimates.
+
+.. list-table:: VB word (address = slot)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Macro
+   * - 31:0
+     - x
+     - VB0 bits 31:0
+   * - 63:32
+     - y
+     - VB0 bits 45:32, VB1 bits 17:0
+   * - 95:64
+     - z
+     - VB1 bits 45:18, VB2 bits 3:0
+   * - 127:96
+     - w
+     - VB2 bits 35:4
+   * - 137:128
+     - unused, masked off on write, ignored on read
+     - VB2 bits 45:36
+
+.. list-table:: WVS word (address = {slot, quadrant}, 7 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - sx (signed 16.8)
+   * - 47:24
+     - sy (signed 16.8)
+   * - 79:48
+     - zw (z/w', FP32)
+   * - 111:80
+     - iw (1/w', FP32)
+   * - 112
+     - flag_w
+   * - 113
+     - flag_nf
+   * - 114
+     - flag_range
+   * - 127:115
+     - zero
+
+WVS0 holds bits 63:0 and WVS1 bits 127:64.
+
+PSB0 holds bits 191:0 of the plane set and PSB1 bits 383:192, each in bits
+191:0 of its 256-bit word. The upper 64 bits of every PSB word are written 0
+and never read. A phase flop, reset to 0, selects writes on even cycles and
+reads on odd cycles, so the buffer drains at up to one plane set per two
+cycles, faster than plane setup fills it at three cycles or more. A plane set
+that arrives on a read cycle waits one cycle in a holding register. The macros
+are followed by an output register and a skid register, so the buffer holds
+66 plane sets, and plane setup reserves one of these 66 places for every
+emission that it accepts (ordering rule 12).
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - clk
+     - clk
+     - 1,111 ps (900 MHz)
+     - 10 ns
+   * - pclk
+     - pclk
+     - 5 ns (200 MHz), asynchronous to clk
+     - 10 ns
+
+The clock uncertainty is 33 ps for setup and 10 ps for hold, with 5% OCV.
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+The two domains meet only in the configuration handshake:
+
+* The bridge (pclk) holds address, write data and direction stable and raises
+  a request level. The core synchronizes the request in two flops, copies
+  address, data and direction into its own registers when it takes the
+  request, acts, and raises an acknowledge level. It also raises a busy level
+  from taking the request until it has finished.
+* A read loads a core read-data register when the request is taken. A core
+  reset does not clear this register.
+* The bridge synchronizes acknowledge and busy in two flops each, captures
+  the read data, and drops the request. The core drops acknowledge when it
+  sees the request low.
+* The bridge also synchronizes the raw rst_n pin into pclk and keeps a sticky
+  flag per transfer.
+
+Every path between the domains ends in a synchronizer's first stage or is
+held stable by the handshake. These paths carry no setup check against the
+other clock. Each is bounded by a maximum delay of 1,111 ps, the shorter of
+the two periods, in both directions and without a hold check, which keeps a
+qualified bus well inside the two-stage delay of its qualifier. The reset
+pins rst_n and presetn get the same bound.
+
+Resets
+======
+
+rst_n resets the clk domain and presetn the pclk domain. Each goes through a
+two-flop synchronizer (``tsu_reset_sync``) that drives an active-high
+synchronous reset. ASAP7 scan flops have no reset pin, so every flop with a
+reset uses a synchronous one. Datapath registers guarded by a valid bit have
+no reset. Every clock gate's enable includes its domain's synchronized reset,
+so the clear reaches gated registers.
+
+Minimum lengths
+---------------
+
+.. list-table:: Reset length derivation
+   :header-rows: 1
+
+   * - Step
+     - rst_n (clk cycles)
+     - presetn (pclk cycles)
+   * - First synchronizer stage samples the asynchronous low level
+     - 1
+     - 1
+   * - Second synchronizer stage
+     - 1
+     - 1
+   * - Clock gate latches the reset into its enable
+     - 1
+     - 1
+   * - Synchronous clear at the next edge
+     - 1
+     - 1
+   * - Own domain total
+     - 4
+     - 4
+   * - Bridge sees the core reset: the low level must span one whole pclk
+       period plus the sampling window (5 ns is 4.5 clk cycles)
+     - 5
+     -
+   * - Specified minimum
+     - 8 (8.9 ns)
+     - 4 (20 ns)
+
+rst_n must stay low for at least 8 clk cycles. The core needs 4, and the
+bridge's synchronizer needs the level to last more than one pclk period so
+that at least one pclk edge samples it cleanly. Without that, a short core
+reset could clear the configuration words under an APB read that then
+completes without an error. Eight cycles (8.9 ns) covers the 5 ns period and
+the sampling window with 3 cycles to spare. presetn must stay low for at
+least 4 pclk cycles. The core takes no part in an APB reset, because the
+bridge waits for the core's handshake to end before it accepts a new
+transfer. Both lengths apply with the clocks running.
+
+Core reset alone
+----------------
+
+A core reset clears the input queue, every pipeline valid bit, the
+scoreboard (every entry empty), the loaded, class-pending and side bits, the
+slot use counts and the in-flight count, the triangle table, the
+warp-request FIFO, the look-ahead queue, the PSB pointers, reservations and
+holding, output and skid registers, the configuration words (to their reset values), the counters and
+the core side of the handshake. SRAM contents are kept and are don't-care,
+because every slot is unloaded and every scoreboard entry empty. Triangles in
+flight and plane sets in the PSB are dropped with no credit, so upstream must
+treat every slot as free and every triangle as dropped after a core reset. A
+triangle that names a slot not written since the reset is retired as
+unwritten (rule 5).
+
+The bridge is not reset. An APB transfer that overlaps a core reset ends with
+PSLVERR, and its write may or may not take effect. After capturing the
+core's answer the bridge waits three more pclk cycles, and if the sticky
+rst_n flag was set at any time during the transfer, it completes with
+PSLVERR. Read data is returned from the core's read-data register, which the
+reset does not clear, so an overlapping read never returns data cleared in
+mid-capture without an error.
+
+APB reset alone
+---------------
+
+An APB reset clears the bridge: its transfer state, the request, the
+synchronizers, the sticky flag and the apb_pready, apb_pslverr and
+apb_prdata flops. The core keeps its configuration, counters and traffic. A
+core action already taken runs to completion and its acknowledge is
+discarded. After the reset the bridge waits three pclk cycles, and then
+keeps apb_pready low for a new transfer until the synchronized acknowledge
+and busy are both low, so no acknowledge
+of an action begun before the reset can complete a later transfer. A write
+that was in progress at the APB reset may or may not take effect.
+
+Both resets
+-----------
+
+With both resets asserted, every register of the block is cleared as above.
+The bridge starts no transfer until its own reset has ended. A transfer that
+starts while rst_n is still low, or less than three pclk edges after it has
+risen, can overlap the core reset as the bridge sees it and then ends with
+PSLVERR. The first transfer that starts later completes normally. The exact
+windows are given in the interface specification, section Resets.
+
+Modes
+=====
+
+The block has two modes, each with its own constraints:
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk 1,111 ps, pclk 5 ns
+   * - shift
+     - 1
+     - 1
+     - clk and pclk 10 ns, rst_n and presetn held high
+
+Design for test
+===============
+
+Every flop is a mux-D scan flop with an inverting output (SDFH, QN only), so
+the chains invert between cells. There are 16 chains. Fifteen run on clk and
+are balanced by length. The sixteenth holds the pclk flops and is shorter.
+Chains are stitched after placement by location, and chain k runs from
+scan_in[k] to scan_out[k], with the pclk chain as chain 15. No chain ends on the first stage of a
+synchronizer, to avoid a metastable value at a scan output.
+
+scan_mode is static in test. It selects the raw reset pins in place of the
+reset synchronizers' outputs, so the reset is controllable from the pins.
+scan_en drives the test enable of every clock gate, so every register bank
+shifts. Clock gates (``tsu_clock_gate`` around ICGx1_ASAP7_75t_R) sit on every
+register bank of 16 or more bits that loads on an enable or a stage valid.
+
+Floorplan
+=========
+
+The outline is a 1.4:1 rectangle with its long side horizontal, sized for
+53% starting utilization. Utilization counts the cells after scan
+substitution plus the macros, over the core area.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - fakeregfile_32x46
+     - 6.08 x 16.8
+     - 3
+     - 306
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 2
+     - 562
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - Total
+     -
+     - 7
+     - 3,980
+
+With the estimate of 6,600 um² of cells after scan substitution, the core
+needs (6,600 + 3,980) / 0.53 = 19,960 um². At 1.4:1 that is
+√(19,960 · 1.4) = 167 um wide and 119 um high. This is the planning size. The
+frozen outline is set from the first synthesis count by the same derivation
+and recorded in runs/.
+
+Macro placement follows the data flow from west to east. Every macro has
+all its signal pins on its left edge (M4), so each is mirrored where needed
+to face the logic it serves. Macros are placed flush with the core edges,
+because rows narrower than 14 um beside a macro get no tap cells.
+
+.. list-table:: Macro placement (planning size)
+   :header-rows: 1
+
+   * - Macros
+     - Position
+     - Pins face
+     - Column
+   * - VB0 to VB2
+     - one column, flush with the west edge from the north corner
+     - east, towards the vertex intake and the warp lane
+     - 6.08 x 50.4 um
+   * - WVS0, WVS1
+     - one column, flush with the north edge, between the warp lane and
+       plane setup
+     - west, towards the warp lane
+     - 8.36 x 67.2 um
+   * - PSB0, PSB1
+     - one column, flush with the east and north edges
+     - west, towards plane setup
+     - 33.25 x 93.6 um
+
+The two WVS macros are stacked in one column, never side by side, because
+one macro's pins would face the other's back. The PSB column leaves 25.4 um
+of rows below it at the east edge, which is more than the 14 um that taps
+need. The reuse scoreboard and the quadrant sequencer form one compact
+cluster near the triangle pins, so the scoreboard loop stays short.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer and span
+   * - west
+     - ``tri_``, ``ret_``, ``vtx_``
+     - 188
+     - M4, below the VB column
+   * - east
+     - ``ps_``
+     - 386
+     - M6, in front of the PSB column
+   * - south
+     - clk, rst_n, pclk, presetn, ``apb_``, ``scan_``
+     - 119
+     - M5
+
+The plane-set bus runs from the output register over the PSB macros on M6.
+The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only
+layer that can carry it east. The 386 east pins fit on the 93.6 um of edge in
+front of the PSB at a mean pitch of 0.24 um, which is more than three M6
+tracks (0.064 um). At the planning size the 188 west pins have about 64 um
+below the VB column, a mean pitch of 0.34 um or seven M4 tracks.
+
+Layers and power
+================
+
+Signals use M1 to M7. The router is given M2 to M7, so M1 stays inside the
+cells. M8 and M9 carry the power mesh, joined to the M1 and M2 rails by via stacks through
+power stripes on M5.
+
+The GPU top keeps a third of the M7 tracks for its own buses. In the block
+this is a set of vertical routing-blockage bands on M7, one third of each
+period wide. The layout settings use a period of 4.8 um (75 M7 tracks) and a
+band of 1.6 um (25 tracks). The bands carry no block power, and the M5
+stripes and the via stacks stand in the open part of each period, so no
+stack enters a band. The LEF abstract leaves the bands open. Long vertical
+routes therefore get two thirds of M7.
+
+Static IR drop must be at most 3% of the supply on each rail, with macro
+power of 0.5 mW per VB macro, 1.2 mW per WVS macro and 2.0 mW per PSB macro
+and the cell power from the testbench's workload activity. SLVT cells must
+be at most 32% of all cells. LVT is unrestricted.
+
+Scoreboard loop
+===============
+
+The scoreboard loop is the path that sets the clock. In one cycle the request
+stage reads the three slots' states for its quadrant, merges this cycle's
+warp completion and vertex invalidation, marks empty entries pending,
+requests their warps and writes the states back, so that the next
+triangle-quadrant, which usually shares two vertices, sees the marks. The
+loop carries no multicycle or false-path exception. The state array is built
+from flops with one-hot slot selects in LVT or SLVT (about 17 logic levels
+fit in the period at SS, RVT about 13) and is placed as one compact cluster.
+The loop gets its own slack report at SS, which must show zero or better.
+
+Measured targets
+================
+
+The testbench's throughput run sends a strip-ordered mesh that brings one new
+vertex per triangle. It prints the emission rate per cycle and
+``SETUP_CYCLES``, and the rate times ``SETUP_CYCLES`` must be at least 0.9
+(0.225 emissions per cycle at four cycles). The run also gives the activity
+for power analysis.
