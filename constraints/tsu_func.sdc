@@ -25,7 +25,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fake
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] [get_ports {clk pclk}]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # vertex and triangle ports, from the west neighbour
@@ -66,6 +66,8 @@ set_output_delay {*}$pclk_ports -min 0 $apb_out
 
 # resets
 # rst_n and presetn are asynchronous and only enter two-flop synchronizers, so they get a bound and no hold check
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -25,7 +25,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_* */fake
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] [get_ports {clk pclk}]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # scan chains: fifteen on clk, the last on pclk
