@@ -10,7 +10,7 @@ from fp32 import (
 from tsu_model import (
     side_bits, quadrant_mask, warp, unpack_wvs, plane_setup, run,
     CNT_EMISSIONS, CNT_ZERO_AREA, CNT_BACKFACE, CNT_ERR_WNEG,
-    CNT_ERR_NONFINITE, CNT_ERR_RANGE,
+    CNT_ERR_NONFINITE, CNT_ERR_RANGE, PARAMS,
 )
 
 DENORMAL = 0x00000123
@@ -358,7 +358,7 @@ class Block(unittest.TestCase):
         self.assertEqual(len(model.plane_sets), 2)
         self.assertNotEqual(model.plane_sets[0] >> 192, model.plane_sets[1] >> 192)
         self.assertEqual(model.responses[8], (0, 0))
-        self.assertEqual(model.responses[9:16], [(0, 0), (0, 0), (0x000C1804, 0), (0x54535501, 0),
+        self.assertEqual(model.responses[9:16], [(0, 0), (0, 0), (PARAMS, 0), (0x54535501, 0),
                                                  (0, 1), (0, 1), (0, 1)])
         self.assertEqual(model.responses[16], (0, 1))
         self.assertEqual(model.responses[18], (f(0.1), 0))

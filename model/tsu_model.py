@@ -5,11 +5,24 @@ from fp32 import (
     is_inf, is_zero, is_finite, is_positive, exponent_field,
 )
 
+import os
+import re
+
+
+def package_value(name):
+    """A localparam of the RTL package, so the sizing parameter has one source."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tsu_pkg.sv")
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, open(path).read())
+    if not match:
+        raise ValueError("%s is not in the package" % name)
+    return int(match.group(1))
+
+
 N_SLOTS = 32
 N_QUADS = 4
-SETUP_CYCLES = 4
-N_TRI = 24
-LOOKAHEAD = 12
+SETUP_CYCLES = package_value("SETUP_CYCLES")
+N_TRI = package_value("N_TRI")
+LOOKAHEAD = package_value("LOOKAHEAD")
 BLOCK_ID = 0x54535501
 
 PARAMS = SETUP_CYCLES | (N_TRI << 8) | (LOOKAHEAD << 16)

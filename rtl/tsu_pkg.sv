@@ -1,7 +1,7 @@
 package tsu_pkg;
 
   // sizing parameter: cycles per emission in plane setup (3 to 6)
-  localparam int SETUP_CYCLES = 4;
+  localparam int SETUP_CYCLES = 6;
 
   // slots, quadrants and queues
   localparam int N_SLOTS    = 32;
