@@ -357,7 +357,7 @@ module tsu_quadrant_sequencer
   // per-slot use counts, each triangle once per slot
   logic [31:0] use_add;
   logic [31:0] use_sub;
-  logic [4:0]  use_q [32];
+  logic [31:0][4:0] use_q;
   logic [31:0] in_use_q;
   logic        use_clk;
 

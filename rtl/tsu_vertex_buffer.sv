@@ -94,7 +94,7 @@ module tsu_vertex_buffer
   // slot and origin of every vertex in the class pipeline
   logic [LAT:1] track_valid_q;
   logic [LAT:1] track_sweep_q;
-  logic [4:0]   track_slot_q [1:LAT];
+  logic [LAT:1][4:0] track_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
