@@ -6,3 +6,4 @@ VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 EQUIV_CMD = eqcheck
 SIM_CMD = poppy sim
 EQUIV_SCRIPT = tools/equiv.sh
+COUNT_CMD = gatesyn tools/count_units.tcl
