@@ -87,3 +87,9 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)
 
 FORCE:
+
+# cell count of each unit, from a synthesis that keeps the units apart
+count:
+	@mkdir -p $(BUILD)/count
+	$(COUNT_CMD) rtl/files.f constraints/tsu_func.sdc $(BUILD)/count > $(BUILD)/count/count.log 2>&1 || (tail -20 $(BUILD)/count/count.log; exit 1)
+	python3 scripts/unit_counts.py $(BUILD)/count/cell_usage_by_unit.txt
