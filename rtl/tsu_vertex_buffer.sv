@@ -147,11 +147,14 @@ module tsu_vertex_buffer
     .gated_clk   (side_clk)
   );
 
-  always_ff @(posedge side_clk) begin
-    if (rst) begin
-      side_q <= '0;
-    end else begin
-      side_q[4*result_slot +: 4] <= class_side;
+  // one decoded write per slot keeps the store free of a variable part-select
+  for (genvar s = 0; s < 32; s++) begin : g_side
+    always_ff @(posedge side_clk) begin
+      if (rst) begin
+        side_q[4*s +: 4] <= '0;
+      end else if (result_slot == 5'(s)) begin
+        side_q[4*s +: 4] <= class_side;
+      end
     end
   end
 
