@@ -39,6 +39,8 @@ verilog_design1_top: 'tsu'
 verilog_design2_top: 'tsu'
 liberty_files: [${lib_list%, }]
 mode: replace
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'pclk']
