@@ -5,9 +5,9 @@ import os
 import random
 import sys
 
-from fp32 import from_float, NAN, POS_INF, NEG_INF, POS_ZERO, NEG_ZERO
+from fp32 import from_float, to_float, NAN, POS_INF, NEG_INF, POS_ZERO, NEG_ZERO
 from tsu_model import (
-    run, quad_address, COUNTER_NAMES, N_SLOTS,
+    run, quad_address, warp, unpack_wvs, COUNTER_NAMES, N_SLOTS,
     WORD_A, WORD_B, WORD_SCALE_X, WORD_SCALE_Y, WORD_OFFSET_X, WORD_OFFSET_Y,
     ADDR_LENS_CX, ADDR_LENS_CY, ADDR_CONTROL, ADDR_STATUS, ADDR_PARAMS, ADDR_ID,
     ADDR_COUNTERS, CNT_EMISSIONS,
@@ -303,8 +303,63 @@ def cross():
     for index in range(0, len(rim), 2):
         case.triangle([25, rim[index], rim[(index + 1) % len(rim)]])
     case.triangle([0, 4, 22])
+
+    # guard band edge: with cx = 1 - 2^-20 and w = 1, x = 1.0 lies exactly at the band's
+    # limit (E(dx) + 20 = E(x)), so it sets both x bits while px has the smaller exponent
+    case.center(1.0 - 2.0 ** -20, -0.04)
+    case.vertex(0, 1.0, 0.5, 0.5, 1.0)
+    case.vertex(1, 1.5, 0.6, 0.5, 1.0)
+    case.vertex(2, 1.25, 0.9, 0.5, 1.0)
+    case.triangle([0, 1, 2])
+    case.triangle([0, 2, 1])
+
+    # exact area ties: small triangles whose area needs rounding to 24 bits with the
+    # guard bit set, nothing below it and an even last bit, so only round-to-even is right
+    case.center(0.05, -0.04)
+    coefficients = case_coefficients(case, 3)
+    found = 0
+    slot = 3
+    while found < 4:
+        corner = (rng.uniform(0.2, 0.6), rng.uniform(0.2, 0.6))
+        points = [corner, (corner[0] + rng.uniform(0.02, 0.05), corner[1]),
+                  (corner[0], corner[1] + rng.uniform(0.02, 0.05))]
+        w = rng.uniform(1.0, 2.0)
+        positions = [tuple(from_float(value) for value in (px * w, py * w, 0.5 * w, w)) for px, py in points]
+        words = [warp(position, coefficients) for position in positions]
+        if area_tie(words):
+            for index, position in enumerate(positions):
+                case.vertex(slot + index, *(to_float(value) for value in position))
+            case.triangle([slot, slot + 1, slot + 2])
+            slot += 3
+            found += 1
     case.read_counters()
     return case
+
+
+def case_coefficients(case, quad):
+    """The quadrant words that the case has written last, as FP32 bits."""
+    values = {}
+    for operation in case.operations:
+        if operation[0] == "write":
+            values[operation[1]] = operation[2]
+    return tuple(values[quad_address(quad, word)] for word in range(6))
+
+
+def area_tie(words):
+    """The emission's exact area rounds to FP32 from a tie whose last kept bit is even."""
+    vertices = [unpack_wvs(word) for word in words]
+    if any(v["flag_w"] or v["flag_nf"] or v["flag_range"] for v in vertices):
+        return False
+    e1x = vertices[1]["sx"] - vertices[0]["sx"]
+    e1y = vertices[1]["sy"] - vertices[0]["sy"]
+    e2x = vertices[2]["sx"] - vertices[0]["sx"]
+    e2y = vertices[2]["sy"] - vertices[0]["sy"]
+    area = abs(e1x * e2y - e2x * e1y)
+    shift = area.bit_length() - 24
+    if shift < 2:
+        return False
+    kept, rest = area >> shift, area & ((1 << shift) - 1)
+    return rest == 1 << (shift - 1) and kept % 2 == 0
 
 
 def errors():
