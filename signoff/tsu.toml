@@ -35,3 +35,23 @@ reason = "scan flops and their chains are put in after the floorplan and stitche
 
 [power]
 workload = "test=workload"
+
+# the interface's driver and load for every port, in both modes
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+# scan ports keep a budget in the functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every port in scan shift, at 10 ns
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
