@@ -21,7 +21,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: all synth floorplan place picture loop-slack equiv early function cases ci clean FORCE
+.PHONY: all synth floorplan place cts route picture loop-slack equiv early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -55,6 +55,21 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.odb
 	$(PNR_CMD) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 || (tail -30 $(FLOW_BUILD)/place.log; exit 1)
 	@scripts/constraint_warnings.sh $(FLOW_BUILD)/place.log
 	@cat $(FLOW_BUILD)/place_wns.rpt $(FLOW_BUILD)/place_tns.rpt
+
+# clock tree and routing, at the slow and fast corners
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum flow/route.tcl
+
+cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.sum $(FLOW_BUILD)/place.odb
+	FLOW_CORNERS="slow fast" $(PNR_CMD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 || (tail -30 $(FLOW_BUILD)/cts.log; exit 1)
+	@scripts/constraint_warnings.sh $(FLOW_BUILD)/cts.log
+	@cat $(FLOW_BUILD)/cts_wns.rpt $(FLOW_BUILD)/cts_hold.rpt
+
+route: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
+	FLOW_CORNERS="slow fast" $(PNR_CMD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -30 $(FLOW_BUILD)/route.log; exit 1)
+	@cat $(FLOW_BUILD)/route_wns.rpt $(FLOW_BUILD)/route_hold.rpt
 
 picture: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl

@@ -33,3 +33,13 @@ set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L 
 # placement
 set place_density 0.62
 set place_seed 7
+
+# clock tree: skew bounded for the port budgets, register pins kept sharp
+set cts_max_skew 25
+set cts_max_sink_slew 55
+set clock_wire_layer M5
+set hold_margin 2
+
+# routing
+set global_route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

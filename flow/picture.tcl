@@ -20,4 +20,5 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -resolution 0.25 {*}$arguments $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$arguments $::env(PICTURE_PNG)

@@ -1,4 +1,4 @@
-# libraries, views and parasitics of the slow corner
+# libraries, views and parasitics; the slow corner alone, or slow and fast from the clock tree on
 
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
@@ -11,15 +11,38 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
   read_lef $lef_dir/$macro.lef
 }
 
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_tag {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
-  read_liberty $lib_dir/$macro.lib
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  # the macros have a typical view only, which both corners take; the second corner reads a
+  # renamed run-time copy, because a library name can be read only once in a session
+  foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+    set view $lib_dir/$macro.lib
+    if {$corner ne [lindex $corners 0]} {
+      file mkdir $build/libs
+      set fh [open $view]
+      set text [read $fh]
+      close $fh
+      regsub {library\s*\(\s*\w+\s*\)} $text "library (${macro}_$corner)" text
+      set view $build/libs/${macro}_$corner.lib
+      set fh [open $view w]
+      puts -nonewline $fh $text
+      close $fh
+    }
+    read_liberty {*}$corner_args $view
+  }
 }
 
 # rvt stays for the clock gate of the wrapper; slvt is kept for the scoreboard loop and late repairs
