@@ -10,6 +10,26 @@ proc macros_of {block master_name} {
   return [lsort -dictionary $found]
 }
 
+# place_macro moves a macro onto the routing tracks of its pins; where that pushes it past the
+# core edge it is placed again lower or further west by the overshoot, so it stays flush within a track
+proc place_flush {name x y orientation} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set box [[$block findInst $name] getBBox]
+  set over_x [expr {max(0, [$box xMax] - [$core xMax]) / 1000.0}]
+  set over_y [expr {max(0, [$box yMax] - [$core yMax]) / 1000.0}]
+  if {$over_x > 0 || $over_y > 0} {
+    set pitch 0.048
+    set x [expr {$x - $pitch * ceil($over_x / $pitch)}]
+    set y [expr {$y - $pitch * ceil($over_y / $pitch)}]
+    [$block findInst $name] setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+  set box [[$block findInst $name] getBBox]
+  return [expr {[$box yMin] / 1000.0}]
+}
+
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]
@@ -19,8 +39,7 @@ proc master_size {master_name} {
 lassign [master_size fakeregfile_32x46] vb_width vb_height
 set top $core_ury
 foreach name [macros_of $block fakeregfile_32x46] {
-  set top [expr {$top - $vb_height}]
-  place_macro -macro_name $name -location [list $core_margin $top] -orientation MY -exact
+  set top [place_flush $name $core_margin [expr {$top - $vb_height}] MY]
 }
 set vb_bottom $top
 
@@ -29,8 +48,7 @@ lassign [master_size fakeregfile_128x64] wvs_width wvs_height
 set wvs_x [expr {$site_width * round(($core_margin + 0.58 * $core_width) / $site_width)}]
 set top $core_ury
 foreach name [macros_of $block fakeregfile_128x64] {
-  set top [expr {$top - $wvs_height}]
-  place_macro -macro_name $name -location [list $wvs_x $top] -orientation R0 -exact
+  set top [place_flush $name $wvs_x [expr {$top - $wvs_height}] R0]
 }
 
 # plane-set buffer: one column flush with the north-east corner, pins west towards plane setup
@@ -38,8 +56,7 @@ lassign [master_size fakeram7_64x256] psb_width psb_height
 set psb_x [expr {$core_urx - $psb_width}]
 set top $core_ury
 foreach name [macros_of $block fakeram7_64x256] {
-  set top [expr {$top - $psb_height}]
-  place_macro -macro_name $name -location [list $psb_x $top] -orientation R0 -exact
+  set top [place_flush $name $psb_x [expr {$top - $psb_height}] R0]
 }
 set psb_bottom $top
 

@@ -714,20 +714,22 @@ def check_macros(context, lines):
     else:
         result(lines, "PASS", "macros.placement", statuses)
 
-    # columns flush with the planned core edges, stacked from the north
+    # columns flush with the planned core edges, stacked from the north; the macros' pins are put
+    # on M4 tracks, so a macro may stand up to one M4 pitch inside the edge
+    slack = round(0.048 * context.dbu)
     problems = []
     for column, macros in context.columns.items():
         xs = {m["box"][0] for m in macros}
         if len(xs) != 1:
             problems.append(f"{column} macros are not in one column")
-        if macros[0]["box"][3] != core[3]:
+        if not 0 <= core[3] - macros[0]["box"][3] <= slack:
             problems.append(f"{column} column is {context.um(core[3] - macros[0]['box'][3]):.3f}um below the north edge")
         for upper, lower in zip(macros, macros[1:]):
             if lower["box"][3] != upper["box"][1]:
                 problems.append(f"{lower['name']} is not flush under {upper['name']}")
-    if context.columns["vb"][0]["box"][0] != core[0]:
+    if not 0 <= context.columns["vb"][0]["box"][0] - core[0] <= slack:
         problems.append("vertex buffer is not flush with the west edge")
-    if context.columns["psb"][0]["box"][2] != core[2]:
+    if not 0 <= core[2] - context.columns["psb"][0]["box"][2] <= slack:
         problems.append("plane-set buffer is not flush with the east edge")
     figure = " ".join(f"{column}@x={context.um(macros[0]['box'][0]):.3f}" for column, macros in context.columns.items())
     if problems:
