@@ -13,6 +13,8 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set macro_halo 2.16
+# space between macros stacked in one column, so pins at a macro's top edge keep router access
+set macro_stack_gap 0.96
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -42,4 +44,10 @@ set hold_margin 2
 
 # routing
 set global_route_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# fill of every threshold flavour, since each cell's implant must meet its own kind
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

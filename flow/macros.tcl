@@ -39,16 +39,16 @@ proc master_size {master_name} {
 lassign [master_size fakeregfile_32x46] vb_width vb_height
 set top $core_ury
 foreach name [macros_of $block fakeregfile_32x46] {
-  set top [place_flush $name $core_margin [expr {$top - $vb_height}] MY]
+  set top [expr {[place_flush $name $core_margin [expr {$top - $vb_height}] MY] - $macro_stack_gap}]
 }
-set vb_bottom $top
+set vb_bottom [expr {$top + $macro_stack_gap}]
 
 # warped-vertex store: one column flush north between warp lane and plane setup, pins west towards the warp lane
 lassign [master_size fakeregfile_128x64] wvs_width wvs_height
 set wvs_x [expr {$site_width * round(($core_margin + 0.58 * $core_width) / $site_width)}]
 set top $core_ury
 foreach name [macros_of $block fakeregfile_128x64] {
-  set top [place_flush $name $wvs_x [expr {$top - $wvs_height}] R0]
+  set top [expr {[place_flush $name $wvs_x [expr {$top - $wvs_height}] R0] - $macro_stack_gap}]
 }
 
 # plane-set buffer: one column flush with the north-east corner, pins west towards plane setup
@@ -56,9 +56,9 @@ lassign [master_size fakeram7_64x256] psb_width psb_height
 set psb_x [expr {$core_urx - $psb_width}]
 set top $core_ury
 foreach name [macros_of $block fakeram7_64x256] {
-  set top [place_flush $name $psb_x [expr {$top - $psb_height}] R0]
+  set top [expr {[place_flush $name $psb_x [expr {$top - $psb_height}] R0] - $macro_stack_gap}]
 }
-set psb_bottom $top
+set psb_bottom [expr {$top + $macro_stack_gap}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

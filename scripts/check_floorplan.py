@@ -724,8 +724,9 @@ def check_macros(context, lines):
             problems.append(f"{column} macros are not in one column")
         if not 0 <= core[3] - macros[0]["box"][3] <= slack:
             problems.append(f"{column} column is {context.um(core[3] - macros[0]['box'][3]):.3f}um below the north edge")
+        gap = round(setting_number(context.settings, "macro_stack_gap") * context.dbu)
         for upper, lower in zip(macros, macros[1:]):
-            if lower["box"][3] != upper["box"][1]:
+            if not 0 <= upper["box"][1] - lower["box"][3] <= gap + slack:
                 problems.append(f"{lower['name']} is not flush under {upper['name']}")
     if not 0 <= context.columns["vb"][0]["box"][0] - core[0] <= slack:
         problems.append("vertex buffer is not flush with the west edge")
