@@ -7,3 +7,4 @@ EQUIV_CMD = eqcheck
 SIM_CMD = poppy sim
 EQUIV_SCRIPT = tools/equiv.sh
 COUNT_CMD = gatesyn tools/count_units.tcl
+GDS_CMD = laypnr -exit tools/gds.tcl
