@@ -21,7 +21,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: all synth floorplan place cts route picture loop-slack equiv early function cases ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture loop-slack equiv early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -70,6 +70,13 @@ route: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
 	FLOW_CORNERS="slow fast" $(PNR_CMD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -30 $(FLOW_BUILD)/route.log; exit 1)
 	@cat $(FLOW_BUILD)/route_wns.rpt $(FLOW_BUILD)/route_hold.rpt
+
+# the final database is the routed one until an eco stage follows it
+final: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb tools/gds.tcl
+	cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def
+	cp $(FLOW_BUILD)/route.v $(FLOW_BUILD)/final.v
+	GDS_DB=$(FLOW_BUILD)/route.odb GDS_OUT=$(FLOW_BUILD)/final.gds $(GDS_CMD) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 
 picture: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
