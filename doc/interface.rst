@@ -517,15 +517,15 @@ A write to a configuration word changes the arithmetic of later triangles
 only. When the core takes the write, it lowers vtx_ready and tri_ready, waits
 until every accepted vertex write and triangle has been finished, writes the
 word and invalidates every warped vertex. A write to LENS_CX or LENS_CY also
-reclassifies every loaded slot with the new center. Then the ports reopen.
-Every vertex write and triangle accepted before the ready outputs fall uses
-the old configuration, and every one accepted after they rise again uses the
-new one. The core takes the write three or four clk edges after P, and the
-ready outputs fall two clk edges later. They rise again more than five pclk
-cycles before the APB transfer completes, so traffic accepted in that
-interval already uses the new configuration. An upstream that must not send
-traffic under the new configuration before the transfer completes has to
-hold its valid signals low itself.
+reclassifies every loaded slot with the new center. The core then
+acknowledges, and the bridge completes the APB transfer. The ports reopen
+only after the bridge has reported the transfer complete through a second
+synchronized level, so every vertex write and triangle accepted before the
+ready outputs fall uses the old configuration, and every one accepted after
+the APB transfer completes uses the new one. No transfer is accepted in
+between. The core takes the write three or four clk edges after the bridge
+raises its request, and the ready outputs fall two clk edges later. They
+rise again three to five clk edges after the completing pclk edge.
 
 Writes to CONTROL, reads and error responses do not touch the streaming
 ports. A counter event in the same clk cycle as a clear is lost, because the
@@ -555,12 +555,12 @@ Requests that meet
        naming it
      - The triangle is classified and warped with the last write.
    * - Credit transfer that frees a slot and a vertex write waiting for it
-     - The write lands in the clk cycle after the credit transfer.
+     - The write lands in the second clk cycle after the credit transfer, because the slot counters see the handshake through a register that keeps ret_ready off their inputs.
    * - Configuration write during traffic
-     - Ports low until the write has been applied. Traffic accepted before
-       the ports fall uses the old configuration, and traffic accepted after
-       they rise uses the new one, even before the APB transfer completes
-       (section Configuration writes).
+     - Ports low from the core's take until after the APB transfer
+       completes. Traffic accepted before the ports fall uses the old
+       configuration, and traffic accepted after the transfer completes uses
+       the new one (section Configuration writes).
    * - Counter event and CONTROL.CLEAR in one clk cycle
      - The clear wins and the event is not counted.
    * - APB transfer overlapping a core reset
@@ -613,8 +613,10 @@ No port accepts a transfer while its domain is in reset.
 Counted from the first clk edge that samples rst_n low, the core reset takes
 effect at the third edge. From that edge vtx_ready, tri_ready, ret_valid and
 ps_valid are low until the reset ends. A vertex write or triangle accepted
-at the first three edges is dropped, and a credit or plane set transferred
-at them is a normal transfer. Counted from the first clk edge that samples
+at the first two edges is dropped, and a credit or plane set transferred
+at them is a normal transfer. vtx_ready and tri_ready are the ready flop
+gated by the synchronized reset, so they fall at the edge at which the
+reset takes effect. Counted from the first clk edge that samples
 rst_n high, vtx_ready and tri_ready rise at the third edge, so the first
 vertex write or triangle can be accepted at the fourth. A core reset drops
 every triangle in flight and every plane set in the buffer without a credit,

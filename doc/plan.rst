@@ -19,14 +19,15 @@ to the rasterizer, and one retire credit per triangle goes back upstream so
 that its slots can be reused.
 
 The block is one flat ASAP7 hard macro named ``tsu``. It runs at 900 MHz
-(1,111 ps) and holds about 50,000 placed cells and seven SRAM macros. The
+(1,111 ps) and holds about 64,000 placed cells (the plan's 50,000 is
+corrected under Size) and seven SRAM macros. The
 warp coefficients, the lens center and the viewport are written over a 32-bit
 APB port on its own asynchronous clock. The ports and registers are specified
 in the interface specification.
 
 The sustained rate is one triangle-quadrant per ``SETUP_CYCLES`` cycles,
 which is the rate of plane setup. ``SETUP_CYCLES`` is the sizing parameter of
-the package ``tsu_pkg`` (3 to 6, first value 4), and the PARAMS register
+the package ``tsu_pkg`` (3 to 6, built at 6), and the PARAMS register
 reports the value built. At four cycles, a triangle that lies in one quadrant
 issues every four cycles and a four-quadrant triangle every sixteen.
 
@@ -103,38 +104,56 @@ Macros, clock gates and synchronizers stand behind wrappers
 Size
 ----
 
-The unit estimates below sum to about 50,500 synthesized cells. The
-50,000-cell target counts placed cells, and placement adds hold buffers on
-SRAM inputs and scan paths, the clock tree and repair buffers, estimated at
-6,000. Plane setup needs about 14 FP32 multiplies per emission, shared over
-``SETUP_CYCLES``, so the values 3 to 6 give 5, 4, 3 and 3 multipliers and
-move the total by about one multiplier either way. ``SETUP_CYCLES`` is chosen
-from the first synthesized count plus the growth measured at the first
-placement, and the choice is recorded in runs/. If no value in the range
-comes near 50,000 placed cells, this section corrects the planned size. The
-design is neither padded nor cut to reach it.
+The planned size was about 50,000 placed cells, from unit estimates that
+sum to 50,500 synthesized cells. The first synthesis at ``SETUP_CYCLES`` = 4
+gave 64,282 cells and placement added 3,606 (run R01). ``SETUP_CYCLES`` moves
+plane setup alone: 6 shares three FP multipliers and two adders where 4
+shares four and three, and gives 60,891 synthesized and 64,447 placed cells
+(run R02). No value from 3 to 6 comes near 50,000, so 6, the nearest, is
+built, and the planned size is corrected to about 64,000 placed cells before
+the clock tree. The design is neither padded nor cut to move it. The
+throughput target follows the parameter (0.9 of one emission every six
+cycles).
 
-.. list-table:: Cell estimates (before synthesis)
+.. list-table:: Cells by unit at SETUP_CYCLES = 6 (``make count``, run R02)
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
+     - Cells
+     - Estimate before synthesis
+   * - Input queue
+     - 595
+     - with the sequencer
    * - Vertex buffer and class unit
+     - 6,321
      - 4,500
-   * - Quadrant sequencer and input queue
+   * - Quadrant sequencer
+     - 3,758
      - 3,500
    * - Reuse scoreboard
+     - 3,699
      - 1,000
    * - Warp lane
+     - 24,645
      - 23,000
    * - Plane setup
+     - 15,405
      - 14,500
    * - Plane-set buffer
+     - 3,198
      - 1,500
-   * - Configuration and APB
+   * - Configuration and APB bridge
+     - 3,890
      - 2,500
    * - Total
+     - 61,547
      - 50,500
+
+The warp lane holds x, y and z for the 13 stages that 1/w' takes (1,248
+flops), and each of the scoreboard's 256 state flops carries its own merge
+and decoded write. The clock tree and hold repair add to the placed count:
+the scan chains, stitched by location, join neighbouring flops whose short
+shift paths need a hold buffer at the fast corner.
 
 Pipeline and latency
 ====================
@@ -482,9 +501,10 @@ These rules hold between the ports, the units and the memories.
     word and sets every scoreboard entry empty. A write to LENS_CX or LENS_CY
     also sweeps all 32 slots through the class unit, so every loaded slot
     gets new side bits. After the sweep's last side-bit write, or two cycles
-    after the update for other words, the core acknowledges and the ready
-    flop rises in the next cycle. The APB transfer completes once the
-    acknowledge has crossed to pclk, after the ports have reopened.
+    after the update for other words, the core acknowledges. The ready flop
+    rises only once the bridge's open level, which falls with the completing
+    pclk edge of the APB transfer, has crossed back to clk, so traffic
+    accepted after the transfer completes sees the new configuration.
 
 Two memories can see a read and a write of one entry. Neither happens in one
 cycle. A VB write lands only in a free slot (rule 2), while the warp lane
@@ -900,10 +920,13 @@ substitution plus the macros, over the core area.
      - 3,980
 
 With the estimate of 6,600 um² of cells after scan substitution, the core
-needs (6,600 + 3,980) / 0.53 = 19,960 um². At 1.4:1 that is
-√(19,960 · 1.4) = 167 um wide and 119 um high. This is the planning size. The
-frozen outline is set from the first synthesis count by the same derivation
-and recorded in runs/.
+would need (6,600 + 3,980) / 0.53 = 19,960 um², 167 x 119 um at 1.4:1. The
+outline is derived the same way from the synthesized netlist: at
+``SETUP_CYCLES`` = 6 the cells take 9,706 um² after scan substitution, so the
+core needs (9,706 + 3,980) / 0.53 = 25,823 um², which at 1.4:1 and whole rows
+(0.27 um) and sites (0.054 um) is 190.512 x 136.080 um (52.79%, run R02).
+A margin of 1.08 um (four rows) on every side gives a die of 192.672 x
+138.240 um. The outline is frozen from this derivation at RTL freeze.
 
 Macro placement follows the data flow from west to east. Every macro has
 all its signal pins on its left edge (M4), so each is mirrored where needed
