@@ -49,11 +49,13 @@ set_input_delay {*}$clk_ports -min 0 [get_ports ps_ready]
 set_output_delay {*}$clk_ports -max 555 [get_ports {ps_valid ps_data[*]}]
 set_output_delay {*}$clk_ports -min 0 [get_ports {ps_valid ps_data[*]}]
 
-# scan ports stay timed in this mode, at the shift budgets
-set_input_delay {*}$clk_ports -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_ports -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_ports -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_ports -min 0 [get_ports {scan_out[*]}]
+# scan ports stay timed in this mode: fifteen chains on clk, the last on pclk
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$clk_ports -max 500 $clk_scan_in
+set_input_delay {*}$clk_ports -min 0 $clk_scan_in
+set_output_delay {*}$clk_ports -max 500 $clk_scan_out
+set_output_delay {*}$clk_ports -min 0 $clk_scan_out
 
 # apb
 set pclk_ports [at_mean_arrival pclk]
@@ -63,11 +65,15 @@ set_input_delay {*}$pclk_ports -max 2250 $apb_in
 set_input_delay {*}$pclk_ports -min 0 $apb_in
 set_output_delay {*}$pclk_ports -max 2250 $apb_out
 set_output_delay {*}$pclk_ports -min 0 $apb_out
+set_input_delay {*}$pclk_ports -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$pclk_ports -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$pclk_ports -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$pclk_ports -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n and presetn are asynchronous and only enter two-flop synchronizers, so they get a bound and no hold check
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
+# rst_n and presetn are asynchronous and only enter two-flop synchronizers, so they get a bound and no hold check
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

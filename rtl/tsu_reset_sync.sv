@@ -7,13 +7,29 @@ module tsu_reset_sync (
 
   logic meta;
   logic held;
+  logic reset_pin;
+  logic bypass;
 
-  // the raw reset only enters the first stage; scan mode takes it straight
+  // the raw reset only enters the first stage
   always_ff @(posedge clk) begin
     meta <= ~reset_n;
     held <= meta;
   end
 
-  assign rst = scan_mode ? ~reset_n : held;
+  // scan mode takes the pin straight; kit cells keep synthesis from folding the bypass
+  // into the synchronizer's output, where scan_mode = 0 would no longer cut the pin off
+  assign reset_pin = ~reset_n;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (scan_mode),
+    .B (reset_pin),
+    .Y (bypass)
+  );
+
+  OR2x2_ASAP7_75t_L u_merge (
+    .A (held),
+    .B (bypass),
+    .Y (rst)
+  );
 
 endmodule

@@ -55,3 +55,32 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.meta", "u_apb_reset.meta"]
+modes = ["func"]
+reason = "each reset pin enters only its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_bridge.u_core_reset_sync.meta"]
+reason = "the bridge watches the core reset pin through its own synchronizer to fail a transfer that a core reset meets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.xfer_req", "u_apb_bridge.xfer_open", "u_config.xfer_ack", "u_config.xfer_busy"]
+reason = "four-phase request and acknowledge between the bridge and the core, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.xfer_write", "u_apb_bridge.xfer_addr", "u_apb_bridge.xfer_wdata"]
+reason = "held by the bridge from before the request rises until the core has answered; the core copies them once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.xfer_rdata", "u_config.xfer_error"]
+reason = "held by the core from before the acknowledge rises until the request falls; the bridge captures them once its synchronized acknowledge is seen"

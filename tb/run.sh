@@ -15,7 +15,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Irtl -Itb --top-module tsu_tb --Mdir "$build/obj" -o tsu_tb \
-  -f rtl/files.f tb/models/*.sv tb/cells/ICGx1_ASAP7_75t_R.v \
+  -f rtl/files.f tb/models/*.sv tb/cells/*.v \
   tb/tsu_tb_pkg.sv tb/tsu_tb_protocol.sv tb/tsu_tb.sv \
   > "$build/build.log" 2>&1 || { grep -m 10 '%Error' "$build/build.log"; exit 1; }
 
