@@ -16,12 +16,14 @@ MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
 include tools/tools.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+include scripts/four_state/four_state.mk
+-include scripts/scan_shift/scan_shift.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: all synth floorplan place cts route final picture loop-slack equiv early function cases ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -57,7 +59,7 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.odb
 	@cat $(FLOW_BUILD)/place_wns.rpt $(FLOW_BUILD)/place_tns.rpt
 
 # clock tree and routing, at the slow and fast corners
-$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl constraints/tsu_shift.sdc
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum flow/route.tcl
 
 cts: $(FLOW_BUILD)/cts.odb
@@ -86,16 +88,21 @@ loop-slack: $(FLOW_BUILD)/place.odb
 	LOOP_DB=$(FLOW_BUILD)/place.odb LOOP_REPORT=$(FLOW_BUILD)/loop_place.rpt $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_place.log; exit 1)
 	@grep loop_slack_ps $(FLOW_BUILD)/loop_place.rpt
 
-# equivalence of the placed netlist with the rtl
-equiv: $(FLOW_BUILD)/place.odb
-	$(EQUIV_SCRIPT) $(FLOW_BUILD)/place.v $(BUILD)/equiv/place $(BUILD)/synth/stages
+# equivalence of the placed netlist with the rtl, in two proofs: synthesis to placement, rtl to synthesis
+equiv-layout: $(FLOW_BUILD)/place.odb
+	$(EQUIV_NETLISTS) $(BUILD)/synth/tsu.v $(FLOW_BUILD)/place.v $(BUILD)/equiv/place
+
+equiv-rtl: $(BUILD)/synth/tsu.v
+	$(EQUIV_SCRIPT) $(BUILD)/synth/tsu.v $(BUILD)/equiv/synth $(BUILD)/synth/stages
+
+equiv: equiv-layout equiv-rtl
 
 # sign-off's early checks on the placed design, and its function checks
 early: $(FLOW_BUILD)/place.odb
-	$(SIGNOFF) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(FLOW_BUILD)/place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # generated bench cases must match their generator
 cases:
@@ -103,7 +110,7 @@ cases:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code -- tests/cases
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv early
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout early four-state four-state-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)

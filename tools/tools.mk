@@ -8,3 +8,4 @@ SIM_CMD = poppy sim
 EQUIV_SCRIPT = tools/equiv.sh
 COUNT_CMD = gatesyn tools/count_units.tcl
 GDS_CMD = laypnr -exit tools/gds.tcl
+EQUIV_NETLISTS = tools/equiv_netlists.sh
