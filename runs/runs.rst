@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run below was made from a clean build of the commit named. Slack is the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 33 ps of setup uncertainty, clocks ideal before the tree.
+Cells exclude taps and macros; area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+   * - R01
+     - 8cc8749 with SETUP_CYCLES = 4
+     - placement
+     - +49.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 67,888
+     - 10,406
+   * - R02
+     - 79d1237
+     - placement
+     - +39.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 64,447
+     - 9,983
+   * - R03
+     - bef9bdd
+     - GDS and sign-off
+     - +32.5
+     - 0
+     - -31.4 (shift)
+     - 0
+     - 0 router, 188 deck (M6.W.2)
+     - 76,489
+     - 11,006
+
+Records
+-------
+
+* ``r01_first_synthesis.rst``: the first synthesis and placement, the count
+  of each unit and the choice of SETUP_CYCLES.
+* ``r02_placement.rst``: the placed design at SETUP_CYCLES = 6, its timing,
+  the scoreboard loop and the floorplan checks.
+* ``r03_first_full_pass.rst``: the first pass to GDS and the first whole
+  sign-off run, its failures and their fixes.
