@@ -23,7 +23,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: all synth floorplan place cts route final picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
+.PHONY: all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -76,9 +76,19 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
 # the final database is the routed one until an eco stage follows it
 final: $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb tools/gds.tcl
+	cp $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def
 	cp $(FLOW_BUILD)/route.v $(FLOW_BUILD)/final.v
 	GDS_DB=$(FLOW_BUILD)/route.odb GDS_OUT=$(FLOW_BUILD)/final.gds $(GDS_CMD) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+
+# hand-off views, one corner a session so each timing model has its own delays
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/tsu_fast.lib
+$(VIEWS)/tsu_fast.lib: $(FLOW_BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	FLOW_CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS) $(PNR_CMD) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || (tail -20 $(VIEWS)/slow.log; exit 1)
+	FLOW_CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS) $(PNR_CMD) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || (tail -20 $(VIEWS)/fast.log; exit 1)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/tsu.gds
 
 picture: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
