@@ -76,7 +76,7 @@ module tsu_warp_lane
   end
 
   // slot and quadrant of every stage
-  logic [6:0] address [S_DONE+1];
+  logic [S_DONE:0][6:0] address;
 
   assign address[0] = {wreq_slot, wreq_quad};
 
