@@ -73,13 +73,15 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.sum $(FLOW_BUILD)/cts.odb
 	FLOW_CORNERS="slow fast" $(PNR_CMD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 || (tail -30 $(FLOW_BUILD)/route.log; exit 1)
 	@cat $(FLOW_BUILD)/route_wns.rpt $(FLOW_BUILD)/route_hold.rpt
 
-# the final database is the routed one until an eco stage follows it
+# the final database: the routed one after the eco stage
 final: $(FLOW_BUILD)/final.gds
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb tools/gds.tcl
-	cp $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.odb
-	cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def
-	cp $(FLOW_BUILD)/route.v $(FLOW_BUILD)/final.v
-	GDS_DB=$(FLOW_BUILD)/route.odb GDS_OUT=$(FLOW_BUILD)/final.gds $(GDS_CMD) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum flow/eco.tcl
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sum $(FLOW_BUILD)/route.odb
+	FLOW_CORNERS="slow fast" $(PNR_CMD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/eco.log; exit 1)
+	@cat $(FLOW_BUILD)/eco_wns.rpt $(FLOW_BUILD)/eco_hold.rpt
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb tools/gds.tcl
+	GDS_DB=$(FLOW_BUILD)/final.odb GDS_OUT=$(FLOW_BUILD)/final.gds $(GDS_CMD) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 
 # hand-off views, one corner a session so each timing model has its own delays
 VIEWS := $(BUILD)/views
