@@ -991,8 +991,33 @@ Layers and power
 ================
 
 Signals use M1 to M7. The router is given M2 to M7, so M1 stays inside the
-cells. M8 and M9 carry the power mesh, joined to the M1 and M2 rails by via stacks through
-power stripes on M5.
+cells. M8 and M9 carry the power mesh, joined to the M1 and M2 rails by via
+stacks through power stripes on M5.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along every row
+     - 0.018, 0.54
+   * - M5
+     - VDD and VSS pairs, 0.6 apart, in the open part of each M7 period
+     - 0.12, 4.8
+   * - M8
+     - VDD and VSS pairs
+     - 0.6, 4.8
+   * - M9
+     - VDD and VSS pairs, the block's supply pins
+     - 1.6, 9.6
+
+Each macro gets M5 pairs of its own over its M4 supply straps, joined to M4
+below and to M8 above, placed from the macro's edge so that they also stand
+in the open part of the M7 periods. The M8 straps are no wider than 0.64 um,
+because every M5-to-M8 stack leaves an M6 pad as tall as the strap, and M6
+allows no shape taller than 0.64 um.
 
 The GPU top keeps a third of the M7 tracks for its own buses. In the block
 this is a set of vertical routing-blockage bands on M7, one third of each
