@@ -23,7 +23,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
+.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -100,6 +100,12 @@ loop-slack: $(FLOW_BUILD)/place.odb
 	LOOP_DB=$(FLOW_BUILD)/place.odb LOOP_REPORT=$(FLOW_BUILD)/loop_place.rpt $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_place.log; exit 1)
 	@grep loop_slack_ps $(FLOW_BUILD)/loop_place.rpt
 
+# the scoreboard loop on the final layout at SS, with its extracted parasitics; zero or better is required
+loop-slack-final: $(VIEWS)/tsu_fast.lib
+	LOOP_DB=$(FLOW_BUILD)/final.odb LOOP_SPEF=$(CURDIR)/$(VIEWS)/tsu.spef LOOP_REPORT=$(FLOW_BUILD)/loop_final.rpt LOOP_REQUIRE_MET=1 \
+	  $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_final.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_final.log; exit 1)
+	@grep loop_slack_ps $(FLOW_BUILD)/loop_final.rpt
+
 # equivalence of the placed netlist with the rtl, in two proofs: synthesis to placement, rtl to synthesis
 equiv-layout: $(FLOW_BUILD)/place.odb
 	$(EQUIV_NETLISTS) $(BUILD)/synth/tsu.v $(FLOW_BUILD)/place.v $(BUILD)/equiv/place
@@ -121,6 +127,16 @@ cases:
 	python3 model/test_model.py
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code -- tests/cases
+
+# the whole sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks
+signoff: final views
+	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/tsu || true
+	$(MAKE) signoff-scripts
+	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
+
+signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final
+	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
+	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 
 ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout early four-state four-state-bad
 

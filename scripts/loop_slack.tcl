@@ -3,9 +3,14 @@
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(LOOP_DB)
+set routed [expr {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
-if {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(LOOP_SPEF)
 } else {
   estimate_parasitics -placement
