@@ -6,6 +6,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
 # floorplan
+# the outline was derived from the synthesized area at 53% and 1.4:1 and is frozen with the rtl
+set frozen_core {189.756 135.540}
 set utilization 0.53
 set aspect 1.4
 set core_margin 1.08

@@ -30,9 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline at the starting utilization, 1.4:1, or the frozen outline if one is given
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
+if {[info exists frozen_core] && [llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
 } else {
   set core_target [expr {($cell_area + $macro_area) / $utilization}]
   set core_height [expr {sqrt($core_target / $aspect)}]
