@@ -120,7 +120,7 @@ early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # generated bench cases must match their generator
 cases:
@@ -137,6 +137,7 @@ signoff: final views
 signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
+	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
 ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout early four-state four-state-bad
 
