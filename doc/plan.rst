@@ -153,7 +153,10 @@ The warp lane holds x, y and z for the 13 stages that 1/w' takes (1,248
 flops), and each of the scoreboard's 256 state flops carries its own merge
 and decoded write. The clock tree and hold repair add to the placed count:
 the scan chains, stitched by location, join neighbouring flops whose short
-shift paths need a hold buffer at the fast corner.
+shift paths need a hold buffer at the fast corner. The signed-off layout
+(run R04) holds 77,252 cells: 60,171 from synthesis, about 1,500 clock
+buffers, about 10,000 hold buffers (5,300 of them on scan paths) and the
+rest repair and port buffers.
 
 Pipeline and latency
 ====================
@@ -745,6 +748,9 @@ The two domains meet only in the configuration handshake:
   sees the request low.
 * The bridge also synchronizes the raw rst_n pin into pclk and keeps a sticky
   flag per transfer.
+* The bridge also holds an open level from the start of a transfer until its
+  completing edge. The core keeps the vertex and triangle ports closed after
+  a configuration write until this level, synchronized in two flops, falls.
 
 Every path between the domains ends in a synchronizer's first stage or is
 held stable by the handshake. These paths carry no setup check against the
@@ -752,6 +758,32 @@ other clock. Each is bounded by a maximum delay of 1,111 ps, the shorter of
 the two periods, in both directions and without a hold check, which keeps a
 qualified bus well inside the two-stage delay of its qualifier. The reset
 pins rst_n and presetn get the same bound.
+
+Clock tree
+----------
+
+The clk pin stands on the south edge at 57% of its width, below the warp
+lane, so the tree's root lies near the middle of the sinks. The tree is
+built on M5 wires, whose resistance is a third of the platform's default
+clock estimate, with its skew bounded to 25 ps so that the registers at the
+ports stay within the 30 ps of the mean arrival that the port budgets allow.
+Clock gates sit one level up in their branches, and the builder balances the
+gated branches against the free ones. Each SRAM clock pin has a leaf buffer
+of its own in the same tree as the registers.
+
+.. list-table:: Clock tree at sign-off (run R04)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Latency (mean, at the registers)
+     - 258 ps
+   * - Skew
+     - 18 ps
+   * - Slew at register clock pins, TT
+     - 24.5 ps
+   * - Skew at the port registers
+     - 9.8 ps
 
 Resets
 ======

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run below was made from a clean build of the commit named. Slack is the slow corner (SS, 0.63 V, 100 C)
+Every run below was made from a clean build of the commit named. Slack before
+R03 is placement with ideal clocks; from R03 on it is the sign-off command's, with
+extracted parasitics at every corner. Slack is the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 33 ps of setup uncertainty, clocks ideal before the tree.
 Cells exclude taps and macros; area is the placed standard-cell area.
 
@@ -48,6 +50,16 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0 router, 188 deck (M6.W.2)
      - 76,489
      - 11,006
+   * - R04
+     - 9d06851
+     - SIGNOFF PASS
+     - +28.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 77,252
+     - 11,095
 
 Records
 -------
@@ -58,3 +70,5 @@ Records
   the scoreboard loop and the floorplan checks.
 * ``r03_first_full_pass.rst``: the first pass to GDS and the first whole
   sign-off run, its failures and their fixes.
+* ``r04_signoff_pass.rst``: the layout that passes sign-off, with the project's
+  own checks.

@@ -8,36 +8,43 @@ to signed 16.8 screen coordinates, culls, and sends one FP32 plane set per
 covered quadrant to the rasterizer. It is a flat ASAP7 hard macro at 900 MHz
 with seven SRAM macros, configured over APB.
 
-![Placed layout, run R02](runs/images/r02_place.png)
+![Routed layout, run R04](runs/images/r04_final.png)
 
-The picture shows the placed block of run R02: the vertex buffer at the west
+The picture shows the routed block of run R04: the vertex buffer at the west
 edge, the two warped-vertex stores in one column at the north edge, the
-plane-set buffer in the north-east corner, and the M7 bands kept for the GPU
-top.
+plane-set buffer in the north-east corner with the plane-set bus crossing it
+on M6 to the east pins, and the M7 bands kept for the GPU top.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and the flow through
-placement are in place (runs R01 and R02); the clock tree, routing, GDS, the
-hand-off views and the full sign-off run are the next work. Open items stand
-in `signoff/pending`.
+The layout of commit 9d06851 passes the sign-off command (`SIGNOFF PASS`,
+run R04), and the project's own checks pass on it. The RTL and the outline
+are frozen (RTL as of 93fa462, outline in commit c77638c). Two items stay
+open in `signoff/pending`: the equivalence tool's proof of the synthesized
+netlist against the RTL ends inconclusive (the layout-to-synthesis proof
+passes, and so does the sign-off command's own RTL comparison), and the
+placed count is above the planned size.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,111 ps | +39.0 ps WNS at placement, ideal clocks | R02, 79d1237 |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +261.5 ps at placement | R02, 79d1237 |
-| Placed cells | about 50,000 | 64,447 (SETUP_CYCLES = 6, nearest in range) | R02, 79d1237 |
-| Starting utilization, outline 1.4:1 | 53% | 52.79%, core 190.512 x 136.080 um | R02, 79d1237 |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | bench workload run, 79d1237 |
-| Hold at SS and FF | ≥ 0 | not yet timed (no clock tree) | |
-| SLVT share | ≤ 32% | 0% at placement (LVT only) | R02 |
-| Static IR drop per rail | ≤ 3% | not yet measured | |
-| M7 tracks left to the top | one third | 33.35% of the die width in bands | R02 |
-| Sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; mutants, layout and timing checks open | |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +28.3 ps setup slack | R04, 9d06851 |
+| Hold at SS and FF, both modes | ≥ 0 | +4.7 ps | R04 |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +254.6 ps on the extracted layout | R04 |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R04 (bench workload) |
+| Placed cells | about 50,000 | 77,252 (60,171 synthesized; SETUP_CYCLES = 6, nearest in range) | R04 |
+| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R04 |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R04 |
+| SLVT share | ≤ 32% | 0% | R04 |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R04 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R04 |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R04 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R04 |
 
 The planned size of 50,000 placed cells is not reachable with the sizing
-parameter: SETUP_CYCLES moves only plane setup, and 6, the value nearest the
-target, gives 64,447 (record R01). The design is neither padded nor cut.
+parameter: SETUP_CYCLES moves only plane setup, 6 is the value nearest the
+target (64,447 placed before the clock tree, record R01), and the clock tree
+and hold repair add about 12,000 more. The design is neither padded nor cut.
+Flat timing across a hierarchy does not apply: the block has one level.
 
 ## Layout
 
@@ -62,7 +69,9 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed DEF |
+| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the placed netlist with the synthesized one, sign-off's early checks on the placed DEF, and the four-state reset check |
+| `make signoff` | every stage to GDS and the hand-off views, the sign-off command and the project's own checks |
+| `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make count` | cells of each unit |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
