@@ -23,6 +23,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# the shift mode's own hold paths (scan ports to the chain ends) are repaired under its constraints
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports {rst_n presetn}]
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# every port gets its own buffer, so no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_
 global_route -congestion_report_file $build/route_congestion.rpt
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
