@@ -41,6 +41,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 8
+unset_registers: chosen_after_reset
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'pclk']
