@@ -1,12 +1,19 @@
 R04: sign-off pass
 ==================
 
-The layout of commit 9d06851 gave SIGNOFF PASS: 28 checks passed, and
+The layout built from commit 9d06851 gave SIGNOFF PASS: 28 checks passed, and
 frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, faults and
 record were not applicable. It differs from R03 by the fixes that R03's
 failures called for (record R03), the warp lane's packed stage addresses,
 and the ECO stage that repairs the slew of the scan-enable tree on the routed
-database.
+database. Four flow files of that build (placement, clock tree, routing and
+power grid) were still uncommitted then; they were committed unchanged as
+89c138b.
+
+``make signoff`` then ran from a clean checkout of commit 1388206 (run R05,
+20.6 minutes): it rebuilt every stage to GDS and the views, and gave SIGNOFF
+PASS with 29 checks passed, the record check among them, and every figure
+equal to R04's. The project's own checks passed there too.
 
 .. code-block:: text
 

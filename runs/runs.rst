@@ -51,7 +51,17 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 76,489
      - 11,006
    * - R04
-     - 9d06851
+     - 9d06851 with the flow files of 89c138b
+     - SIGNOFF PASS
+     - +28.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 77,252
+     - 11,095
+   * - R05
+     - 1388206, clean checkout, ``make signoff``
      - SIGNOFF PASS
      - +28.3
      - 0
@@ -71,4 +81,4 @@ Records
 * ``r03_first_full_pass.rst``: the first pass to GDS and the first whole
   sign-off run, its failures and their fixes.
 * ``r04_signoff_pass.rst``: the layout that passes sign-off, with the project's
-  own checks.
+  own checks, and its rebuild from a clean checkout by ``make signoff`` (R05).

@@ -10,15 +10,16 @@ with seven SRAM macros, configured over APB.
 
 ![Routed layout, run R04](runs/images/r04_final.png)
 
-The picture shows the routed block of run R04: the vertex buffer at the west
+The picture shows the routed block of runs R04 and R05: the vertex buffer at the west
 edge, the two warped-vertex stores in one column at the north edge, the
 plane-set buffer in the north-east corner with the plane-set bus crossing it
 on M6 to the east pins, and the M7 bands kept for the GPU top.
 
 ## Status
 
-The layout of commit 9d06851 passes the sign-off command (`SIGNOFF PASS`,
-run R04), and the project's own checks pass on it. The RTL and the outline
+`make signoff` from a clean checkout of commit 1388206 rebuilds the block to
+GDS and gives `SIGNOFF PASS` (run R05, equal to run R04), and the project's
+own checks pass on it. The RTL and the outline
 are frozen (RTL as of 93fa462, outline in commit c77638c). Two items stay
 open in `signoff/pending`: the equivalence tool's proof of the synthesized
 netlist against the RTL ends inconclusive (the layout-to-synthesis proof
@@ -27,18 +28,18 @@ placed count is above the planned size.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +28.3 ps setup slack | R04, 9d06851 |
-| Hold at SS and FF, both modes | ≥ 0 | +4.7 ps | R04 |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +254.6 ps on the extracted layout | R04 |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R04 (bench workload) |
-| Placed cells | about 50,000 | 77,252 (60,171 synthesized; SETUP_CYCLES = 6, nearest in range) | R04 |
-| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R04 |
-| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R04 |
-| SLVT share | ≤ 32% | 0% | R04 |
-| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R04 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R04 |
-| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R04 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R04 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +28.3 ps setup slack | R05, 1388206 |
+| Hold at SS and FF, both modes | ≥ 0 | +4.7 ps | R05 |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +254.6 ps on the extracted layout | R05 |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R05 (bench workload) |
+| Placed cells | about 50,000 | 77,252 (60,171 synthesized; SETUP_CYCLES = 6, nearest in range) | R05 |
+| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R05 |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R05 |
+| SLVT share | ≤ 32% | 0% | R05 |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R05 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R05 |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R05, 1388206 |
 
 The planned size of 50,000 placed cells is not reachable with the sizing
 parameter: SETUP_CYCLES moves only plane setup, 6 is the value nearest the
