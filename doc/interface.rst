@@ -650,7 +650,7 @@ normally.
 Timing at the ports
 ===================
 
-Every port is constrained with a BUFx2_ASAP7_75t_R cell as its driver and a
+Every port is constrained with a BUFx2_ASAP7_75t_L cell as its driver and a
 load of 3 fF.
 
 A budget is the share of the clock period outside the block, counted from
@@ -687,6 +687,10 @@ budget before the next edge.
      - async
      -
      -
+   * - scan_in, scan_out (chains 0 to 14 on clk, chain 15 on pclk)
+     - clk, pclk
+     - 500 ps
+     - 500 ps
    * - scan_mode (0), scan_en (0)
      - static
      -
@@ -698,13 +702,13 @@ budget before the next edge.
    * - Ports
      - Input delay
      - Output delay
-   * - scan_in, scan_en
+   * - scan_in
      - 3 ns
      -
    * - scan_out
      -
      - 3 ns
-   * - scan_mode (1), rst_n (1), presetn (1)
+   * - scan_mode (1), scan_en (1), rst_n (1), presetn (1)
      - static
      -
    * - every other port
