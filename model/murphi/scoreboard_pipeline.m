@@ -15,7 +15,7 @@ const
   PSB_DEPTH: 1;
   PROGRESS_LIMIT: 4;
 
-  -- rule variants and planted faults, all false for the contract
+  -- rule variants and planted faults, all false for the specified rules
   MARKED_TRIANGLE: false;
   SINGLE_CLASS_BIT: false;
   NO_ALMOST_FULL: false;

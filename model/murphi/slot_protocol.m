@@ -11,7 +11,7 @@ const
   LOOKAHEAD: 2;
   PSB_DEPTH: 1;
 
-  -- rule variants, all false for the contract
+  -- rule variants, all false for the specified rules
   MARKED_TRIANGLE: false;
   SINGLE_CLASS_BIT: false;
   RASTER_WAITS_FOR_CONFIG: false;
