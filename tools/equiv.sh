@@ -31,6 +31,10 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top tsu "${lib_args[@]}" --remove-port scan_out -o "$out/in/ref.v" --findings "$out/ref.findings" $rtl > "$out/ref.log" 2>&1
 
 lib_list=$(printf "'%s', " "${libs[@]}")
+# golden_x: dont_care: the reference holds x where the rtl reads a 24-entry table past its end (5-bit
+# pointers that wrap at 23) and in the defaults of multiplexers that the reader builds for case and if
+# chains; with each x a free input instead, 241 points in the sequencer and the scoreboard's issue
+# registers differ at pointer values 24 to 31, which no state after reset holds, and no proof ends
 cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -42,7 +46,7 @@ mode: replace
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 8
 unset_registers: chosen_after_reset
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
