@@ -23,7 +23,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 
-.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl early function cases ci clean FORCE
+.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -113,6 +113,13 @@ equiv-layout: $(FLOW_BUILD)/place.odb
 equiv-rtl: $(BUILD)/synth/tsu.v
 	$(EQUIV_SCRIPT) $(BUILD)/synth/tsu.v $(BUILD)/equiv/synth $(BUILD)/synth/stages
 
+# the rtl job refuses a synthesized netlist with one output inverted: only "not equivalent" (exit 1) counts
+equiv-rtl-bad: $(BUILD)/synth/tsu.v
+	@mkdir -p $(BUILD)/equiv
+	python3 scripts/netlist_bad.py $(BUILD)/synth/tsu.v $(BUILD)/equiv/synth_bad.v vtx_ready
+	@status=0; $(EQUIV_SCRIPT) $(BUILD)/equiv/synth_bad.v $(BUILD)/equiv/synth_bad $(BUILD)/synth/stages || status=$$?; \
+	if [ $$status = 1 ]; then echo "PASS the changed netlist is not equivalent"; else echo "FAIL the changed netlist gave exit $$status"; exit 1; fi
+
 equiv: equiv-layout equiv-rtl
 
 # sign-off's early checks on the placed design, and its function checks
@@ -139,7 +146,7 @@ signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-st
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout early four-state four-state-bad
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)

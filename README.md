@@ -20,11 +20,11 @@ on M6 to the east pins, and the M7 bands kept for the GPU top.
 `make signoff` from a clean checkout of commit 1388206 rebuilds the block to
 GDS and gives `SIGNOFF PASS` (run R05, equal to run R04), and the project's
 own checks pass on it. The RTL and the outline
-are frozen (RTL as of 93fa462, outline in commit c77638c). Two items stay
-open in `signoff/pending`: the equivalence tool's proof of the synthesized
-netlist against the RTL ends inconclusive (the layout-to-synthesis proof
-passes, and so does the sign-off command's own RTL comparison), and the
-placed count is above the planned size.
+are frozen (RTL as of 93fa462, outline in commit c77638c). The equivalence
+tool proves the synthesized netlist equal to the RTL, with x in the RTL taken
+as don't-care, and the placed netlist equal to the synthesized one; both
+proofs run in continuous integration. One item stays open in
+`signoff/pending`: the placed count is above the planned size.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,7 +70,7 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the placed netlist with the synthesized one, sign-off's early checks on the placed DEF, and the four-state reset check |
+| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check |
 | `make signoff` | every stage to GDS and the hand-off views, the sign-off command and the project's own checks |
 | `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
