@@ -34,7 +34,7 @@ $(STAMPS)/%.sum: FORCE
 
 $(STAMPS)/synth.sum: rtl/files.f $(RTL) constraints/tsu_func.sdc tools/synth.tcl tools/tools.mk
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
-$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 
 # synthesis
 synth: $(BUILD)/synth/tsu.v
@@ -59,7 +59,7 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.odb
 	@cat $(FLOW_BUILD)/place_wns.rpt $(FLOW_BUILD)/place_tns.rpt
 
 # clock tree and routing, at the slow and fast corners
-$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl constraints/tsu_shift.sdc
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/tsu_shift.sdc
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum flow/route.tcl
 
 cts: $(FLOW_BUILD)/cts.odb

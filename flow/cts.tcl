@@ -15,6 +15,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
 
+# scan chains ordered by clock leaf, so that shift steps need no hold buffers
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

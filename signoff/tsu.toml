@@ -31,7 +31,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are put in after the floorplan and stitched after global placement"
+reason = "scan flops and their chains are put in after the floorplan, stitched after global placement and ordered by clock leaf after the clock tree"
 
 [power]
 workload = "test=workload"

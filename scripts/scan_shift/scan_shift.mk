@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_NETLIST ?= $(BUILD)/flow/final.v
-SCAN_SHIFT_CHAINS ?= $(BUILD)/flow/scan_chains.txt
+SCAN_SHIFT_CHAINS ?= $(BUILD)/flow/scan_chains_cts.txt
 SCAN_SHIFT_BROKEN ?= 3
 CELL_MODELS_CMD ?= tools/cell_models.sh
 SCAN_SIM_CMD ?= tools/scan_sim.sh
