@@ -22,6 +22,8 @@ include scripts/four_state/four_state.mk
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
@@ -137,7 +139,7 @@ cases:
 
 # the whole sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks
 signoff: final views
-	$(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/tsu || true
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || true
 	$(MAKE) signoff-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
 

@@ -911,8 +911,15 @@ Every flop is a mux-D scan flop with an inverting output (SDFH, QN only), so
 the chains invert between cells. There are 16 chains. Fifteen run on clk and
 are balanced by length. The sixteenth holds the pclk flops and is shorter.
 Chains are stitched after placement by location, and chain k runs from
-scan_in[k] to scan_out[k], with the pclk chain as chain 15. No chain ends on the first stage of a
-synchronizer, to avoid a metastable value at a scan output.
+scan_in[k] to scan_out[k], with the pclk chain as chain 15. Once the clock
+tree is built, each chain is ordered anew by clock leaf, before hold repair:
+it keeps its flops, its first flop and its ports, the flops of one leaf net
+follow each other, leaves come in the order in which the chain first meets
+them, and the flops of a leaf keep their order. A shift step between two
+flops of one leaf shares the whole clock path, so the reconvergence credit
+takes back the derate and the step meets hold without a buffer. No chain ends
+on the first stage of a synchronizer, to avoid a metastable value at a scan
+output.
 
 scan_mode is static in test. It selects the raw reset pins in place of the
 reset synchronizers' outputs, so the reset is controllable from the pins.

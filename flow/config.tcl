@@ -43,6 +43,10 @@ set cts_max_skew 25
 set cts_max_sink_slew 55
 set clock_wire_layer M5
 set hold_margin 2
+# input ports: the gap between the reference registers of the flow and of sign-off, in ps
+set port_hold_guard 6
+# setup slack that the eco's hold buffers leave in hand, in ps
+set eco_setup_margin 30
 
 # routing
 set global_route_adjustment 0.25

@@ -1,4 +1,5 @@
-# eco on the routed database: slew repair of the nets that case analysis hides from the stage repairs
+# eco on the routed database: slew repair of the nets that case analysis hides from the stage repairs,
+# and hold repair of the input ports with a guard band
 
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -19,6 +20,16 @@ remove_fillers
 global_route -start_incremental
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 repair_design
+
+# port hold with a guard band: sign-off takes each corner's budgets from a reference register of its own,
+# which can sit a few ps from the one that this two-corner session picks, so input ports are held here to
+# minimum delays $port_hold_guard ps below their budgets of 0
+set clk_inputs [get_ports {vtx_valid vtx_slot[*] vtx_pos[*] tri_valid tri_slot0[*] tri_slot1[*] tri_slot2[*] tri_tag[*] tri_cull[*] ret_ready ps_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_guard}] $clk_inputs
+set_input_delay {*}[at_mean_arrival pclk] -min [expr {-$port_hold_guard}] $pclk_inputs
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
