@@ -25,7 +25,7 @@ SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
+.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -112,6 +112,10 @@ loop-slack-final: $(VIEWS)/tsu_fast.lib
 equiv-layout: $(FLOW_BUILD)/place.odb
 	$(EQUIV_NETLISTS) $(BUILD)/synth/tsu.v $(FLOW_BUILD)/place.v $(BUILD)/equiv/place
 
+# the routed netlist after the eco stage, against the synthesized one
+equiv-final: $(FLOW_BUILD)/final.odb
+	$(EQUIV_NETLISTS) $(BUILD)/synth/tsu.v $(FLOW_BUILD)/final.v $(BUILD)/equiv/final
+
 equiv-rtl: $(BUILD)/synth/tsu.v
 	$(EQUIV_SCRIPT) $(BUILD)/synth/tsu.v $(BUILD)/equiv/synth $(BUILD)/synth/stages
 
@@ -143,7 +147,7 @@ signoff: final views
 	$(MAKE) signoff-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
 
-signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final
+signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl

@@ -151,12 +151,17 @@ cycles).
 
 The warp lane holds x, y and z for the 13 stages that 1/w' takes (1,248
 flops), and each of the scoreboard's 256 state flops carries its own merge
-and decoded write. The clock tree and hold repair add to the placed count:
-the scan chains, stitched by location, join neighbouring flops whose short
-shift paths need a hold buffer at the fast corner. The signed-off layout
-(run R04) holds 77,252 cells: 60,171 from synthesis, about 1,500 clock
-buffers, about 10,000 hold buffers (5,300 of them on scan paths) and the
-rest repair and port buffers.
+and decoded write. The clock tree and hold repair add to the placed count.
+Chains stitched by location alone joined neighbouring flops on different
+clock leaves, whose shift steps needed a hold buffer at the fast corner: that
+layout (run R04) held 77,252 cells, 11,254 of them hold buffers and 6,670 of
+those in front of scan inputs. With the chains ordered by clock leaf after
+the tree (Design for test), the signed-off layout (runs R07 and R08) holds
+72,561 cells: 60,171 from synthesis, 1,535 clock buffers, 6,506 hold buffers
+(1,207 of them in front of scan inputs) and the rest repair and port
+buffers. Of the 3,103 ends that the remaining hold buffers feed, 1,568 are
+data inputs of warp-lane and plane-set-buffer registers, 976 scan inputs and
+450 logic gates.
 
 Pipeline and latency
 ====================
@@ -771,19 +776,19 @@ Clock gates sit one level up in their branches, and the builder balances the
 gated branches against the free ones. Each SRAM clock pin has a leaf buffer
 of its own in the same tree as the registers.
 
-.. list-table:: Clock tree at sign-off (run R04)
+.. list-table:: Clock tree at sign-off (run R07)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Latency (mean, at the registers)
-     - 258 ps
+   * - Latency (mean, at the registers, SS)
+     - 261 ps
    * - Skew
-     - 18 ps
+     - 19 ps
    * - Slew at register clock pins, TT
-     - 24.5 ps
-   * - Skew at the port registers
-     - 9.8 ps
+     - 24.1 ps
+   * - Skew at the port registers, SS and TT
+     - 11.8 ps and 8.3 ps
 
 Resets
 ======

@@ -78,4 +78,4 @@ register by register, but its proof of the synthesized netlist against the
 RTL ended inconclusive in every job tried (replace with and without the
 reset named, reset, settled, paired registers), in up to 50 minutes. The
 sign-off command's own rtl check passed; 726 of its 38,037 compare points
-rest on 20,000 random cycles, all in plane setup's shared multipliers.
+rest on 20,000 random cycles, all in plane setup's shared multipliers. The proof against the RTL was reached later (record R06).

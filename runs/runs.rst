@@ -70,6 +70,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 77,252
      - 11,095
+   * - R06
+     - 920820c, clean checkout, ``make signoff``
+     - SIGNOFF FAIL (hold, record)
+     - +34.0
+     - 0
+     - -0.9 (func, FF, scan_in[14])
+     - 0
+     - 0
+     - 72,520
+     - 10,714
+   * - R07
+     - c81d551, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS, figures recorded
+     - +34.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 72,561
+     - 10,718
+   * - R08
+     - 1daaa86, clean checkout, ``make signoff``
+     - SIGNOFF PASS
+     - +34.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 72,561
+     - 10,718
 
 Records
 -------
@@ -82,3 +112,6 @@ Records
   sign-off run, its failures and their fixes.
 * ``r04_signoff_pass.rst``: the layout that passes sign-off, with the project's
   own checks, and its rebuild from a clean checkout by ``make signoff`` (R05).
+* ``r06_scan_order.rst``: the chains ordered by clock leaf after the tree
+  (R06), the port-hold guard band of the ECO stage (R07, R08), and the
+  equivalence proof of the synthesized netlist against the RTL.
