@@ -5,7 +5,10 @@ import os
 import random
 import sys
 
-from fp32 import from_float, to_float, NAN, POS_INF, NEG_INF, POS_ZERO, NEG_ZERO
+from fp32 import (
+    from_float, to_float, unpack, fmul, fadd, recip, fix,
+    NAN, POS_INF, NEG_INF, POS_ZERO, NEG_ZERO, NORMAL,
+)
 from tsu_model import (
     run, quad_address, warp, unpack_wvs, COUNTER_NAMES, N_SLOTS,
     WORD_A, WORD_B, WORD_SCALE_X, WORD_SCALE_Y, WORD_OFFSET_X, WORD_OFFSET_Y,
@@ -362,6 +365,16 @@ def area_tie(words):
     return rest == 1 << (shift - 1) and kept % 2 == 0
 
 
+def mul_tie(a, b):
+    """a·b is below 2 before normalizing and lies halfway above an even FP32 value, so it rounds down."""
+    kind_a, _, mantissa_a, _ = unpack(a)
+    kind_b, _, mantissa_b, _ = unpack(b)
+    if kind_a != NORMAL or kind_b != NORMAL:
+        return False
+    product = mantissa_a * mantissa_b
+    return product.bit_length() == 47 and product & 0xFFFFFF == 1 << 22
+
+
 def errors():
     case = Case("errors", 404)
     case.lens()
@@ -432,6 +445,27 @@ def errors():
     for slot, (x, w) in ((25, (50.0, 1.0)), (29, (0.3, 1e-5)), (30, (39.7, 1.0)), (31, (40.9, 1.0))):
         case.vertex(slot, x, -0.2, 0.5, w)
         case.triangle([23, slot, 24])
+
+    # y·(1/w') halfway above an even FP32 value, where rounding up instead would move sy
+    coefficients = case_coefficients(case, 1)
+    a, b, _, scale_y, _, offset_y = coefficients
+    slots = [25, 29]
+    while slots:
+        w = case.rng.uniform(0.6, 1.8)
+        y = -1.5 * 2.0 ** case.rng.randrange(3, 6)
+        position = tuple(from_float(value) for value in (0.3 * w, y, 0.5 * w, w))
+        x, y, _, w = position
+        iw = recip(fadd(fadd(w, fmul(a, x)), fmul(b, y)))
+        kept = fmul(y, iw)
+        sy = fix(fadd(fmul(kept, scale_y), offset_y))
+        sy_up = fix(fadd(fmul(kept + 1, scale_y), offset_y))
+        vertex = unpack_wvs(warp(position, coefficients))
+        if vertex["flag_w"] or vertex["flag_nf"] or vertex["flag_range"] or sy_up[1]:
+            continue
+        if mul_tie(y, iw) and sy_up != sy:
+            slot = slots.pop(0)
+            case.vertex(slot, *(to_float(value) for value in position))
+            case.triangle([23, slot, 24])
 
     # counters, cleared, then counting again
     case.read_counters()
@@ -532,6 +566,22 @@ def interlock():
                 case.triangle(pick(), cull, same_cycle=True)
                 continue
         case.triangle(pick(), cull)
+
+    # slot 15 rewritten right after a second triangle has asked for its warp in quadrant 1
+    case.wait()
+    for slot in (20, 21):
+        case.clip_vertex(slot, *region_point(rng, 1))
+    case.triangle([20, 21, 20])
+    for delay in range(32):
+        case.wait()
+        case.clip_vertex(15, *region_point(rng, 1))
+        case.triangle([20, 21, 15])
+        # writes to spare slots move the second request across the first warp's time in the lane
+        for index in range(delay):
+            case.clip_vertex(22 + index % 8, *region_point(rng, 0), at_once=True)
+        case.triangle([15, 21, 20], cull=3)
+        case.clip_vertex(15, *region_point(rng, 1), at_once=True)
+        case.triangle([20, 21, 15])
 
     case.read_counters()
     return case
