@@ -737,7 +737,12 @@ Clocks
      - 10 ns
 
 The clock uncertainty is 33 ps for setup and 10 ps for hold, with 5% OCV.
-Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. Port budgets
+count from the mean clock arrival at the registers, taken at each corner
+from the register nearest that corner's mean. The layout's ECO stage repairs
+input-port hold against minimum delays 6 ps below the budgets, keeping 30 ps
+of setup slack, because the flow holds both corners in one session and takes
+its reference from a register that can sit a few ps away at FF.
 
 The two domains meet only in the configuration handshake:
 
