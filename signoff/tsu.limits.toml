@@ -71,3 +71,9 @@ max = 6
 figure = "strip_rate_share"
 value = "bench_strip_rate * bench_setup_cycles"
 min = 0.9
+
+# outline frozen with the rtl: 1.4:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26426
+max = 26427
