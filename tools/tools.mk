@@ -1,6 +1,7 @@
 # tool commands of the flow; everything that names a tool stays in this folder
 
 SYNTH_CMD = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+export PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
 PNR_CMD = laypnr -exit
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 EQUIV_CMD = eqcheck
