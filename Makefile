@@ -25,7 +25,7 @@ SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
+.PHONY: hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -35,7 +35,7 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/synth.sum: rtl/files.f $(RTL) constraints/tsu_func.sdc tools/synth.tcl tools/tools.mk
-$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl tools/pnr_hooks.tcl
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
 
 # synthesis
@@ -61,7 +61,7 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.sum $(FLOW_BUILD)/floorplan.odb
 	@cat $(FLOW_BUILD)/place_wns.rpt $(FLOW_BUILD)/place_tns.rpt
 
 # clock tree and routing, at the slow and fast corners
-$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/tsu_shift.sdc
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock.tcl flow/scan_lib.tcl flow/scan_restitch.tcl constraints/tsu_shift.sdc
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum flow/route.tcl
 
 cts: $(FLOW_BUILD)/cts.odb
@@ -164,3 +164,8 @@ count:
 	@mkdir -p $(BUILD)/count
 	$(COUNT_CMD) rtl/files.f constraints/tsu_func.sdc $(BUILD)/count > $(BUILD)/count/count.log 2>&1 || (tail -20 $(BUILD)/count/count.log; exit 1)
 	python3 scripts/unit_counts.py $(BUILD)/count/cell_usage_by_unit.txt
+
+# hold cells of the final layout by unit and path class
+hold-table: $(FLOW_BUILD)/final.odb
+	HOLD_DB=$(FLOW_BUILD)/final.odb HOLD_CENSUS=$(FLOW_BUILD)/hold_census.tsv $(PNR_CMD) scripts/hold_census.tcl > $(FLOW_BUILD)/hold_census.log 2>&1 || (tail -20 $(FLOW_BUILD)/hold_census.log; exit 1)
+	python3 scripts/hold_table.py $(FLOW_BUILD)/hold_census.tsv

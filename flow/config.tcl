@@ -42,7 +42,13 @@ set place_seed 7
 set cts_max_skew 25
 set cts_max_sink_slew 55
 set clock_wire_layer M5
+# sram clock pins run ahead of the registers by this much at FF, in ps, for the macros' 50 ps of hold
+set macro_clock_lead 40
+
+# hold repair
 set hold_margin 2
+# the kit's hold cells in rvt: one gives three to four times the delay of an lvt buffer at FF
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # input ports: the gap between the reference registers of the flow and of sign-off, in ps
 set port_hold_guard 6
 # setup slack that the eco's hold buffers leave in hand, in ps

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/macro_clock.tcl
 
 # scan chains ordered by clock leaf, so that shift steps need no hold buffers
 source $::env(FLOW_DIR)/scan_restitch.tcl
@@ -25,13 +26,13 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # the shift mode's own hold paths (scan ports to the chain ends) are repaired under its constraints
 read_sdc $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {rst_n presetn}]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -28,7 +28,7 @@ set clk_inputs [get_ports {vtx_valid vtx_slot[*] vtx_pos[*] tri_valid tri_slot0[
 set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_guard}] $clk_inputs
 set_input_delay {*}[at_mean_arrival pclk] -min [expr {-$port_hold_guard}] $pclk_inputs
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 detailed_placement
 global_route -end_incremental

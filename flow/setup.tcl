@@ -45,5 +45,21 @@ foreach corner $corners {
   }
 }
 
-# rvt stays for the clock gate of the wrapper; slvt is kept for the scoreboard loop and late repairs
+# logic, setup repair and the tree take lvt alone; rvt stays for the clock gate of the wrapper
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# options of the router's own for hold repair, from its hook file when there is one
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# hold repair with the hold cells alone, which the other steps never use
+proc repair_hold {args} {
+  set buffers [get_lib_cells {*/BUFx*_ASAP7_75t_L}]
+  set_dont_use $buffers
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args {*}$::hold_repair_options
+  set_dont_use $::hold_cells
+  unset_dont_use $buffers
+}
