@@ -18,7 +18,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 remove_fillers
 global_route -start_incremental
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_extracted $build/route.spef
 repair_design
 
 # port hold with a guard band: sign-off takes each corner's budgets from a reference register of its own,
@@ -46,7 +46,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_extracted $build/final.spef
 report_worst_slack -max > $build/eco_wns.rpt
 report_worst_slack -min > $build/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/eco_electrical.rpt

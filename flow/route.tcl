@@ -33,7 +33,7 @@ write_db $build/route.odb
 write_def $build/route.def
 write_verilog $build/route.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_extracted $build/route.spef
 report_worst_slack -max > $build/route_wns.rpt
 report_worst_slack -min > $build/route_hold.rpt
 foreach corner $corners {

@@ -63,3 +63,16 @@ proc repair_hold {args} {
   set_dont_use $::hold_cells
   unset_dont_use $buffers
 }
+
+# extracted parasitics reach the timer through a spef file, read once for each corner
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
