@@ -25,7 +25,7 @@ SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
+.PHONY: hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture floorplan-picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -97,6 +97,12 @@ $(VIEWS)/tsu_fast.lib: $(FLOW_BUILD)/final.gds flow/views.tcl
 picture: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 	cd $(FLOW_BUILD) && PICTURE_DEF=place.def PICTURE_PNG=place.png $(VIEW_CMD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1
+
+# the floorplan of the final layout, drawn from the def that the eco stage writes beside final.odb
+floorplan-picture: $(FLOW_BUILD)/floorplan.png
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/final.def scripts/floorplan_picture.py scripts/check_floorplan.py rtl/tsu.sv
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOW_BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --rtl rtl/tsu.sv \
+	  --out $@ > $(FLOW_BUILD)/floorplan_picture.log 2>&1 || (cat $(FLOW_BUILD)/floorplan_picture.log; exit 1)
 
 loop-slack: $(FLOW_BUILD)/place.odb
 	LOOP_DB=$(FLOW_BUILD)/place.odb LOOP_REPORT=$(FLOW_BUILD)/loop_place.rpt $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_place.log; exit 1)
