@@ -26,6 +26,7 @@ package tsu_tb_pkg;
   localparam int N_WORDS = 26;
   localparam int SPEC_N_TRI = 24;
   localparam int SPEC_LOOKAHEAD = 12;
+  localparam int SPEC_PSB_PLACES = 66;
 
   // FP32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;

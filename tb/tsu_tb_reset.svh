@@ -286,6 +286,60 @@
     apb_check(ADDR_LENS_CX, center, 1'b0);
   endtask
 
+  // ps_ready held low until the plane-set buffer is full, with a configuration write waiting on it
+  task automatic write_behind_full_buffer();
+    logic [31:0] read_data;
+    bit          finished;
+    bit          error;
+    bit          done;
+    bit          overlapped;
+    bit          write_done;
+    int          credits_start;
+    int          credits_seen;
+    int          quiet;
+    int          places;
+    logic [15:0] last_tag;
+
+    apb_write(ADDR_CONTROL, 32'h1, 1'b0);
+    ps_block = 1'b1;
+    write_done = 1'b0;
+    credits_start = ret_total;
+    fork
+      run_case("strip", finished);
+      begin
+        wait (ret_total > credits_start);
+        quiet = 0;
+        while (quiet < 400) begin
+          credits_seen = ret_total;
+          @(negedge clk);
+          quiet = ret_total == credits_seen ? quiet + 1 : 0;
+        end
+        // no plane set has left, so the credited triangles' plane sets lead the expected queue
+        last_tag = ret_memory[ret_total - credits_start - 1][15:0];
+        places = 0;
+        foreach (expected_ps[i]) if (expected_ps[i][351:336] == last_tag) places = i + 1;
+        $display("plane-set buffer full with %0d plane sets after %0d credits", places, ret_total - credits_start);
+        if (places != SPEC_PSB_PLACES) begin
+          fail($sformatf("%0d credits and %0d plane sets with ps_ready low, expected %0d plane sets, one per place of the plane-set buffer",
+                         ret_total - credits_start, places, SPEC_PSB_PLACES));
+        end
+        fork
+          begin
+            apb_access(1'b1, word_address(0), shadow[0], read_data, error, done, overlapped);
+            write_done = 1'b1;
+            if (!done || error) fail($sformatf("write behind the full plane-set buffer: done %0d pslverr %0d", done, error));
+          end
+          begin
+            repeat (300) @(negedge clk);
+            if (write_done) fail("configuration write completed while the plane-set buffer was full");
+            ps_block = 1'b0;
+          end
+        join
+      end
+    join
+    if (!finished) fail("case strip behind the full plane-set buffer did not finish");
+  endtask
+
   task automatic test_apb_reset();
     bit finished;
 
@@ -303,5 +357,6 @@
     for (int drain = 0; drain < 2; drain++) begin
       for (int k = 1; k <= 16; k++) apb_reset_in_transfer(k, drain == 1);
     end
+    write_behind_full_buffer();
     check_words("after APB resets");
   endtask
