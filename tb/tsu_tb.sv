@@ -314,6 +314,22 @@ module tsu_tb;
   always @(negedge rst_n) core_resets++;
   always @(posedge rst_n) core_reset_tail = $realtime + 4.0 * pclk_period_ns + 4.0 * period_ns;
 
+  // low periods of rst_n after power-up
+  real reset_fall [$];
+  real reset_rise [$];
+
+  always @(rst_n) begin
+    if (rst_n === 1'b0) reset_fall.push_back($realtime);
+    else if (reset_fall.size() > reset_rise.size()) reset_rise.push_back($realtime);
+  end
+
+  function automatic bit core_reset_between(real from, real to);
+    foreach (reset_fall[i]) begin
+      if (reset_fall[i] <= to && (i >= reset_rise.size() || reset_rise[i] >= from)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // port driver; it rests at a falling clk edge between transfers
   real port_at = -1.0;
   bit  abort_case = 1'b0;
@@ -532,6 +548,15 @@ module tsu_tb;
 
     if (done && !write && !relax_reads && !overlapped && apb_answer_cycles > 24) begin
       fail($sformatf("read of %h took %0d pclk cycles", address, apb_answer_cycles));
+    end
+    if (done && !write && !overlapped && apb_answer_cycles < 8) begin
+      fail($sformatf("read of %h completed after %0d pclk cycles, before the 7th edge after its setup phase", address, apb_answer_cycles));
+    end
+    // the capture edge is four pclk edges before completion, and the three edges before it follow the start
+    if (done && core_reset_between(apb_answer_end - 7.0 * pclk_period_ns, apb_answer_end - 4.0 * pclk_period_ns)
+        && (!error || read_data != 0)) begin
+      fail($sformatf("transfer to %h (write %0d) completed at %0.3f ns with pslverr %0d and data %h, though rst_n was low before its capture",
+                     address, write, apb_answer_end, error, read_data));
     end
     k = word_index(address);
     if (write && k >= 0) begin

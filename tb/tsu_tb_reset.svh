@@ -318,7 +318,7 @@
         last_tag = ret_memory[ret_total - credits_start - 1][15:0];
         places = 0;
         foreach (expected_ps[i]) if (expected_ps[i][351:336] == last_tag) places = i + 1;
-        $display("plane-set buffer full with %0d plane sets after %0d credits", places, ret_total - credits_start);
+        $display("credits stopped with ps_ready low: %0d credits, %0d plane sets held", ret_total - credits_start, places);
         if (places != SPEC_PSB_PLACES) begin
           fail($sformatf("%0d credits and %0d plane sets with ps_ready low, expected %0d plane sets, one per place of the plane-set buffer",
                          ret_total - credits_start, places, SPEC_PSB_PLACES));
