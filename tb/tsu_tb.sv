@@ -236,6 +236,7 @@ module tsu_tb;
   longint       latency_max = 0;
   int           latency_count = 0;
   int           occupancy_max = 0;
+  int           latency_of [logic [15:0]];
   int           core_low_edges = 0;
 
   function automatic string plane_set_text(logic [383:0] value);
@@ -267,6 +268,7 @@ module tsu_tb;
         latency_sum += latency;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
+        latency_of[ret_tag] = int'(latency);
       end
       if (capture) begin
         captured_ret.push_back(ret_tag);
@@ -817,6 +819,7 @@ module tsu_tb;
   `include "tsu_tb_apply.svh"
   `include "tsu_tb_reset.svh"
   `include "tsu_tb_registers.svh"
+  `include "tsu_tb_reuse.svh"
 
   // run selection
   initial begin
@@ -839,7 +842,11 @@ module tsu_tb;
 
     case (test)
       "workload":  test_workload();
-      "basic", "cross", "errors", "interlock", "config", "strip": test_case(test);
+      "basic", "cross", "errors", "config", "strip": test_case(test);
+      "interlock": begin
+        test_case(test);
+        test_reuse();
+      end
       "apply":     test_apply();
       "reset":     test_core_reset();
       "apbreset":  test_apb_reset();
