@@ -84,3 +84,75 @@ reason = "held by the bridge from before the request rises until the core has an
 scheme = "qualified"
 from = ["u_config.xfer_rdata", "u_config.xfer_error"]
 reason = "held by the core from before the acknowledge rises until the request falls; the bridge captures them once its synchronized acknowledge is seen"
+
+# the design review's high findings put back into the rtl, each caught by the run the review names
+[[fault]]
+name = "r1_write_sees_own_triangle"
+patch = "tests/faults/r1_write_sees_own_triangle.patch"
+fails = "bench:run/test=interlock,seed=4,stall=20"
+
+[[fault]]
+name = "r2_one_request_per_cycle"
+patch = "tests/faults/r2_one_request_per_cycle.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "r2_no_almost_full"
+patch = "tests/faults/r2_no_almost_full.patch"
+fails = "bench:run/test=cross,seed=2,stall=25"
+
+[[fault]]
+name = "r3_wneg_not_culled"
+patch = "tests/faults/r3_wneg_not_culled.patch"
+fails = "bench:run/test=errors,seed=3,stall=10,gap=20"
+
+[[fault]]
+name = "r4_word_gate_without_reset"
+patch = "tests/faults/r4_word_gate_without_reset.patch"
+command = "make four-state"
+says = "FAIL core reset alone"
+
+[[fault]]
+name = "r4_slot_gate_without_reset"
+patch = "tests/faults/r4_slot_gate_without_reset.patch"
+fails = "bench:run/test=reset,seed=7"
+
+[[fault]]
+name = "r5_start_before_ack_low"
+patch = "tests/faults/r5_start_before_ack_low.patch"
+fails = "bench:run/test=apbreset,seed=8"
+
+[[fault]]
+name = "r6_ports_open_during_write"
+patch = "tests/faults/r6_ports_open_during_write.patch"
+fails = "bench:run/test=apply,seed=6"
+
+[[fault]]
+name = "s1_marked_triangle"
+patch = "tests/faults/s1_marked_triangle.patch"
+fails = "bench:run/test=interlock,seed=4,stall=20"
+
+[[fault]]
+name = "s2_single_class_bit"
+patch = "tests/faults/s2_single_class_bit.patch"
+fails = "bench:run/test=interlock,seed=4,stall=20"
+
+[[fault]]
+name = "s3_read_cleared_no_watch"
+patch = "tests/faults/s3_read_cleared_no_watch.patch"
+fails = "bench:run/test=reset,seed=7"
+
+[[fault]]
+name = "s3_no_reset_watch"
+patch = "tests/faults/s3_no_reset_watch.patch"
+fails = "bench:run/test=reset,seed=7"
+
+[[fault]]
+name = "s3_watch_ends_at_capture"
+patch = "tests/faults/s3_watch_ends_at_capture.patch"
+fails = "bench:run/test=reset,seed=7"
+
+[[fault]]
+name = "s4_no_psb_reservation"
+patch = "tests/faults/s4_no_psb_reservation.patch"
+fails = "bench:run/test=apbreset,seed=8"
