@@ -9,6 +9,10 @@ come from a second review of the revised ordering rules, and each of them is
 settled in the TSU specification or in the interface specification. No
 target was relaxed.
 
+Every high finding is also put back into a copy of the RTL as a planted
+fault (``tests/faults/``), and the faults check of the sign-off
+configuration requires the run or simulation named below to fail on it.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -49,7 +53,9 @@ target was relaxed.
        in every quadrant and coordinates within 16.8. An emission that still
        breaks this is culled and counted as an input error.
      - Testbench run errors (precondition kept and broken, counters
-       checked).
+       checked). The planted fault lets an emission with w' not positive
+       through. The part of the triangle that is lost is upstream's to
+       keep by clipping, so no fault in the block can show it.
    * - R4
      - Synchronous resets behind clock gates that open only on valid or
        write enable. During rst_n the gates stay closed, so loaded bits,
@@ -60,7 +66,11 @@ target was relaxed.
        The minimum reset length counts the gate's latch cycle.
      - Four-state simulation (no control output unknown after reset).
        Testbench run reset (core reset in mid-traffic, then reuse of old
-       slots).
+       slots). Planted faults: configuration words (four-state simulation)
+       and loaded bits (run reset) gated without the reset. The
+       scoreboard's state gate without the reset shows at no pin, because
+       a landing write empties its slot's four entries before any request
+       can read them (TSU testbench, Known weaknesses).
    * - R5
      - An APB write waits for the drain while ps_ready is low, and presetn
        pulses. The next write loads the bridge's holding registers, and the
@@ -160,7 +170,14 @@ target was relaxed.
        cycles after capturing the answer and ends the transfer with PSLVERR
        if a core reset was seen at any time during it.
      - Testbench run reset (core reset, alone and with an APB reset, in
-       each cycle of an APB transfer).
+       each cycle of an APB transfer, PSLVERR required inside the
+       interface's window). The planted fault takes out both parts of the
+       fix, because either part alone keeps corrupted data from
+       completing without PSLVERR. A bridge without the three-cycle wait, or
+       one that stops watching at the capture, fails the run on its own and
+       is planted too. A read-data register cleared by the core
+       reset shows at no pin while the bridge waits, since the read then
+       ends with PSLVERR and data 0 in both cases.
    * - S4
      - With ps_ready held low, the PSB fills, plane setup stops, credits stop,
        slots stay held and a configuration write waits forever. If the
@@ -172,6 +189,8 @@ target was relaxed.
        interface requires that ps_ready never waits for a credit, a
        configuration write or an APB transfer.
      - Testbench run apbreset (configuration write with ps_ready and
-       ret_ready held low, completing after they rise). Murphi slot protocol
-       model (the variant in which the rasterizer waits for a configuration
-       write must fail).
+       ret_ready held low, completing after they rise, and a configuration
+       write behind a full plane-set buffer of exactly 66 plane sets).
+       Murphi slot protocol model (the variant in which the rasterizer waits
+       for a configuration write must fail). The rasterizer's part is a
+       rule of the interface, which no fault in the block can show.
