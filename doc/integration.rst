@@ -1,0 +1,656 @@
+===============
+TSU integration
+===============
+
+The TSU is delivered to the GPU top as one flat ASAP7 hard macro named
+``tsu``, with its seven SRAM macros inside. The geometry pipeline connects
+on the west edge, the rasterizer on the east edge, and APB, clocks, resets
+and scan on the south edge. The top routes its own buses across the block in
+the M7 bands and feeds the block from M9. The ports, their protocol and the
+register map are specified in the TSU interface specification, and the
+floorplan, power grid and clock tree are derived in the TSU specification.
+
+Figures read from a layout are marked with the run that built it. The
+current figures are from run R08 (commit 1daaa86), and they are kept in the
+tables marked R08 so that they can be renewed when the block is rebuilt.
+
+Outline
+=======
+
+The die is a rectangle with its origin at the lower left corner. Every
+coordinate in this document is in um from that origin. The core is inset by
+four rows (1.08 um) on every side. The outline is frozen with the RTL.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 191.916 x 137.700 um, from (0, 0) to (191.916, 137.700)
+   * - Core
+     - 189.756 x 135.540 um, from (1.080, 1.080) to (190.836, 136.620)
+   * - Rows
+     - 502 rows of site asap7sc7p5t, 0.270 um high, sites of 0.054 um
+   * - Signal layers
+     - M1 to M7 (the router uses M2 to M7)
+   * - Supply layers
+     - M8 and M9, pins on M9
+
+The routed layout of run R08 has exactly this die area (DIEAREA in its DEF),
+and its LEF abstract has the same origin and size (FOREIGN tsu 0 0, SIZE
+191.916 BY 137.7).
+
+Pins
+====
+
+Every signal pin lies on the die edge, on the layer of its edge. Spans run
+from south to north on the west and east edges and from west to east on the
+south edge, and the groups below follow each other in that direction.
+Positions are pin centres along the edge. The pins stand on the layer's
+routing tracks, so neighbours are one of two track multiples apart, and the
+table gives the mean pitch over each span. The north edge has no pins.
+
+.. list-table:: Pin edges (run R08)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Pin shape (um, along x by y)
+   * - west (x = 0)
+     - M4
+     - 188
+     - y = 3.276 to 82.092, below the vertex buffer
+     - 0.384 or 0.432, mean 0.421
+     - 0.084 x 0.024
+   * - east (x = 191.916)
+     - M6
+     - 386
+     - y = 43.152 to 135.504, in front of the plane-set buffer
+     - 0.192 or 0.256, mean 0.240
+     - 0.070 x 0.032
+   * - south (y = 0)
+     - M5
+     - 119
+     - x = 9.804 to 182.124
+     - 1.440 or 1.488, mean 1.460
+     - 0.024 x 0.084
+
+.. list-table:: Pin order (run R08)
+   :header-rows: 1
+
+   * - Edge
+     - Group, in order from the start of the span
+     - From (um)
+     - To (um)
+     - Bit order
+   * - west
+     - vtx_pos
+     - 3.276
+     - 56.796
+     - 127 first
+   * - west
+     - vtx_slot, vtx_ready, vtx_valid
+     - 57.228
+     - 59.724
+     - 4 first
+   * - west
+     - ret_tag, ret_ready, ret_valid
+     - 60.156
+     - 67.308
+     - 15 first
+   * - west
+     - tri_cull, tri_tag, tri_slot2, tri_slot1, tri_slot0, tri_ready,
+       tri_valid
+     - 67.740
+     - 82.092
+     - highest bit first
+   * - east
+     - ps_valid, ps_ready
+     - 43.152
+     - 43.408
+     -
+   * - east
+     - ps_data
+     - 43.664
+     - 135.504
+     - 0 first
+   * - south
+     - scan_in
+     - 9.804
+     - 31.692
+     - 0 first
+   * - south
+     - scan_mode, scan_en, rst_n, pclk, presetn, apb_psel, apb_penable,
+       apb_pwrite
+     - 33.180
+     - 43.404
+     -
+   * - south
+     - apb_paddr, apb_pwdata
+     - 44.844
+     - 107.628
+     - 0 first
+   * - south
+     - clk
+     - 109.116
+     - 109.116
+     -
+   * - south
+     - apb_prdata, apb_pready, apb_pslverr
+     - 110.556
+     - 158.748
+     - 0 first
+   * - south
+     - scan_out
+     - 160.188
+     - 182.124
+     - 0 first
+
+The 693 signal pins and the two supply pins make the 695 ports of the LEF
+abstract and the GDS.
+
+M7 bands
+========
+
+The top keeps a third of the M7 tracks over the block for its own buses. The
+block holds a routing blockage on M7 in each band, so no M7 shape of the
+block lies inside one, and the LEF abstract leaves the bands open. M7 runs
+vertically, and each band spans the full height of the die.
+
+.. list-table:: M7 bands
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - First band
+     - x = 2.5 to 4.1 um
+   * - Band k (k = 0 to 39)
+     - x = 2.5 + 4.8·k to 4.1 + 4.8·k um, y = 0 to 137.7 um
+   * - Last band
+     - x = 189.7 to 191.3 um
+   * - Period and width
+     - 4.8 um (75 M7 tracks) and 1.6 um (25 tracks)
+   * - M7 tracks
+     - x = 0.016 + 0.064·n um, n = 0 to 2,998
+   * - Tracks in band k
+     - n = 39 + 75·k to 63 + 75·k
+   * - Share left to the top
+     - 40 bands, 64.0 um of 191.916 um (33.35%), 1,000 of 2,999 tracks
+
+The settings are ``m7_period``, ``m7_band`` and ``m7_band_start`` in the
+layout configuration, and the first band starts clear of the M5 supply pairs
+at the west edge. The bands hold whole tracks when the block is placed so
+that its track grid coincides with the top's.
+
+On M2 to M9 the abstract's obstructions are the block's own shapes, not a
+blockage of whole layers. The top must keep its routing over the block to
+the M7 bands and to its M9 supply straps, because the block's sign-off
+covers no other wires over it.
+
+Power
+=====
+
+The block has one supply (VDD) and one ground (VSS). Its grid is joined
+from M1 and M2 rails through M5 pairs to horizontal M8 straps and vertical
+M9 straps, and the M9 straps are the block's supply pins. The M8 straps
+stay inside the block and are obstructions in the abstract.
+
+.. list-table:: Supply shapes (run R08)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Shapes
+     - Width (um)
+     - Centres (um)
+     - Extent (um)
+   * - VDD
+     - M9, pins
+     - 20
+     - 1.6
+     - x = 6.28 + 9.6·k, k = 0 to 19
+     - y = 1.071 to 136.629
+   * - VSS
+     - M9, pins
+     - 20
+     - 1.6
+     - x = 3.08 + 9.6·k, k = 0 to 19
+     - y = 1.071 to 136.629
+   * - VDD
+     - M8, inside
+     - 28
+     - 0.6
+     - y = 4.68 + 4.8·k, k = 0 to 27
+     - across the core
+   * - VSS
+     - M8, inside
+     - 28
+     - 0.6
+     - y = 2.28 + 4.8·k, k = 0 to 27
+     - across the core
+
+The top joins each rail on all 20 of its M9 pin shapes, with M9 straps of
+its own laid over them at the same positions and width, so that its M9 mesh
+continues across the block at the 9.6 um pitch. In the abstract, the two
+shapes of each VSS and VDD pair and the 1.6 um between them are covered by
+one M9 obstruction.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% of the supply on each rail
+for the whole chip. Drops of a hierarchy add, so the limit is shared between
+the levels. The block's analysis held every M9 pin shape at the supply along
+its whole length, so its figure is the block's share, and the top's grid
+from its bumps to the M9 shapes may take only the rest.
+
+.. list-table:: IR drop share (run R08, TT, 0.7 V)
+   :header-rows: 1
+
+   * - Rail
+     - Limit, whole chip
+     - Block, measured
+     - Worst point
+     - Left to the top
+   * - VDD
+     - 3% (21.0 mV)
+     - 2.34% (16.4 mV)
+     - VB macro 1, (4.12, 110.592)
+     - 0.66% (4.6 mV)
+   * - VSS
+     - 3% (21.0 mV)
+     - 2.27% (15.9 mV)
+     - VB macro 0, (4.12, 127.584)
+     - 0.73% (5.1 mV)
+
+The drop was computed at the power of the testbench's workload run (the
+strip-ordered mesh of the throughput target, 5,283 ns at clk 1.112 ns and
+pclk 5 ns) on the extracted layout at TT, in the functional mode. The macro
+power is the sum of what the macros' Liberty views give for that activity
+and the power that the specification assigns to each macro.
+
+.. list-table:: Power at which the drop was measured (run R08, TT)
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Specified per macro
+     - From the Liberty view, per macro
+     - Total
+   * - VB (fakeregfile_32x46)
+     - 3
+     - 0.5 mW
+     - 4.97 to 4.98 mW
+     - 16.42 mW
+   * - WVS (fakeregfile_128x64)
+     - 2
+     - 1.2 mW
+     - 4.98 to 4.99 mW
+     - 12.37 mW
+   * - PSB (fakeram7_64x256)
+     - 2
+     - 2.0 mW
+     - 2.56 mW
+     - 9.12 mW
+   * - Macros
+     - 7
+     - 7.90 mW in all
+     - 30.01 mW in all
+     - 37.91 mW
+   * - Standard cells
+     -
+     -
+     -
+     - 7.85 mW
+   * - Block
+     -
+     -
+     -
+     - 45.76 mW
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin (um)
+     - func
+     - shift
+   * - clk
+     - south, x = 109.116
+     - 1,111 ps (900 MHz)
+     - 10 ns (100 MHz)
+   * - pclk
+     - south, x = 37.548
+     - 5 ns (200 MHz), asynchronous to clk
+     - 10 ns (100 MHz)
+
+The two clocks are asynchronous. Every path between them ends in a
+synchronizer or is held stable by the configuration handshake, and the top
+needs no relation between them. The constraints carry 33 ps of setup and
+10 ps of hold uncertainty on each clock.
+
+The insertion delay below counts from the clock pin, driven by a
+BUFx2_ASAP7_75t_L as in the constraints, to the clock pins of the block's
+registers, midway between the early and late arrival with 5% OCV, on the
+extracted layout. Clock gates and the SRAM macros are not among the sinks.
+Skew is the spread of these arrivals, and port skew is the largest distance
+of a port register from the mean.
+
+.. list-table:: Clock tree as built (run R08, functional mode)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - clk insertion delay, mean (12,039 registers)
+     - 260.6 ps
+     - 196.7 ps
+     - 160.5 ps
+   * - clk insertion delay, least and most
+     - 253.6 to 272.4 ps
+     - 190.8 to 205.1 ps
+     - 154.4 to 168.8 ps
+   * - clk skew
+     - 18.8 ps
+     - 14.2 ps
+     - 14.5 ps
+   * - clk port skew (793 port registers)
+     - 11.8 ps
+     - 8.3 ps
+     - 8.3 ps
+   * - pclk insertion delay, mean (129 registers)
+     - 145.3 ps
+     - 105.0 ps
+     - 82.2 ps
+   * - pclk insertion delay, least and most
+     - 144.1 to 147.8 ps
+     - 103.8 to 108.2 ps
+     - 81.0 to 85.1 ps
+   * - pclk skew
+     - 3.8 ps
+     - 4.4 ps
+     - 4.1 ps
+   * - pclk port skew (85 port registers)
+     - 2.5 ps
+     - 3.2 ps
+     - 2.9 ps
+   * - Slew at register clock pins
+     -
+     - 24.1 ps (limit 60 ps)
+     -
+
+The shift mode uses the same tree, so its insertion delay is the same. A top
+that balances its own registers at the ports against the block's must bring
+the clock edge to the clk and pclk pins earlier by the mean insertion delay
+of each corner.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each enters its own
+two-flop synchronizer inside the block, so the top may assert and release
+them asynchronously and need not synchronize them. The two are independent.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time, clocks running
+     - Bound inside the block
+   * - rst_n
+     - clk
+     - 8 clk cycles (8.9 ns)
+     - 1,111 ps from the pin to the synchronizer, no hold check
+   * - presetn
+     - pclk
+     - 4 pclk cycles (20 ns)
+     - 1,111 ps from the pin to the synchronizer, no hold check
+
+The derivation of the lengths is in the TSU specification, and the cycles in
+which the ports open after each reset are in the interface specification
+(section Resets). In scan shift both pins are held high, and scan_mode
+selects the raw pins in place of the synchronizers.
+
+Port budgets
+============
+
+A budget is the top's share of the period at a port. It counts from the
+mean arrival of the clock at the block's port registers at each corner,
+which the constraints take from the register nearest that mean. An input
+may arrive at most the input budget after that edge, and must not change
+before it. An output is valid the output budget before the next edge, and
+holds until that edge. The block was closed with a BUFx2_ASAP7_75t_L driving
+every input and 3 fF on every output, and the top's drivers and loads must
+not be weaker or heavier.
+
+.. list-table:: Port budgets in func (clk 1,111 ps, pclk 5 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - vtx_valid, vtx_slot, vtx_pos, tri_valid, tri_slot0, tri_slot1,
+       tri_slot2, tri_tag, tri_cull / vtx_ready, tri_ready
+     - clk
+     - 445 ps, 0
+     - 445 ps, 0
+   * - ret_ready / ret_valid, ret_tag
+     - clk
+     - 500 ps, 0
+     - 500 ps, 0
+   * - ps_ready / ps_valid, ps_data
+     - clk
+     - 555 ps, 0
+     - 555 ps, 0
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata /
+       apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     - 2.25 ns, 0
+     - 2.25 ns, 0
+   * - scan_in / scan_out, chains 0 to 14
+     - clk
+     - 500 ps, 0
+     - 500 ps, 0
+   * - scan_in / scan_out, chain 15
+     - pclk
+     - 500 ps, 0
+     - 500 ps, 0
+   * - rst_n, presetn
+     - async
+     - section Resets
+     -
+   * - scan_mode, scan_en
+     - static, held at 0
+     -
+     -
+
+In shift, every port has an input and an output budget of 3 ns (minimum 0)
+against the 10 ns clocks.
+
+The block's ready outputs never depend on valid in the same cycle, and the
+top must not make a valid depend on ready. Two rules of the interface bind
+the top beyond timing:
+
+* ps_ready must never wait for a credit (ret_valid or a credit transfer),
+  for a configuration write, or for any APB transfer. A full plane-set
+  buffer stops plane setup, and credits and configuration writes wait for
+  plane setup, so the rasterizer side of the top must raise ps_ready from
+  its own free space alone, or the block and the top can deadlock.
+* ret_ready must never wait for vtx_ready, tri_ready, a configuration write
+  or any APB transfer. A held credit keeps its triangle's slots held, which
+  stops vertex writes to them, new triangles at the limit of 24 and
+  configuration writes.
+
+Scan
+====
+
+Every flop of the block is a mux-D scan flop with an inverting output, on 16
+chains. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 14 are on
+clk and chain 15 holds the pclk flops. Because every stage inverts, a chain
+of odd length gives its scan-in bits back inverted at scan_out.
+
+.. list-table:: Scan chains (run R08)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - scan_out against scan_in
+   * - 0, 2, 5, 7, 10, 12
+     - clk
+     - 802
+     - same polarity
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - clk
+     - 803
+     - inverted
+   * - 15
+     - pclk
+     - 129
+     - inverted
+
+A full load takes 803 shift cycles, for 12,168 flops in all. The order of
+the flops in each chain, from scan_in to scan_out, is written by the clock
+tree stage to ``build/flow/scan_chains_cts.txt`` (one line per flop, chain
+and instance). The scan shift simulation of the routed netlist passes
+through all 16 chains (run R08).
+
+.. list-table:: Test pins in each mode
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - rst_n, presetn
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - functional resets
+     - clk 1,111 ps, pclk 5 ns
+   * - shift
+     - 1
+     - 1
+     - held at 1
+     - clk and pclk 10 ns (100 MHz), from their own pins
+
+scan_en also drives the test enable of every clock gate, so every register
+bank shifts. The constraints define only these two modes, so a capture cycle
+(scan_mode 1, scan_en 0) is not timed by the block's sign-off.
+
+Views
+=====
+
+``make views`` writes the hand-off views into ``build/views/`` from the
+routed layout after its ECO stage. It runs one layout session per corner, so
+that each timing model has the delays of its own corner. The timing models
+are written from the functional constraints with the ``set_driving_cell``
+lines taken out, because a port driver would be counted into every arc of
+the model.
+
+.. list-table:: Hand-off views (``make views``)
+   :header-rows: 1
+
+   * - View
+     - File in build/views
+     - Made by
+     - Corner
+     - Mode
+   * - GDS
+     - tsu.gds
+     - the flow's GDS stream, with the kit's cell layouts. The seven SRAM
+       macros have no layout and are empty cells.
+     -
+     -
+   * - LEF abstract
+     - tsu.lef
+     - write_abstract_lef, after the block's M7 band blockages are removed,
+       so the bands are open
+     -
+     -
+   * - Liberty
+     - tsu_slow.lib (library tsu_slow)
+     - write_timing_model
+     - SS (0.63 V, 100 C)
+     - func
+   * - Liberty
+     - tsu_fast.lib (library tsu_fast)
+     - write_timing_model
+     - FF (0.77 V, 0 C)
+     - func
+   * - Netlist
+     - tsu.v
+     - write_verilog, with the fill, decap and tap cells
+     -
+     -
+   * - SPEF
+     - tsu.spef
+     - extract_parasitics with the platform's rules, which hold one set for
+       every corner
+     - every corner
+     -
+   * - SDC
+     - tsu.sdc
+     - write_sdc of the functional constraints as read in the SS session,
+       without port drivers
+     - SS, whose reference registers it names
+     - func
+   * - Constraints
+     - constraints/tsu_func.sdc and constraints/tsu_shift.sdc (in the
+       repository)
+     - by hand
+     - every corner
+     - func, shift
+
+``make signoff`` checks that the abstract keeps all 40 bands open. The
+netlist instantiates the macros by their masters (fakeregfile_32x46,
+fakeregfile_128x64, fakeram7_64x256), whose LEF and Liberty views are the
+ASAP7 platform's and whose simulation models are in ``tb/models``.
+
+The top times the block by its Liberty models in the functional mode. Scan
+shift is timed on the netlist and SPEF, with the settings of the shift
+constraints. Both constraint files source the sign-off installation's
+``sdc.tcl``, which sets the port references at the mean clock arrival, so
+they are not stand-alone.
+tsu.sdc is stand-alone, but it holds the functional mode only, and there is
+no stand-alone view of the shift constraints.
+
+The timing models of this revision are written after extraction but without
+the extracted parasitics loaded into the timer, so their arcs leave out the
+wires. On the R08 layout the clk insertion delay at SS is 193.5 ps in that
+session, against 260.6 ps at sign-off, and the model's arc from clk to
+ret_valid at the smallest slew and load is 274 ps, against 488 ps when the
+same session reads its SPEF back before writing the model. The reference
+registers that tsu.sdc names are chosen in the same session. Until the views
+are rebuilt with the parasitics loaded, the top must time the block on the
+netlist and SPEF, not on the Liberty models.
+
+Estimates
+=========
+
+The SRAM macros have a typical view only. Every corner takes that view, and
+the constraints derate it by 10% early and late, twice the cell derate. The
+figures that rest on these views are therefore estimates:
+
+* the access arcs of the SRAMs (clock to read data, and the setup and hold
+  of address, data and enables) at SS and FF, and with them the slack of
+  every path that starts or ends at a macro pin and the minimum period of
+  the macros;
+* the power of the macros (table Power at which the drop was measured), and
+  with it the IR drop of both rails and the share left to the top.
+
+No port path passes through a macro, so the port timing of the block does
+not rest on the macro views. Every output comes from a flop, and a search of
+the R08 layout in the functional mode for unconstrained paths from every
+data input to the macro pins, and from the macro outputs to every output,
+found none.
