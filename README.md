@@ -61,7 +61,7 @@ Flat timing across a hierarchy does not apply: the block has one level.
 - `flow/`: floorplan, macros, pins, M7 reservation, power grid, scan and placement scripts.
 - `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
-- `doc/`: the specification, the interface and the design review.
+- `doc/`: the specification, the interface, the integration notes and the design review.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/`: everything that names the synthesis, layout, simulation and
   equivalence tools, with their versions (`tools/README.rst`).
