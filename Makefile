@@ -15,6 +15,7 @@ MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/cell_sample.mk
 include model/murphi/model.mk
 include scripts/four_state/four_state.mk
 -include scripts/scan_shift/scan_shift.mk
@@ -25,7 +26,7 @@ SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture floorplan-picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
+.PHONY: cell-sample hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views picture floorplan-picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
@@ -103,6 +104,13 @@ floorplan-picture: $(FLOW_BUILD)/floorplan.png
 $(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/final.def scripts/floorplan_picture.py scripts/check_floorplan.py rtl/tsu.sv
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOW_BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --rtl rtl/tsu.sv \
 	  --out $@ > $(FLOW_BUILD)/floorplan_picture.log 2>&1 || (cat $(FLOW_BUILD)/floorplan_picture.log; exit 1)
+
+# the kit's hold cells routed beside a control of plain buffers and judged by the router and the kit's deck (outside ci)
+cell-sample:
+	$(call cell_sample,sample,32,$(HOLD_CELLS) $(CONTROL_CELLS),$(HOLD_CELLS))
+	$(call cell_sample,control,160,$(CONTROL_CELLS),)
+	cd $(CELL_SAMPLE)/sample && PICTURE_DEF=route.def PICTURE_PNG=route.png PICTURE_RESOLUTION=0.02 $(VIEW_CMD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1
+	$(CELL_SAMPLE_JUDGE)
 
 loop-slack: $(FLOW_BUILD)/place.odb
 	LOOP_DB=$(FLOW_BUILD)/place.odb LOOP_REPORT=$(FLOW_BUILD)/loop_place.rpt $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_place.log; exit 1)

@@ -58,8 +58,8 @@ Flat timing across a hierarchy does not apply: the block has one level.
 - `model/`: the bit-exact Python reference model, the case generator and the Murphi models.
 - `tests/cases/`: generated bench cases and the floorplan check's bad inputs.
 - `constraints/`: SDC for the functional and scan-shift modes.
-- `flow/`: floorplan, macros, pins, M7 reservation, power grid, scan and placement scripts.
-- `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts).
+- `flow/`: floorplan, macros, pins, M7 reservation, power grid, scan and placement scripts, and the cell sample.
+- `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts, cell samples).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
 - `doc/`: the specification, the interface, the integration notes and the design review.
 - `runs/`: the table of runs and a record of each run that decided something.
@@ -80,6 +80,7 @@ which is the project's sign-off.
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make count` | cells of each unit |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
+| `make cell-sample` | a routed sample of the kit's hold cells beside a control of plain buffers, judged by the router and the kit's DRC deck (outside CI) |
 | `tb/run.sh` | the twelve bench runs in Verilator |
 
 Build results go to `build/`, which may be a link to a folder elsewhere.
