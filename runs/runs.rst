@@ -115,3 +115,6 @@ Records
 * ``r06_scan_order.rst``: the chains ordered by clock leaf after the tree
   (R06), the port-hold guard band of the ECO stage (R07, R08), and the
   equivalence proof of the synthesized netlist against the RTL.
+* ``cell_sample.rst``: a routed sample of the kit's hold cells HB1xp67 to
+  HB4xp67 in RVT and LVT against a control of BUFx2, its pin access and the
+  deck's markers (``make cell-sample``).
