@@ -19,9 +19,8 @@ to the rasterizer, and one retire credit per triangle goes back upstream so
 that its slots can be reused.
 
 The block is one flat ASAP7 hard macro named ``tsu``. It runs at 900 MHz
-(1,111 ps) and holds about 64,000 placed cells (the plan's 50,000 is
-corrected under Size) and seven SRAM macros. The
-warp coefficients, the lens center and the viewport are written over a 32-bit
+(1,111 ps) and holds about 67,000 placed cells (the plan's 50,000 is
+corrected under Size) and seven SRAM macros. The warp coefficients, the lens center and the viewport are written over a 32-bit
 APB port on its own asynchronous clock. The ports and registers are specified
 in the interface specification.
 
@@ -110,7 +109,7 @@ gave 64,282 cells and placement added 3,606 (run R01). ``SETUP_CYCLES`` moves
 plane setup alone: 6 shares three FP multipliers and two adders where 4
 shares four and three, and gives 60,891 synthesized and 64,447 placed cells
 (run R02). No value from 3 to 6 comes near 50,000, so 6, the nearest, is
-built, and the planned size is corrected to about 64,000 placed cells before
+built, and the planned size was corrected to about 64,000 placed cells before
 the clock tree. The design is neither padded nor cut to move it. The
 throughput target follows the parameter (0.9 of one emission every six
 cycles).
@@ -151,17 +150,45 @@ cycles).
 
 The warp lane holds x, y and z for the 13 stages that 1/w' takes (1,248
 flops), and each of the scoreboard's 256 state flops carries its own merge
-and decoded write. The clock tree and hold repair add to the placed count.
-Chains stitched by location alone joined neighbouring flops on different
-clock leaves, whose shift steps needed a hold buffer at the fast corner: that
-layout (run R04) held 77,252 cells, 11,254 of them hold buffers and 6,670 of
-those in front of scan inputs. With the chains ordered by clock leaf after
-the tree (Design for test), the signed-off layout (runs R07 and R08) holds
-72,561 cells: 60,171 from synthesis, 1,535 clock buffers, 6,506 hold buffers
-(1,207 of them in front of scan inputs) and the rest repair and port
-buffers. Of the 3,103 ends that the remaining hold buffers feed, 1,568 are
-data inputs of warp-lane and plane-set-buffer registers, 976 scan inputs and
-450 logic gates.
+and decoded write.
+
+Scan, the clock tree and repair add to the synthesized count. Scan
+substitution swaps each flop for its scan twin and adds no cell. From the
+layouts of runs R08 and R10, the placed size is derived as follows.
+
+.. list-table:: Planned placed size at SETUP_CYCLES = 6
+   :header-rows: 1
+
+   * - Part
+     - Rule
+     - Cells
+   * - Synthesis
+     - the synthesized netlist
+     - 60,171
+   * - Port buffers
+     - one for each port bit
+     - 686
+   * - Clock tree
+     - about one buffer for eight of the 12,175 clock pins
+     - 1,500
+   * - Setup and slew repair
+     - about 6% of the synthesized cells
+     - 3,500
+   * - Hold repair
+     - one hold cell for each input bit, and for the scan and register
+       steps between clock gates under different branches
+     - 700
+   * - Total
+     -
+     - about 66,600
+
+The planned size is therefore about 67,000 placed cells. It holds only with
+the SRAM clocks ahead of the registers and the kit's hold cells (Clock tree,
+Hold repair, Cell use): with the SRAMs clocked with the registers and hold
+repaired with LVT buffers and padding, the layout of run R08 held 72,561
+cells, 6,506 of them hold buffers. The layout of run R10 holds 66,538 cells,
+695 of them hold cells. The 50,000 cells of the original plan remain out of
+reach, since synthesis alone gives 60,171.
 
 Pipeline and latency
 ====================
@@ -776,24 +803,60 @@ The clk pin stands on the south edge at 57% of its width, below the warp
 lane, so the tree's root lies near the middle of the sinks. The tree is
 built on M5 wires, whose resistance is a third of the platform's default
 clock estimate, with its skew bounded to 25 ps so that the registers at the
-ports stay within the 30 ps of the mean arrival that the port budgets allow.
+ports stay well within 5% of the period (55 ps) of the mean arrival, as the
+port budgets require.
 Clock gates sit one level up in their branches, and the builder balances the
-gated branches against the free ones. Each SRAM clock pin has a leaf buffer
-of its own in the same tree as the registers.
+gated branches against the free ones.
 
-.. list-table:: Clock tree at sign-off (run R07)
+Each SRAM clock pin gets a leaf buffer of its own, which the builder pads
+with a chain of small buffers to the registers' latency. The macros ask
+50 ps of hold at every data, address and enable input, and the registers that
+feed them give about 53 ps of clock-to-output and logic at FF, so with equal
+clocks every such input needs hold cells. Once the tree is built, each SRAM
+leaf buffer is therefore fed from higher up its own branch, at the buffer
+output whose fast arrival lies nearest 40 ps ahead of its present input, and
+the padding chain is removed. The SRAM pins then run about 30 ps ahead of the
+registers at FF and about 60 ps at SS. The inputs give up that much setup
+slack, of which they have more than 200 ps at SS, and the read paths gain
+it. The SRAMs are on no port path, so the port skew limit does not apply to
+them.
+
+.. list-table:: Clock tree at sign-off (run R10)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Latency (mean, at the registers, SS)
-     - 261 ps
+     - 258 ps
    * - Skew
-     - 19 ps
+     - 21.5 ps
    * - Slew at register clock pins, TT
-     - 24.1 ps
-   * - Skew at the port registers, SS and TT
-     - 11.8 ps and 8.3 ps
+     - 23.7 ps
+   * - Skew at the port registers, SS, TT and FF
+     - 9.0, 6.6 and 7.0 ps
+
+Hold repair
+-----------
+
+Hold is repaired at SS and FF to a margin of 2 ps, after the tree, after
+global routing and in the ECO stage on the extracted routing. Only the kit's
+hold cells HB1xp67 to HB4xp67 in RVT are used (Cell use), and an end that
+already meets the margin gets no padding. Each of the three causes below was
+read from the FF hold paths of the layout before repair (run record R09
+and R10: hold repair at its causes).
+
+* SRAM inputs miss by up to 33 ps, for the 50 ps of hold that the macros ask.
+  The early SRAM clock removes these.
+* Input ports miss by up to 29 ps. Their minimum delay of 0 counts from a
+  reference register whose clock is taken early, while the capturing
+  register's clock is taken late, so the two derates alone cost about 16 ps
+  at FF. One hold cell per input bit covers it.
+* Register-to-register steps between two clock gates, such as the stages of
+  the warp lane's delay lines and the scan steps between leaves, share only
+  the first levels of the tree. The reconvergence credit then takes back 2
+  to 15 ps of the derates, and about 30 ps of skew and derate at FF stand
+  against 35 ps of clock-to-output. These meet the margin narrowly or miss by
+  up to 15 ps.
 
 Resets
 ======
@@ -1078,8 +1141,56 @@ routes therefore get two thirds of M7.
 
 Static IR drop must be at most 3% of the supply on each rail, with macro
 power of 0.5 mW per VB macro, 1.2 mW per WVS macro and 2.0 mW per PSB macro
-and the cell power from the testbench's workload activity. SLVT cells must
-be at most 32% of all cells. LVT is unrestricted.
+and the cell power from the testbench's workload activity.
+
+Cell use
+========
+
+The limits allow SLVT in at most 32% of the cells and put no bound on LVT
+or RVT. The block is built in LVT, which meets the scoreboard loop at SS, so
+no step spends SLVT leakage, and the kit's RVT hold cells carry hold repair.
+
+.. list-table:: Cells by step
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Step
+     - Cells
+     - Reason
+   * - Synthesis
+     - LVT logic and flops; the RVT clock gate ICGx1 of ``tsu_clock_gate``
+     - LVT fits about 17 logic levels in the period at SS, RVT about 13, and
+       the loop needs the former. The kit's only integrated clock gate is
+       taken in RVT, in the wrapper alone.
+   * - Scan substitution
+     - SDFHx1 to SDFHx3 in LVT for DFFHQNx1 to DFFHQNx3
+     - the scan twins of the flops synthesis uses
+   * - Setup and slew repair
+     - LVT
+     - as synthesis; the loop meets its target without SLVT
+   * - Clock tree
+     - LVT buffers of the BUFx10 family, the RVT clock gates from synthesis
+     - strong buffers for sharp edges on M5 wires
+   * - Hold repair
+     - HB1xp67 to HB4xp67 in RVT, nothing else
+     - 16 to 47 ps each at FF, against 12 ps for an LVT BUFx2 of about the
+       same area, so one cell mends what took three to four. RVT gives the
+       most delay per cell and the least leakage, and hold ends have setup
+       slack to spare.
+
+Every step keeps out the platform's narrow sizes (``*xp*``, ``*x1p*``) and
+DFFHQx4, which has no scan twin, and synthesis also keeps out the
+asynchronous and latch cells. The hold cells are narrow sizes, so before the
+flow was allowed them, 48 copies of each, in RVT and in LVT and in all four
+orientations, were placed and routed with the block's settings beside a
+control of BUFx2 buffers (``make cell-sample``, run record Sample layout of
+the kit's hold cells). The router reached every pin and left no violation,
+and the kit's deck found the same 28 markers in the sample as in the control,
+none of them on or beside a hold cell. HB4xp67's input pin offers three M2
+tracks where the others offer four, which the router met. The deck has no
+rule for the edge where an RVT cell meets an LVT cell, so that edge is not
+checked. On the block (run R10), 630 hold cells routed with no router
+violation, and the sign-off DRC and LVS passed.
 
 Scoreboard loop
 ===============
