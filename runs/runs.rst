@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below was made from a clean build of the commit named. Slack before
+Every run below was made from a clean build of the commit named, R09 and
+R10 in the working checkout. Slack before
 R03 is placement with ideal clocks; from R03 on it is the sign-off command's, with
 extracted parasitics at every corner. Slack is the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 33 ps of setup uncertainty, clocks ideal before the tree.
@@ -100,6 +101,26 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 72,561
      - 10,718
+   * - R09
+     - a393c82, ``make final``, sign-off ``--only timing``
+     - GDS, timing checks pass
+     - +32.3
+     - 0
+     - +1.05
+     - 0
+     - 0 router, deck not run
+     - 66,553
+     - 10,185
+   * - R10
+     - f0a50a4, ``make final``, ``make signoff``
+     - SIGNOFF FAIL (record only: cell area 5% below the record)
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,538
+     - 10,183
 
 Records
 -------
@@ -115,6 +136,10 @@ Records
 * ``r06_scan_order.rst``: the chains ordered by clock leaf after the tree
   (R06), the port-hold guard band of the ECO stage (R07, R08), and the
   equivalence proof of the synthesized netlist against the RTL.
+* ``r09_hold.rst``: hold cells by unit and class in R08, the FF hold paths
+  before repair, the three causes, and the SRAM clocks, hold cells and
+  repair without padding that took the hold cells from 6,506 to 695 (R09,
+  R10).
 * ``cell_sample.rst``: a routed sample of the kit's hold cells HB1xp67 to
   HB4xp67 in RVT and LVT against a control of BUFx2, its pin access and the
   deck's markers (``make cell-sample``).
