@@ -10,3 +10,4 @@ EQUIV_SCRIPT = tools/equiv.sh
 COUNT_CMD = gatesyn tools/count_units.tcl
 GDS_CMD = laypnr -exit tools/gds.tcl
 EQUIV_NETLISTS = tools/equiv_netlists.sh
+READBACK_CMD = openroad -exit -no_init
