@@ -25,13 +25,20 @@ for line in text.splitlines():
 if not rects:
     sys.exit(f"FAIL lef_m7_open: no M7 shapes in {lef_path}")
 
+
+# in nanometres, the database unit, since obstructions may abut a band exactly
+def nm(um):
+    return round(um * 1000)
+
+
 bands = []
-x = start
-while x < width:
-    bands.append((x, min(x + band, width)))
-    x += period
-inside = [rect for rect in rects for low, high in bands if rect[0] < high and low < rect[2]]
-open_share = sum(high - low for low, high in bands) / width
+index = 0
+while nm(start + index * period) < nm(width):
+    low = nm(start + index * period)
+    bands.append((low, min(low + nm(band), nm(width))))
+    index += 1
+inside = [rect for rect in rects if any(nm(rect[0]) < high and low < nm(rect[2]) for low, high in bands)]
+open_share = sum(high - low for low, high in bands) / nm(width)
 figure = f"{len(bands)} bands, {100 * open_share:.2f}% of the width, {len(rects)} M7 shapes"
 if inside:
     print(f"FAIL lef_m7_open {figure}: {len(inside)} M7 shapes inside a band, first at x={inside[0][0]:.3f}")
