@@ -20,6 +20,7 @@ include scripts/cell_sample.mk
 include model/murphi/model.mk
 include scripts/four_state/four_state.mk
 -include scripts/scan_shift/scan_shift.mk
+include scripts/views_readback/readback.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
