@@ -143,3 +143,5 @@ Records
 * ``cell_sample.rst``: a routed sample of the kit's hold cells HB1xp67 to
   HB4xp67 in RVT and LVT against a control of BUFx2, its pin access and the
   deck's markers (``make cell-sample``).
+* ``views_readback.rst``: the hand-off views of R08's layout by mode and
+  corner, read back in fresh sessions and compared with sign-off's figures.

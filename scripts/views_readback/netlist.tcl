@@ -68,7 +68,7 @@ if {$project} {
 }
 read_spef $views/tsu.spef
 
-# every net with a load has parasitics from the file; a full adder's unused carry output drives none
+# every net with a load has parasitics from the file; unused macro read bits and adder carries drive none
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "readback: no count of unannotated drivers in: $annotation"
@@ -112,7 +112,7 @@ if {$mode eq "func"} {
   }
 }
 
-# the means that the file states, against the sign-off helper on this session
+# the means that the file states, against the sign-off command's mean_clock_arrival on this session
 if {!$project} {
   set fh [open $views/tsu_${mode}_$tag.sdc]
   set stated [regexp -all -inline -line {^set (\w+)_mean ([0-9.]+)$} [read $fh]]
