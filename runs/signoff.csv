@@ -5,17 +5,17 @@ tsu,bench_inflight_max,25
 tsu,bench_setup_cycles,6
 tsu,bench_strip_cycles,2462
 tsu,bench_strip_rate,0.1633
-tsu,cell_area_um2,10718.1
+tsu,cell_area_um2,10183.5
 tsu,core_area_um2,25719.5
 tsu,die_area_um2,26426.8
 tsu,excepted_endpoints,340
 tsu,exceptions,16
-tsu,hold_slack_ns,0.006559
+tsu,hold_slack_ns,0.001549
 tsu,max_delays_ns,1.111
 tsu,period_ns,1.111
-tsu,power_mw,45.7573
-tsu,setup_slack_ns,0.034008
+tsu,power_mw,45.4946
+tsu,setup_slack_ns,0.032348
 tsu,strip_rate_share,0.9798
 tsu,synth_cells,60171
 tsu,timed_endpoints,51292
-tsu,wire_length_um,417405
+tsu,wire_length_um,411095
