@@ -33,6 +33,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after the floorplan, stitched after global placement and ordered by clock leaf after the clock tree"
 
+# hand-off views committed at release, rebuilt by make views
+[[rebuilt]]
+committed = "views/tsu.lef"
+built = "build/views/tsu.lef"
+
+[[rebuilt]]
+committed = "views/tsu_func_*.lib"
+built = "build/views/tsu_func_*.lib"
+
 [power]
 workload = "test=workload"
 
