@@ -11,8 +11,9 @@ register map are specified in the TSU interface specification, and the
 floorplan, power grid and clock tree are derived in the TSU specification.
 
 Figures read from a layout are marked with the run that built it. The
-current figures are from run R08 (commit 1daaa86), and they are kept in the
-tables marked R08 so that they can be renewed when the block is rebuilt.
+current figures are from run R11, ``make signoff`` from a clean checkout of
+commit 97128f4. Runs R10 and R12 built the same layout, with the same
+``final.def`` and ``final.gds``, so the tables marked R11 hold for all three.
 
 Outline
 =======
@@ -37,7 +38,7 @@ four rows (1.08 um) on every side. The outline is frozen with the RTL.
    * - Supply layers
      - M8 and M9, pins on M9
 
-The routed layout of run R08 has exactly this die area (DIEAREA in its DEF),
+The routed layout of run R11 has exactly this die area (DIEAREA in its DEF),
 and its LEF abstract has the same origin and size (FOREIGN tsu 0 0, SIZE
 191.916 BY 137.7).
 
@@ -51,7 +52,7 @@ Positions are pin centres along the edge. The pins stand on the layer's
 routing tracks, so neighbours are one of two track multiples apart, and the
 table gives the mean pitch over each span. The north edge has no pins.
 
-.. list-table:: Pin edges (run R08)
+.. list-table:: Pin edges (run R11)
    :header-rows: 1
 
    * - Edge
@@ -79,7 +80,7 @@ table gives the mean pitch over each span. The north edge has no pins.
      - 1.440 or 1.488, mean 1.460
      - 0.024 x 0.084
 
-.. list-table:: Pin order (run R08)
+.. list-table:: Pin order (run R11)
    :header-rows: 1
 
    * - Edge
@@ -186,10 +187,12 @@ layout configuration, and the first band starts clear of the M5 supply pairs
 at the west edge. The bands hold whole tracks when the block is placed so
 that its track grid coincides with the top's.
 
-On M2 to M9 the abstract's obstructions are the block's own shapes, not a
-blockage of whole layers. The top must keep its routing over the block to
-the M7 bands and to its M9 supply straps, because the block's sign-off
-covers no other wires over it.
+The abstract covers each of M1 to M6 with one obstruction over the whole
+die, and M7 with one obstruction in each of the 41 gaps beside and between
+the bands, so below M8 it leaves the top only the tracks inside the bands.
+On M8 and M9 its obstructions are the block's supply straps (section Power).
+The top must keep its routing over the block to the M7 bands and to its M9
+supply straps, because the block's sign-off covers no other wires over it.
 
 Power
 =====
@@ -199,7 +202,7 @@ from M1 and M2 rails through M5 pairs to horizontal M8 straps and vertical
 M9 straps, and the M9 straps are the block's supply pins. The M8 straps
 stay inside the block and are obstructions in the abstract.
 
-.. list-table:: Supply shapes (run R08)
+.. list-table:: Supply shapes (run R11)
    :header-rows: 1
 
    * - Net
@@ -248,7 +251,7 @@ the levels. The block's analysis held every M9 pin shape at the supply along
 its whole length, so its figure is the block's share, and the top's grid
 from its bumps to the M9 shapes may take only the rest.
 
-.. list-table:: IR drop share (run R08, TT, 0.7 V)
+.. list-table:: IR drop share (run R11, TT, 0.7 V)
    :header-rows: 1
 
    * - Rail
@@ -273,7 +276,7 @@ pclk 5 ns) on the extracted layout at TT, in the functional mode. The macro
 power is the sum of what the macros' Liberty views give for that activity
 and the power that the specification assigns to each macro.
 
-.. list-table:: Power at which the drop was measured (run R08, TT)
+.. list-table:: Power at which the drop was measured (run R11, TT)
    :header-rows: 1
 
    * - Part
@@ -305,12 +308,12 @@ and the power that the specification assigns to each macro.
      -
      -
      -
-     - 7.85 mW
+     - 7.58 mW
    * - Block
      -
      -
      -
-     - 45.76 mW
+     - 45.49 mW
 
 Clocks
 ======
@@ -343,7 +346,7 @@ extracted layout. Clock gates and the SRAM macros are not among the sinks.
 Skew is the spread of these arrivals, and port skew is the largest distance
 of a port register from the mean.
 
-.. list-table:: Clock tree as built (run R08, functional mode)
+.. list-table:: Clock tree as built (run R11, functional mode)
    :header-rows: 1
 
    * - Figure
@@ -351,40 +354,40 @@ of a port register from the mean.
      - TT
      - FF
    * - clk insertion delay, mean (12,039 registers)
-     - 260.6 ps
-     - 196.7 ps
-     - 160.5 ps
+     - 257.9 ps
+     - 193.0 ps
+     - 156.5 ps
    * - clk insertion delay, least and most
-     - 253.6 to 272.4 ps
-     - 190.8 to 205.1 ps
-     - 154.4 to 168.8 ps
+     - 247.1 to 268.6 ps
+     - 186.5 to 199.9 ps
+     - 149.5 to 163.5 ps
    * - clk skew
-     - 18.8 ps
-     - 14.2 ps
-     - 14.5 ps
+     - 21.5 ps
+     - 13.4 ps
+     - 14.0 ps
    * - clk port skew (793 port registers)
-     - 11.8 ps
-     - 8.3 ps
-     - 8.3 ps
+     - 9.0 ps
+     - 6.6 ps
+     - 7.0 ps
    * - pclk insertion delay, mean (129 registers)
-     - 145.3 ps
-     - 105.0 ps
-     - 82.2 ps
+     - 145.2 ps
+     - 104.9 ps
+     - 82.1 ps
    * - pclk insertion delay, least and most
-     - 144.1 to 147.8 ps
-     - 103.8 to 108.2 ps
-     - 81.0 to 85.1 ps
+     - 144.2 to 147.5 ps
+     - 103.6 to 108.0 ps
+     - 80.9 to 85.1 ps
    * - pclk skew
-     - 3.8 ps
+     - 3.4 ps
      - 4.4 ps
-     - 4.1 ps
+     - 4.2 ps
    * - pclk port skew (85 port registers)
-     - 2.5 ps
-     - 3.2 ps
+     - 2.3 ps
+     - 3.1 ps
      - 2.9 ps
    * - Slew at register clock pins
      -
-     - 24.1 ps (limit 60 ps)
+     - 23.7 ps (limit 60 ps)
      -
 
 The shift mode uses the same tree, so its insertion delay is the same. A top
@@ -424,8 +427,9 @@ Port budgets
 ============
 
 A budget is the top's share of the period at a port. It counts from the
-mean arrival of the clock at the block's port registers at each corner,
-which the constraints take from the register nearest that mean. An input
+mean arrival of the clock at the block's registers at each corner. The
+project's constraints take that mean from the register nearest it, and the
+hand-off SDC states it as a number (section Views). An input
 may arrive at most the input budget after that edge, and must not change
 before it. An output is valid the output budget before the next edge, and
 holds until that edge. The block was closed with a BUFx2_ASAP7_75t_L driving
@@ -499,7 +503,7 @@ chains. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 14 are on
 clk and chain 15 holds the pclk flops. Because every stage inverts, a chain
 of odd length gives its scan-in bits back inverted at scan_out.
 
-.. list-table:: Scan chains (run R08)
+.. list-table:: Scan chains (run R11)
    :header-rows: 1
 
    * - Chains
@@ -523,7 +527,7 @@ A full load takes 803 shift cycles, for 12,168 flops in all. The order of
 the flops in each chain, from scan_in to scan_out, is written by the clock
 tree stage to ``build/flow/scan_chains_cts.txt`` (one line per flop, chain
 and instance). The scan shift simulation of the routed netlist passes
-through all 16 chains (run R08).
+through all 16 chains (run R11).
 
 .. list-table:: Test pins in each mode
    :header-rows: 1
@@ -552,11 +556,15 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-routed layout after its ECO stage. It runs one layout session per corner, so
-that each timing model has the delays of its own corner. The timing models
-are written from the functional constraints with the ``set_driving_cell``
-lines taken out, because a port driver would be counted into every arc of
-the model.
+routed layout after its ECO stage. It runs four layout sessions, one for
+each mode at SS and at FF. The first session writes the netlist, the SPEF
+and the abstract, and every session reads that SPEF back before it times,
+so the timing models and the clock arrivals stated in the SDC include the
+wires. ``make release-views`` copies the abstract and the two timing models
+into ``views/`` in the repository, each with a first line that marks it as
+generated, and sign-off compares the committed copies with the ones just
+built. The figures in this section are those of the views that the release
+commit's scripts write from this layout.
 
 .. list-table:: Hand-off views (``make views``)
    :header-rows: 1
@@ -573,19 +581,21 @@ the model.
      -
      -
    * - LEF abstract
-     - tsu.lef
-     - write_abstract_lef, after the block's M7 band blockages are removed,
-       so the bands are open
+     - tsu.lef, also in views/
+     - write_abstract_lef, with the M7 band blockages replaced by one
+       obstruction over the die on each of M1 to M6 and one on M7 in each
+       gap between the bands
      -
      -
    * - Liberty
-     - tsu_slow.lib (library tsu_slow)
-     - write_timing_model
+     - tsu_func_ss.lib (library tsu_func_ss), also in views/
+     - write_timing_model with the SPEF read back and propagated clocks,
+       from the functional constraints without their port drivers
      - SS (0.63 V, 100 C)
      - func
    * - Liberty
-     - tsu_fast.lib (library tsu_fast)
-     - write_timing_model
+     - tsu_func_ff.lib (library tsu_func_ff), also in views/
+     - as tsu_func_ss.lib
      - FF (0.77 V, 0 C)
      - func
    * - Netlist
@@ -600,40 +610,73 @@ the model.
      - every corner
      -
    * - SDC
-     - tsu.sdc
-     - write_sdc of the functional constraints as read in the SS session,
-       without port drivers
-     - SS, whose reference registers it names
+     - tsu_func_ss.sdc, tsu_func_ff.sdc
+     - the functional constraints, stand-alone, with the port budgets stated
+       against the clock pins at the corner's mean clock arrival
+     - one file each
      - func
-   * - Constraints
-     - constraints/tsu_func.sdc and constraints/tsu_shift.sdc (in the
-       repository)
-     - by hand
-     - every corner
-     - func, shift
+   * - SDC
+     - tsu_shift_ss.sdc, tsu_shift_ff.sdc
+     - the shift constraints in the same form
+     - one file each
+     - shift
+
+The timing models are written without the ``set_driving_cell`` lines,
+because a driver on clk would count into every arc of the model. The
+hand-off SDC keeps the drivers and loads of the interface, so the top's
+timer applies them at the model's pins. The project's own constraints
+(constraints/tsu_func.sdc and constraints/tsu_shift.sdc) take the port
+reference from a register through the sign-off installation's
+``sdc.tcl`` and are not for the top.
+
+A timing model has no register to serve as a reference, so each hand-off SDC
+states the mean clock arrival of its corner as a number and moves every
+budget by it. An input arrives its budget plus the mean after the edge at
+the clock pin, and an output is due its budget minus the mean before it.
+The file sets propagated clocks, because the means hold only with the
+block's tree propagated. The means are measured on the hand-off SPEF, and
+they lie within 0.9 ps of sign-off's (table Clock tree as built).
+
+.. list-table:: Mean clock arrival stated in the hand-off SDC (layout of R11)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - clk
+     - 257.3 ps
+     - 155.6 ps
+   * - pclk
+     - 145.6 ps
+     - 82.3 ps
+
+The top times the functional mode with the Liberty models, with propagated
+clocks and the hand-off SDC of the same corner (tsu_func_ss.lib with
+tsu_func_ss.sdc, tsu_func_ff.lib with tsu_func_ff.sdc), whose derates apply
+to the model as to any cell. Scan shift is timed on the netlist with its
+SPEF and tsu_shift_ss.sdc or tsu_shift_ff.sdc. For shift, the kit's
+sequential libraries must be read from a run-time copy in which the clock
+gates' arcs lose their when condition (``(ENA) + (!ENA * SE)``). With
+scan_en held at 1, the timer otherwise passes no clock edge through the
+gates, and 18,226 endpoints stay unconstrained at SS. The functional mode
+at SS gives the same figures with the libraries as they are.
+
+Read back in fresh sessions (run record Hand-off views read back, layout of
+R10, R11 and R12), the models give every port's slack within 0.8 ps of the
+netlist with its SPEF under the same SDC, except at tri_valid and ret_ready.
+These two pins drive 55 and 58 um of wire to their first buffers, which the
+model holds as pin capacitance (7.9 and 8.5 fF at FF). There the model reads
+up to 2.3 ps less setup slack and up to 1.8 ps more hold slack than the
+netlist (tri_valid at FF). The models cannot hold the bound of 1,111 ps on
+rst_n and presetn, which ignores clock latency. They write it as a setup arc
+and read 129.7 ps (SS) and 75.4 ps (FF) more slack than the netlist, which
+still leaves over 1,000 ps. Under the hand-off SDC every port meets its
+budget, the least being input hold at FF (+14.8 ps on the netlist).
 
 ``make signoff`` checks that the abstract keeps all 40 bands open. The
 netlist instantiates the macros by their masters (fakeregfile_32x46,
 fakeregfile_128x64, fakeram7_64x256), whose LEF and Liberty views are the
 ASAP7 platform's and whose simulation models are in ``tb/models``.
-
-The top times the block by its Liberty models in the functional mode. Scan
-shift is timed on the netlist and SPEF, with the settings of the shift
-constraints. Both constraint files source the sign-off installation's
-``sdc.tcl``, which sets the port references at the mean clock arrival, so
-they are not stand-alone.
-tsu.sdc is stand-alone, but it holds the functional mode only, and there is
-no stand-alone view of the shift constraints.
-
-The timing models of this revision are written after extraction but without
-the extracted parasitics loaded into the timer, so their arcs leave out the
-wires. On the R08 layout the clk insertion delay at SS is 193.5 ps in that
-session, against 260.6 ps at sign-off, and the model's arc from clk to
-ret_valid at the smallest slew and load is 274 ps, against 488 ps when the
-same session reads its SPEF back before writing the model. The reference
-registers that tsu.sdc names are chosen in the same session. Until the views
-are rebuilt with the parasitics loaded, the top must time the block on the
-netlist and SPEF, not on the Liberty models.
 
 Estimates
 =========
@@ -651,6 +694,6 @@ figures that rest on these views are therefore estimates:
 
 No port path passes through a macro, so the port timing of the block does
 not rest on the macro views. Every output comes from a flop, and a search of
-the R08 layout in the functional mode for unconstrained paths from every
-data input to the macro pins, and from the macro outputs to every output,
-found none.
+this layout's netlist with its SPEF in the functional mode at SS, for
+unconstrained paths from every data input to the macro pins and from the
+macro outputs to every output, found none.
