@@ -1,14 +1,15 @@
-Hand-off views read back
-========================
+Hand-off views read back (layout of R10, R11 and R12)
+=====================================================
 
-The views are of the routed layout of run R08 (commit 1daaa86). It was
-rebuilt from a copy of R08's build with ``make final`` at commit abed14b,
-whose flow files equal 1daaa86's, and the rebuilt ``final.def`` and
-synthesized netlist are byte-equal to R08's. The views were written by
-``make views`` and read back by ``make views-readback`` at commit 0d3a3a2.
-The sign-off figures come from ``signoff run signoff/tsu.toml --only slack
---out build/signoff/slack -j 4`` on the same layout (36 of 36 items passed),
-since no whole sign-off run was made on this build.
+The views are of the routed layout that runs R10, R11 and R12 share. R11
+(a clean checkout of 97128f4) and R12 (a clean checkout of the release
+commit dbbcb4c) rebuilt R10's ``final.def`` and ``final.gds`` byte for byte.
+The views were written by ``make views`` and read back by ``make -j4
+views-readback`` in R10's build at commit ed7fab1, whose flow and view files
+equal dbbcb4c's. The sign-off figures are those of R10's whole sign-off run
+(run record R09 and R10: hold repair at its causes), whose layout figures
+equal R11's. The read-back passed 53 of its 54 checks. The one failure is
+the timing model's setup slack at ``tri_valid`` at FF (section Differences).
 
 Views
 -----
@@ -20,10 +21,13 @@ Views
      - Contents
    * - ``tsu.lef``
      - abstract: 693 signal pins and the supply pins, M1 to M6 closed over
-       the die, M7 closed between the 40 bands of the top
+       the die, M7 closed between the 40 bands of the top; also committed in
+       ``views/``
    * - ``tsu_func_ss.lib``, ``tsu_func_ff.lib``
      - timing models of the functional mode, libraries ``tsu_func_ss`` and
-       ``tsu_func_ff``, written from the functional SDC without its drivers
+       ``tsu_func_ff``, written from the functional SDC without its drivers,
+       with the SPEF read back and propagated clocks; also committed in
+       ``views/``
    * - ``tsu_func_ss.sdc``, ``tsu_func_ff.sdc``, ``tsu_shift_ss.sdc``,
        ``tsu_shift_ff.sdc``
      - stand-alone constraints of each mode for one corner
@@ -33,56 +37,52 @@ Views
    * - ``tsu.gds``
      - the routed block
 
-Changes
--------
+Form of the views
+-----------------
 
 The project's SDC takes its port budgets from at_mean_arrival, a procedure
 of the sign-off command, which names a reference register near the mean
 clock arrival. The timing model has no such register, so the hand-off SDC
-states the mean as a number and moves each budget by it: inputs arrive the
+states the mean as a number and moves each budget by it. Inputs arrive the
 budget plus the mean after the edge at the clk pin, and outputs are due the
-budget minus the mean before it. The mean differs by corner (clk 261.7 ps at
-SS and 160.5 ps at FF, pclk 145.5 ps and 82.2 ps), so each mode has one file
-per corner. The file sets propagated clocks: with ideal clocks the timer
-reads the model's clock-tree tables as an offset, and the SS model read
--188.2 ps of input setup and -176.2 ps of output hold, against +60.6 ps and
-+72.6 ps. The drivers and loads of the interface stay in the file.
+budget minus the mean before it. The mean differs by corner (clk 257.3 ps at
+SS and 155.6 ps at FF, pclk 145.6 ps and 82.3 ps), so each mode has one file
+per corner. The file sets propagated clocks, because with ideal clocks the
+timer reads the model's clock-tree tables as an offset. The drivers and
+loads of the interface stay in the file. Every session of ``make views``
+reads the SPEF back before it times, so the models and the means include
+the wires.
 
-Until now the timing models were written right after the extraction, which
-the layout tool passes to its timer only through a SPEF, so they held no
-wire delay. Each session now reads the SPEF back before it times. R08's SS
-model, read back under the new SDC, differed from the netlist with its SPEF
-by up to 282.5 ps of setup and 252.4 ps of hold slack (``ps_data[254]``);
-the new models differ by at most 1.5 ps.
-
-R08's abstract obstructed M1 to M7 only under the block's own shapes (about
-83% of M3, 79% of M4, 63% of M5, 50% of M6 and 18% of M7), so a top router
-could have run through the gaps. The abstract now has one obstruction over
-the die on each of M1 to M6 and 41 on M7, between the bands. M8 and M9 keep
-the obstructions of the block's straps.
+This form came from reading back R08's views. Their models were written
+right after the extraction, which the layout tool passes to its timer only
+through a SPEF, so they held no wire delay and differed from the netlist by
+up to 282.5 ps of slack. R08's abstract obstructed M1 to M7 only under the
+block's own shapes, so a top router could have run through the gaps.
 
 Read-back
 ---------
 
 Every view was read once in a session of its own. The abstract was read with
-the kit's technology LEF: all 693 pins lie on the edges that the
-specification gives (west 188 on M4, east 386 on M6, south 119 on M5), M1 to
-M6 are covered over the die, no M7 obstruction enters a band, and M7 is
-covered between them, with 33.35% of the width open. The GDS has the one
-top cell ``tsu``, the abstract's outline, and a label on the right layer for
-every pin. Yosys and OpenSTA read both models with their generated first
-line. Each model has the abstract's pins, setup and hold at its own clock on
-every data input, and a clock-to-output arc on every output. Timed as a
-black box under its corner's hand-off SDC, the model gives each of 687 ports
-within 1.5 ps of the netlist's slack under the same SDC.
+the kit's technology LEF. All 693 pins lie on the edges that the
+specification gives (west 188 on M4, east 386 on M6, south 119 on M5), each
+of M1 to M6 has one obstruction over the die, none of the 41 M7 obstructions
+enters a band, and M7 is covered between the bands, with 33.35% of the width
+open. The GDS has the one top cell ``tsu`` and the abstract's outline
+(191.916 x 137.7 um), and its 695 labels match the abstract's pins, 188 on
+M4, 119 on M5, 386 on M6 and the two supplies on M9. Each model names the
+functional mode in its comment and has the abstract's 693 pins. Each of its
+237 inputs has the arcs of its own clock (setup and hold on data inputs, a
+setup arc on the resets, none on scan_en and scan_mode), and each of its 454
+outputs a clock-to-output arc. ``make release-views`` read the copies in
+``views/`` back, first lines and all.
 
 The netlist was timed with its SPEF in one session for each mode and corner.
-Every loaded net is annotated (the 193 drivers without parasitics drive
-nothing: 151 unused SRAM read bits, 41 full-adder carry outputs and one tie
-cell), no endpoint is unconstrained, and the sign-off command's
-mean_clock_arrival measures the stated means within 0.1 ps. The same
-sessions were repeated with the project's SDC, so that the constraints'
-share of each difference can be told from the parasitics'. Slack in ps:
+Every loaded net is annotated (193 drivers have no parasitics, and none of
+them drives a load), no endpoint is unconstrained, and the sign-off
+command's mean_clock_arrival measures the stated means within 0.1 ps
+(257.32 ps for the 257.3 ps of clk at SS). The same sessions were repeated
+with the project's SDC, so that the constraints' share of each difference
+can be told from the parasitics'. Slack in ps:
 
 .. list-table:: Worst slack by mode and corner
    :header-rows: 1
@@ -93,25 +93,25 @@ share of each difference can be told from the parasitics'. Slack in ps:
      - Hold, sign-off
      - Hold, views
    * - func, SS
-     - +34.0
-     - +26.9
-     - +25.0
-     - +24.6
+     - +32.3
+     - +24.9
+     - +10.7
+     - +11.8
    * - func, FF
-     - +260.1
-     - +272.2
-     - +6.6
-     - +6.5
+     - +261.2
+     - +273.7
+     - +1.5
+     - +2.3
    * - shift, SS
-     - +963.9
-     - +962.7
-     - +25.0
-     - +24.6
+     - +967.3
+     - +965.5
+     - +10.7
+     - +11.8
    * - shift, FF
-     - +1038.2
-     - +1037.6
-     - +6.6
-     - +6.5
+     - +1,039.6
+     - +1,038.8
+     - +1.5
+     - +2.3
 
 .. list-table:: Port slack in func (inputs to registers, registers to outputs)
    :header-rows: 1
@@ -122,107 +122,179 @@ share of each difference can be told from the parasitics'. Slack in ps:
      - Views, project SDC
      - Timing model
    * - SS, input setup
-     - +39.7
-     - +60.6
-     - +38.5
-     - +60.6
+     - +42.2
+     - +62.7
+     - +41.2
+     - +62.7
    * - SS, input hold
-     - +34.7
-     - +49.3
-     - +33.8
-     - +49.0
+     - +24.3
+     - +44.2
+     - +24.7
+     - +44.0
    * - SS, output setup
-     - +212.7
-     - +188.2
-     - +210.3
-     - +187.8
+     - +212.1
+     - +186.4
+     - +207.8
+     - +186.4
    * - SS, output hold
-     - +95.6
-     - +72.5
-     - +94.8
-     - +72.6
+     - +92.2
+     - +70.7
+     - +92.1
+     - +70.8
    * - FF, input setup
-     - +260.1
-     - +272.2
-     - +259.3
-     - +272.1
+     - +261.2
+     - +273.7
+     - +261.5
+     - +273.7
    * - FF, input hold
-     - +11.1
-     - +18.5
-     - +11.9
-     - +18.3
+     - +7.0
+     - +14.8
+     - +8.1
+     - +14.6
    * - FF, output setup
-     - +362.2
-     - +348.8
-     - +361.7
-     - +348.8
+     - +362.7
+     - +347.0
+     - +359.3
+     - +346.9
    * - FF, output hold
-     - +46.7
-     - +33.8
-     - +46.5
-     - +33.7
+     - +45.9
+     - +33.0
+     - +45.2
+     - +33.0
 
 The sign-off input figures are the worst endpoints whose worst path starts at
-an input port. Shift mode shows the same port differences. None of these
-worst paths goes through an SRAM macro; paths that do rest on the macros'
-typical-only views, with the 10% derate, and are estimates.
+an input port. No port path reaches an SRAM macro (a search of the netlist
+in func at SS from every data input to the macro pins, and from the macro
+outputs to every output, found none), so these figures do not rest on the
+macros' typical-only views.
+
+The comparison ended as follows:
+
+.. code-block:: text
+
+   PASS model_ports_setup_ss 687 ports, largest gap 2.0 ps at tri_valid (model +161.6, netlist +163.6), at most 2 ps
+   PASS model_ports_hold_ss 687 ports, largest gap 1.2 ps at tri_valid (model +49.7, netlist +48.5), at most 2 ps
+   FAIL model_ports_setup_ff 687 ports, largest gap 2.3 ps at tri_valid (model +383.0, netlist +385.3), at most 2 ps
+   PASS model_ports_hold_ff 687 ports, largest gap 1.8 ps at tri_valid (model +22.4, netlist +20.6), at most 2 ps
+   53 passed, 1 failed
 
 Differences
 -----------
 
-Worst setup at SS is 7.1 ps lower on the views. The project's SDC on the
-hand-off SPEF gives the same +26.9 ps, so the gap lies in the parasitics:
-the hand-off SPEF is the layout tool's extraction, and sign-off extracts its
-own. Hold agrees within 0.4 ps.
+Worst setup at SS is 7.4 ps lower on the views. The project's SDC on the
+hand-off SPEF gives the same +24.9 ps, so the gap lies in the parasitics.
+The hand-off SPEF is the layout tool's extraction, and sign-off extracts its
+own. Hold reads 1.1 ps (SS) and 0.8 ps (FF) more on the views, with either
+SDC. The stated means, measured on the hand-off SPEF, lie 0.2 to 0.9 ps
+from sign-off's (clk 257.9 and 156.5 ps, pclk 145.2 and 82.1 ps).
 
 Port slack differs by the form of the budgets. With the project's SDC the
-views give sign-off's port figures within 2.4 ps. With the hand-off SDC on
-the same SPEF, inputs read 6.6 to 22.1 ps better and outputs 12.7 to 22.3 ps
-worse. The budgets of the interface count from the mean arrival, while a
-reference register brings its own clock path. The differences fit a
-reference clock taken at its late arrival on max paths and at its early
-arrival on min paths, about 22 ps from the mean at SS and 13 ps at FF. Read
-so, sign-off judged the output budgets up to 22 ps more kindly, and the
-input budgets more strictly, than their definition. Under the hand-off SDC
-every port still meets its budget, the least being output hold at FF
-(+33.8 ps). Setup at FF is worst at an input (``ps_ready``), so it moves
-with the inputs.
+views give sign-off's port figures within 4.3 ps (output setup at SS). With
+the hand-off SDC on the same SPEF, inputs read 6.7 to 21.5 ps better and
+outputs 12.2 to 21.4 ps worse, about 21 ps at SS and 12 ps at FF either way.
+The budgets of the interface count from the mean arrival, while the
+project's SDC counts them from a reference register's clock, which the timer
+takes with its own derated path. Read so, sign-off judged the output budgets
+up to 21 ps more kindly, and the input budgets as much more strictly, than
+their definition. Under the hand-off SDC every port still meets its budget,
+the least being input hold at FF (+14.8 ps). Setup at FF is worst at an
+input (``ps_ready``), so it moves with the inputs. Shift mode shows
+differences of the same size against sign-off (inputs 7.8 to 19.9 ps better,
+outputs 12.9 to 26.1 ps worse).
+
+The model and the netlist agree within 0.8 ps at every port but
+``tri_valid`` and ``ret_ready``. These two, and ``vtx_valid`` with a smaller
+gap, are the data inputs whose pin drives a long wire to its first cell, a
+buffer of the setup repair. Every other data input reaches its first cell in
+at most 6.0 um of wire (``ps_ready``), and 231 of the 235 in at most 3.1 um.
+The model holds that wire as pin capacitance. Gaps are the model's slack less
+the netlist's, in ps:
+
+.. list-table:: Ports with a long input wire
+   :header-rows: 1
+
+   * - Port
+     - Wire to the first cell
+     - Pin capacitance in the model, FF
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - tri_valid
+     - 55.0 um (rebuffer909)
+     - 7.9 fF
+     - -2.0
+     - +1.2
+     - -2.3
+     - +1.8
+   * - ret_ready
+     - 57.7 um (rebuffer882)
+     - 8.5 fF
+     - -1.0
+     - +1.0
+     - -1.5
+     - +1.3
+   * - vtx_valid
+     - 33.4 um (rebuffer910)
+     - 5.4 fF
+     - -0.6
+     - +0.2
+     - -0.6
+     - +0.4
+
+Path reports of ``tri_valid`` at FF, taken from both views on the same files
+in sessions of their own, show where the setup gap lies. The port driver
+takes 2.8 ps more in the netlist (12.8 ps into the RC line, 10.1 ps into the
+model's lumped pin). The model's setup arc from the pin, 86.1 ps, is 4.9 ps
+longer than the 81.2 ps that the netlist needs (153.8 ps of data to the
+clock gate enable of ``u_config.g_word[12].u_gate.u_icg``, less 103.2 ps of
+clock, plus 30.7 ps of setup). With the clock pin 0.1 ps later in the
+netlist, the model reads 2.3 ps less slack (+383.0 against +385.3 ps). On a port with a short
+wire the two agree (``vtx_pos[56]``, driver 1.15 and 1.20 ps, the same
+slack). At these three ports the model reads up to 1.8 ps more hold slack
+than the netlist, which is the optimistic side, against +20.6 ps of hold
+slack at ``tri_valid`` on the netlist. The check's limit of 2 ps stays, and
+the FF setup check stays in as a listed failure.
 
 The model cannot hold the bound of 1,111 ps on rst_n and presetn, which
-ignores the clock latency: it writes a setup arc against the clock, and
-reads 129.7 ps (SS) and 75.4 ps (FF) more slack than the netlist, which
-leaves over 1,000 ps.
+ignores the clock latency. It writes a setup arc against the clock, and
+reads 129.7 ps (SS) and 75.3 to 75.4 ps (FF) more slack than the netlist,
+which leaves over 1,000 ps (+1,037.7 ps on rst_n at SS).
 
 With the kit's sequential libraries as they are, shift mode leaves 18,226
-endpoints unconstrained at SS: with scan_en held at 1, the timer passes no
-clock edge through the clock gates, whose arcs carry a when condition. The
-read-back times a run-time copy with those conditions removed, as sign-off
-does, and then finds none. A top that times shift mode needs the same copy.
-Func mode at SS gave equal figures with the files as they are.
-
-A second extraction, in an FF session, gave the same total capacitance on
-78,042 of the 78,043 nets, and one part in a million more on the last.
+endpoints unconstrained at SS, because with scan_en held at 1 the timer
+passes no clock edge through the clock gates, whose arcs carry a when
+condition. The read-back times a run-time copy with those conditions
+removed, as sign-off does, and then finds none. A top that times shift mode
+needs the same copy. Func mode at SS gave equal figures with the files as
+they are.
 
 Bad inputs
 ----------
 
-Each check below was seen to refuse a changed copy of the views: R08's
-abstract (M1 to M6 partly open, M7 open between the bands); an abstract with M7
-closed over the die (bands entered); an abstract with ``vtx_pos[7]`` moved
-off the west edge; an abstract with one pin renamed and the outline made
-taller (pins of model and abstract differ, outline and labels differ from the
-GDS, closure fails); a GDS without the label of ``ps_data[100]``; R08's SS
-model (comment without the mode, port gaps up to 282.5 ps); a model without
-the hold arc of ``vtx_pos[5]``; a SPEF without one loaded net; an SDC
-stating 250.0 ps for the clk mean; a missing session result and a missing
-sign-off report.
+Each check below was seen to refuse a changed copy of R08's views when the
+read-back was written, and none was given a bad input again on this layout:
+R08's abstract (M1 to M6 partly open, M7 open between the bands); an
+abstract with M7 closed over the die (bands entered); an abstract with
+``vtx_pos[7]`` moved off the west edge; an abstract with one pin renamed and
+the outline made taller (pins of model and abstract differ, outline and
+labels differ from the GDS, closure fails); a GDS without the label of
+``ps_data[100]``; R08's SS model (comment without the mode, port gaps up to
+282.5 ps); a model without the hold arc of ``vtx_pos[5]``; a SPEF without
+one loaded net; an SDC stating 250.0 ps for the clk mean; a missing session
+result and a missing sign-off report. On this layout the model's port check
+failed on the views themselves (section Differences).
 
 Not checked
 -----------
 
 The checks of pin counts, supply pins, band share and the single top cell
 were not given a bad input. No top was placed or routed against the
-abstract, and the GDS was not merged into one. The models are of the
-functional mode only. The hand-off SDC keeps the macros' derate lines, which
-match nothing in a session that reads only the model. The ``[[rebuilt]]``
-entries for the committed views are not yet in the sign-off configuration.
+abstract, so no router has reached the edge pins under the M4 to M6 cover,
+and the GDS was not merged into one. The models are of the functional mode
+only. The hand-off SDC keeps the macros' derate lines, which match nothing
+in a session that reads only the model. The path reports, the shift count
+with the kit's libraries as they are and the func figures at SS with them
+were taken in sessions of their own on the same views, outside ``make
+views-readback``. Sign-off's comparison of the committed views with the
+built ones came in after R10 and R11, so neither of them ran it.
