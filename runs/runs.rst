@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09 and
-R10 in the working checkout. Slack before
+R10 in the working checkout. R10, R11 and R12 have one layout, byte for
+byte. Slack before
 R03 is placement with ideal clocks; from R03 on it is the sign-off command's, with
 extracted parasitics at every corner. Slack is the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 33 ps of setup uncertainty, clocks ideal before the tree.
@@ -121,6 +122,26 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 66,538
      - 10,183
+   * - R11
+     - 97128f4, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS, figures recorded
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,538
+     - 10,183
+   * - R12
+     - dbbcb4c (release 1.0), clean checkout, ``make signoff``
+     - SIGNOFF PASS, 31 checks, faults and rebuilt views among them
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,538
+     - 10,183
 
 Records
 -------
@@ -143,5 +164,8 @@ Records
 * ``cell_sample.rst``: a routed sample of the kit's hold cells HB1xp67 to
   HB4xp67 in RVT and LVT against a control of BUFx2, its pin access and the
   deck's markers (``make cell-sample``).
-* ``views_readback.rst``: the hand-off views of R08's layout by mode and
-  corner, read back in fresh sessions and compared with sign-off's figures.
+* ``views_readback.rst``: the hand-off views of the layout of R10 to R12 by
+  mode and corner, read back in fresh sessions and compared with sign-off's
+  figures (53 of 54 checks pass; the FF model gap at tri_valid is the miss).
+* ``r12_release.rst``: release 1.0, its clean-checkout sign-off (R12) and
+  the release bars.
