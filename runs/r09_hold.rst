@@ -483,6 +483,10 @@ against under 12 ps of wire.
 The scoreboard loop, which sets the clock in the specification, keeps
 +258.1 ps at SS on the extracted layout.
 
+The same layout, rebuilt from clean checkouts, gave SIGNOFF PASS with the
+figures recorded (R11) and again with them compared (R12, the release); see
+record R11 and R12.
+
 What is open
 ------------
 
