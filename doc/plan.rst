@@ -815,8 +815,8 @@ feed them give about 53 ps of clock-to-output and logic at FF, so with equal
 clocks every such input needs hold cells. Once the tree is built, each SRAM
 leaf buffer is therefore fed from higher up its own branch, at the buffer
 output whose fast arrival lies nearest 40 ps ahead of its present input, and
-the padding chain is removed. The SRAM pins then run about 30 ps ahead of the
-registers at FF and about 60 ps at SS. The inputs give up that much setup
+the padding chain is removed. The SRAM pins then run 25 to 30 ps ahead of the
+registers' mean arrival at FF and 60 to 70 ps at SS (run R10). The inputs give up that much setup
 slack, of which they have more than 200 ps at SS, and the read paths gain
 it. The SRAMs are on no port path, so the port skew limit does not apply to
 them.

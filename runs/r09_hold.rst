@@ -263,7 +263,7 @@ Every fix went into one run (R09, commit a393c82).
   (``flow/macro_clock.tcl``, after the tree is built). Each SRAM leaf buffer
   is fed from higher up its own branch, at the buffer output whose fast
   arrival lies nearest 40 ps ahead of its present input, and the padding
-  chain goes. The SRAM pins then run about 30 ps ahead at FF and 60 to 70 ps
+  chain goes. The SRAM pins then run 25 to 30 ps ahead at FF and 60 to 70 ps
   at SS. On the tree stage before repair, the worst SRAM input went from
   -33.1 to +1.9 ps of hold slack, the least setup slack at an SRAM input
   from 259 to 212 ps, and the warped-vertex store's read path, the tightest,
