@@ -21,6 +21,7 @@ include model/murphi/model.mk
 include scripts/four_state/four_state.mk
 -include scripts/scan_shift/scan_shift.mk
 include scripts/views_readback/readback.mk
+include scripts/eco.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 STAMPS := $(BUILD)/stamps
