@@ -12,6 +12,7 @@ export NETLIST := $(CURDIR)/$(BUILD)/synth/tsu.v
 VIEWS := $(BUILD)/views
 
 MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
+STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -21,10 +22,10 @@ include model/murphi/model.mk
 include scripts/four_state/four_state.mk
 -include scripts/scan_shift/scan_shift.mk
 include scripts/views_readback/readback.mk
+include tools/eco.mk
 include scripts/eco.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
-STAMPS := $(BUILD)/stamps
 SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -22,3 +22,37 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
 	@cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 	@touch $@
 	@echo "eco sources in $(ECO_SRC)"
+
+# synthesis of the patched rtl with release 1.0's script
+ECO_FLOW := $(ECO_BUILD)/flow
+$(STAMPS)/eco_synth.sum: $(STAMPS)/eco_source.sum tools/synth.tcl tools/tools.mk tools/eco.mk
+
+.PHONY: eco-synth eco-edits eco-layout eco-final
+eco-synth: $(ECO_BUILD)/synth/tsu.v
+$(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/synth
+	cd $(ECO_SRC) && $(ECO_SYNTH_CMD) rtl/files.f constraints/tsu_func.sdc $(ECO_BUILD)/synth > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -30 $(ECO_BUILD)/synth/synth.log; exit 1)
+	@cat $(ECO_BUILD)/synth/results.txt
+
+# the edit list: the changed registers' cones, and the patch's size before any layout step
+eco-edits: $(ECO_FLOW)/edits.tcl
+$(STAMPS)/eco_edits.sum: $(STAMPS)/eco_synth.sum eco/registers.txt scripts/eco_cones.py
+$(ECO_FLOW)/edits.tcl: $(STAMPS)/eco_edits.sum $(ECO_BUILD)/synth/tsu.v $(FLOW_BUILD)/final.odb
+	@mkdir -p $(ECO_FLOW)
+	python3 scripts/eco_cones.py --old $(BUILD)/synth/tsu.v --new $(ECO_BUILD)/synth/tsu.v --layout $(FLOW_BUILD)/final.v \
+	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(PLATFORM_DIR)/lef/fake*.lef" \
+	  --registers eco/registers.txt --tcl $@ --report $(ECO_FLOW)/size.txt
+
+# the patch on the routed database of release 1.0, then its stream
+$(STAMPS)/eco_layout.sum: $(STAMPS)/eco_edits.sum flow/eco_patch.tcl flow/config.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.tcl
+eco-layout: $(ECO_FLOW)/final.odb
+$(ECO_FLOW)/final.odb: $(STAMPS)/eco_layout.sum $(ECO_FLOW)/edits.tcl
+	FLOW_BUILD=$(ECO_FLOW) ECO_START_DB=$(FLOW_BUILD)/final.odb ECO_EDITS=$(ECO_FLOW)/edits.tcl FLOW_CORNERS="slow fast" \
+	  $(PNR_CMD) flow/eco_patch.tcl > $(ECO_FLOW)/eco_patch.log 2>&1 || (tail -30 $(ECO_FLOW)/eco_patch.log; exit 1)
+	@grep "^eco:" $(ECO_FLOW)/eco_patch.log
+	@cat $(ECO_FLOW)/eco_wns.rpt $(ECO_FLOW)/eco_hold.rpt
+
+eco-final: $(ECO_FLOW)/final.gds
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb tools/gds.tcl
+	GDS_DB=$(ECO_FLOW)/final.odb GDS_OUT=$@ $(GDS_CMD) > $(ECO_FLOW)/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
