@@ -24,6 +24,7 @@ include scripts/four_state/four_state.mk
 include scripts/views_readback/readback.mk
 include tools/eco.mk
 include scripts/eco.mk
+include eco/formal/formal.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 SIGNOFF := signoff run signoff/tsu.toml
