@@ -409,7 +409,7 @@ Registers
    * - 0x10C
      - ID
      - R
-     - 0x54535501
+     - 0x54535502
      - block identifier
    * - 0x140
      - CNT_TRIANGLES
@@ -454,7 +454,9 @@ Registers
 
 The 26 words from 0x000 to 0x084 (24 quadrant words and the lens center) are
 the configuration words. The quadrant q is 0 to 3. Counters are 32 bits and
-wrap.
+saturate. A counter that has reached 0xFFFFFFFF stays there on further
+events until CONTROL.CLEAR or a reset sets it to 0. In release 1.0, whose ID
+reads 0x54535501, the counters wrap to 0 instead.
 
 .. list-table:: CONTROL (0x100)
    :header-rows: 1
