@@ -67,6 +67,9 @@
     "data": [
       "build/eco/src/tests/cases"
     ],
+    "defines": {
+      "CASE_FOLDER": "\"build/eco/src/tests/cases/\""
+    },
     "seconds": 10,
     "plusargs": [
       "+test=workload",
