@@ -1,3 +1,47 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst	2026-12-25 11:29:18.000000000 +0000
++++ b/tb/README.rst	2026-12-25 11:38:28.105573257 +0000
+@@ -183,6 +183,40 @@
+ 
+    /var/cache/tsu-build/bench/obj/tsu_tb +test=apply +seed=6 +period_ns=1.111
+ 
++Cases are read from the folder that the define ``CASE_FOLDER`` names,
++relative to the run folder (``"tests/cases/"`` by default). A bench built
++from a copy of the sources, whose cases were generated in that copy, sets it
++to the copy's case folder.
++
++Counters at the top
++-------------------
++
++The eight counters stop at 0xFFFFFFFF. No simulation gives the 2^32 events
++that take a counter there from zero, so the configuration-unit bench
++(``tb/unit/cfg_tb.sv``, run by ``tb/unit/cfg_run.sh``) deposits a value
++near the top into the counter's register (``u_config.g_counter[c].count_q``)
++between clock edges, with no pulse and no clear pending. It then drives the
++unit's pulse inputs and reads the counter over APB. Each of the eight
++counters must count one per event below the top (from 0xFFFFFFFC one event
++at a time, across the carry from 0x7FFFFFFF, and from 0 after a clear),
++reach 0xFFFFFFFF from 0xFFFFFFFC, from 0xFFFFFFFE and in a burst of
++consecutive events from 0xFFFFFFFA, and hold it through further events. A
++clear at the top must give 0, also with an event in the clear cycle. All
++eight are then deposited just below the top and given random events
++together.
++
++=============================== =========================================
++Run                             Counters at the top
++=============================== =========================================
++configuration-unit bench, RTL   by deposit, as above
++``tsu_tb`` (every run)          not reached. The bench may not reach inside
++                                dut, so it checks counts from zero and
++                                clears only.
++netlist simulation              not reached. Synthesis renames the
++                                registers, so the deposit has nothing to
++                                write, and events alone cannot get there.
++=============================== =========================================
++
+ Known weaknesses
+ ----------------
+ 
 diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
 --- a/tb/tsu_tb.sv	2026-12-25 11:29:18.000000000 +0000
 +++ b/tb/tsu_tb.sv	2026-12-25 11:32:51.332642059 +0000
