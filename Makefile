@@ -25,6 +25,7 @@ include scripts/views_readback/readback.mk
 include tools/eco.mk
 include scripts/eco.mk
 include eco/formal/formal.mk
+include eco/bench.mk
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 SIGNOFF := signoff run signoff/tsu.toml
