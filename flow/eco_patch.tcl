@@ -16,10 +16,24 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_
 
 # start masters, to tell resized cells from the frozen ones
 set start_master [dict create]
+set start_location [dict create]
 foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
+  dict set start_location [$inst getName] [$inst getLocation]
 }
 
+proc report_moved {step} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_location $name] && [dict get $::start_location $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "eco: after $step, [llength $moved] start cells moved: [lrange $moved 0 4]"
+}
+
+file delete $build/eco_rerouted.txt
 remove_fillers
 global_route -start_incremental
 
@@ -212,14 +226,24 @@ if {[dict size $placed] < [llength $new_cells]} {
 # only new and resized cells move
 proc place_changed {} {
   set locked {}
+  set resized {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $::start_master $name]} continue
-    if {[dict get $::start_master $name] ne [[$inst getMaster] getName]} continue
+    if {[dict get $::start_master $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+      continue
+    }
+    # repair_design nudges a neighbour now and then to seat its buffers; it goes back here
+    set location [dict get $::start_location $name]
+    if {$location ne [$inst getLocation]} {
+      $inst setLocation {*}$location
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  puts "eco: [llength $resized] start cells resized: [lrange $resized 0 9]"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -227,6 +251,7 @@ proc place_changed {} {
 }
 place_changed
 global_connect
+report_moved placement
 
 # repair touches the patch alone: every start cell, and every net that the patch left alone, is held
 # while the new cones are buffered and sized
@@ -255,6 +280,9 @@ proc reroute_touched {} {
       }
     }
   }
+  set fh [open $::build/eco_rerouted.txt a]
+  puts $fh [join [dict keys $::touched] "\n"]
+  close $fh
   foreach name [dict keys $::touched] {
     set net [$::block findNet $name]
     if {$net eq "NULL"} continue
@@ -276,11 +304,16 @@ proc slack_ps {min_max} {
 hold_start_cells 1
 estimate_parasitics -placement
 repair_design
+report_moved repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+report_moved repair_timing
 repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+report_moved repair_hold
 place_changed
+report_moved legalization
 global_connect
 reroute_touched
+report_moved routing
 time_extracted $build/eco_patch_route.spef
 report_worst_slack -max > $build/eco_patch_route_wns.rpt
 report_worst_slack -min > $build/eco_patch_route_hold.rpt
@@ -309,6 +342,7 @@ hold_start_cells 0
 filler_placement $fill_cells
 global_connect
 check_placement
+report_moved fill
 check_antennas -report_file $build/eco_patch_antenna.rpt
 
 read_sdc $::env(SDC_FUNC)

@@ -37,12 +37,22 @@ $(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied
 
 # the edit list: the changed registers' cones, and the patch's size before any layout step
 eco-edits: $(ECO_FLOW)/edits.tcl
-$(STAMPS)/eco_edits.sum: $(STAMPS)/eco_synth.sum eco/registers.txt scripts/eco_cones.py
+# the committed [frozen] exceptions must name exactly the cells that the patch sweeps
+$(STAMPS)/eco_edits.sum: $(STAMPS)/eco_synth.sum eco/registers.txt scripts/eco_cones.py scripts/eco_except.py signoff/tsu_eco_swept.toml
 $(ECO_FLOW)/edits.tcl: $(STAMPS)/eco_edits.sum $(ECO_BUILD)/synth/tsu.v $(FLOW_BUILD)/final.odb
 	@mkdir -p $(ECO_FLOW)
 	python3 scripts/eco_cones.py --old $(BUILD)/synth/tsu.v --new $(ECO_BUILD)/synth/tsu.v --layout $(FLOW_BUILD)/final.v \
 	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(PLATFORM_DIR)/lef/fake*.lef" \
-	  --registers eco/registers.txt --tcl $@ --report $(ECO_FLOW)/size.txt
+	  --registers eco/registers.txt --tcl $@.new --report $(ECO_FLOW)/size.txt --removed $(ECO_FLOW)/removed_estimate.txt
+	python3 scripts/eco_except.py $(ECO_FLOW)/removed_estimate.txt $(ECO_FLOW)/tsu_eco_swept.toml
+	@cmp -s $(ECO_FLOW)/tsu_eco_swept.toml signoff/tsu_eco_swept.toml \
+	  || { echo "FAIL signoff/tsu_eco_swept.toml differs from the patch's sweep: make eco-except"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: eco-except
+eco-except:
+	$(MAKE) $(ECO_FLOW)/edits.tcl || true
+	cp $(ECO_FLOW)/tsu_eco_swept.toml signoff/tsu_eco_swept.toml
 
 # the patch on the routed database of release 1.0, then its stream
 $(STAMPS)/eco_layout.sum: $(STAMPS)/eco_edits.sum flow/eco_patch.tcl flow/config.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.tcl
@@ -51,6 +61,8 @@ $(ECO_FLOW)/final.odb: $(STAMPS)/eco_layout.sum $(ECO_FLOW)/edits.tcl
 	FLOW_BUILD=$(ECO_FLOW) ECO_START_DB=$(FLOW_BUILD)/final.odb ECO_EDITS=$(ECO_FLOW)/edits.tcl FLOW_CORNERS="slow fast" \
 	  $(PNR_CMD) flow/eco_patch.tcl > $(ECO_FLOW)/eco_patch.log 2>&1 || (tail -30 $(ECO_FLOW)/eco_patch.log; exit 1)
 	@grep "^eco:" $(ECO_FLOW)/eco_patch.log
+	@LC_ALL=C sort $(ECO_FLOW)/eco_removed.txt | cmp -s - $(ECO_FLOW)/removed_estimate.txt \
+	  || { echo "FAIL the layout swept other cells than the estimate"; exit 1; }
 	@cat $(ECO_FLOW)/eco_wns.rpt $(ECO_FLOW)/eco_hold.rpt
 
 eco-final: $(ECO_FLOW)/final.gds

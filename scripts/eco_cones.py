@@ -198,6 +198,7 @@ def main():
     parser.add_argument("--registers", required=True, help="file of patterns of the registers whose logic the patch changes")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--removed", required=True, help="the start layout's cells that the patch leaves without loads")
     args = parser.parse_args()
 
     lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
@@ -241,6 +242,16 @@ def main():
         return f"pin {tcl_word(name.lstrip(chr(92)))} {pin}"
 
     removed = sweep(layout, {end: None for end in changed})
+    freed_nets = set()
+    for name in removed:
+        freed_nets.update(net for _, net in layout.inputs(name))
+    for name, pin in changed:
+        freed_nets.add(layout.instances[name][1][pin])
+    removed_outputs = set()
+    for name in removed:
+        master, pins = layout.instances[name]
+        removed_outputs.update(net for pin, net in pins.items() if directions[master][pin] == "OUTPUT")
+    freed_nets -= removed_outputs
     masters = defaultdict(int)
     for name in cells:
         masters[new.instances[name][0]] += 1
@@ -264,12 +275,21 @@ def main():
             out.write(f"  {{{tcl_word(name.lstrip(chr(92)))} {pin} {target}}}\n")
         out.write("}\n")
 
+    leaf_nets = set()
+    for name in cells:
+        for pin, net in new.instances[name][1].items():
+            if net in nets:
+                continue
+            source, source_pin = new.driver[net]
+            leaf_nets.add(source_pin if source == "port" else layout.instances[source][1][source_pin])
     with open(args.report, "w") as out:
         out.write(f"changed_endpoints {len(changed)}\n")
         out.write(f"cells_added {len(cells)}\n")
         out.write(f"nets_added {len(nets)}\n")
         out.write(f"leaf_nets {len(leaves)}\n")
         out.write(f"cells_removed_estimate {len(removed)}\n")
+        out.write(f"nets_losing_loads {len(freed_nets)}\n")
+        out.write(f"nets_touched_estimate {len(nets) + len(leaf_nets | freed_nets)}\n")
         for master in sorted(masters):
             out.write(f"master {master} {masters[master]}\n")
         groups = defaultdict(int)
@@ -277,6 +297,8 @@ def main():
             groups[re.sub(r"\[\d+\]", "[*]", name) + "/" + pin] += 1
         for group in sorted(groups):
             out.write(f"endpoints {group} {groups[group]}\n")
+    with open(args.removed, "w") as out:
+        out.write("".join(f"{name.lstrip(chr(92))}\n" for name in sorted(removed)))
     print(open(args.report).read(), end="")
 
 
