@@ -60,7 +60,7 @@ proc port_logic_net {name} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
-    if {[string match "input*" [$buffer getName]] && [string match "BUF*" [[$buffer getMaster] getName]]} {
+    if {[string match "BUF*" [[$buffer getMaster] getName]]} {
       return [[$buffer findITerm Y] getNet]
     }
   }
@@ -318,15 +318,17 @@ time_extracted $build/eco_patch_route.spef
 report_worst_slack -max > $build/eco_patch_route_wns.rpt
 report_worst_slack -min > $build/eco_patch_route_hold.rpt
 
-# a second round where a routed path still asks for it
+# a second round where a routed path still asks for it; the new paths keep about the margin that
+# release 1.0's own worst paths have in this session (25 ps), since sign-off times them a little apart
+set route_setup_margin 20
 set setup_slack [slack_ps max]
 set hold_slack [slack_ps min]
 puts "eco: routed, setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
-if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+if {$setup_slack < $route_setup_margin || $hold_slack < $hold_margin} {
   set touched [dict create]
   global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap
+  if {$setup_slack < $route_setup_margin} {
+    repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
   }
   if {$hold_slack < $hold_margin} {
     repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
