@@ -13,6 +13,7 @@ VIEWS := $(BUILD)/views
 
 MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
 STAMPS := $(BUILD)/stamps
+RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -27,7 +28,6 @@ include scripts/eco.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 
-RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -1213,3 +1213,40 @@ vertex per triangle. It prints the emission rate per cycle and
 ``SETUP_CYCLES``, and the rate times ``SETUP_CYCLES`` must be at least 0.9
 (0.225 emissions per cycle at four cycles). The run also gives the activity
 for power analysis.
+
+Revisions
+=========
+
+Release 1.0 is the layout that the GPU top integrates. Release 1.1 changes
+two things that software sees. The eight event counters hold at 0xFFFFFFFF
+instead of wrapping to 0, and ID reads 0x54535502 in place of 0x54535501.
+CONTROL.CLEAR still sets the counters to 0 and still wins over an event in
+the same cycle. The interface specification gives the register behaviour of
+both releases.
+
+Release 1.1 is an ECO on the routed database of release 1.0, so the pins,
+the outline, the LEF abstract, the M7 bands, the scan chains and the clock
+tree are those of release 1.0. The RTL of release 1.0 stays in ``rtl/``, and
+make still rebuilds its database. The changes to the RTL, the reference
+model and the testbench are patches in ``eco/``, which make applies to a
+copy of the sources in the build folder.
+
+The counter keeps its register kind and its clock-gate enable (event, clear
+or reset). It adds ``~&count_q`` instead of one, so at the top value it adds
+nothing. The registers therefore keep their names, and no clock gate or
+clock net changes. The patch changes the next state of the 256 counter bits
+and of bits 0 and 1 of the configuration unit's response register, which
+carry the ID's two changed bits.
+
+The ECO stage synthesizes the patched copy with release 1.0's script and
+copies the fan-in cones of those registers from that netlist into the
+database. Register names match between the two netlists, but gate and net
+names do not, so the cones are copied down to registers, ports and the named
+cells that the database holds. The gates that the old cones leave without
+loads are removed. The new cells are placed with every other cell locked.
+Repair then buffers and sizes the new cells alone, with every start cell and
+every untouched net held. Only the nets whose pins changed are routed
+again, and a second repair round follows where a routed new path has less
+than 20 ps of setup slack. The patch's size is computed from the edit list
+before any layout step, and the ECO's sign-off configuration holds it as
+its goals.

@@ -317,3 +317,14 @@ diff -ruN a/tb/unit/cfg_tb.sv b/tb/unit/cfg_tb.sv
            fail("ID read completed wrongly previous an APB reset");
          end
          if (completed && kind == 0 && error) begin
+--- a/scripts/four_state/four_state_tb.sv
++++ b/scripts/four_state/four_state_tb.sv
+@@ -12,7 +12,7 @@
+   localparam logic [11:0] ADDR_ID            = 12'h10C;
+   localparam logic [11:0] ADDR_CNT_TRIANGLES = 12'h140;
+   localparam logic [11:0] ADDR_Q0_SCALE_X    = 12'h008;
+-  localparam logic [31:0] BLOCK_ID           = 32'h5453_5501;
++  localparam logic [31:0] BLOCK_ID           = 32'h5453_5502;
+   localparam logic [31:0] SCALE_RESET        = 32'h3F80_0000;
+   localparam logic [31:0] SCALE_WRITTEN      = 32'h4000_0000;
+ 

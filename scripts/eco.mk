@@ -4,7 +4,7 @@
 ECO_BUILD := $(CURDIR)/$(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := rtl tb model tests constraints tools design.json
+ECO_COPIED := rtl tb model tests constraints tools scripts/four_state design.json
 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/applied
@@ -14,7 +14,7 @@ $(STAMPS)/eco_source.sum: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/d
 # a patch that no longer applies exactly stops the build
 $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	@for patch_file in $(ECO_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file > $(ECO_SRC)/$$(basename $$patch_file).log 2>&1 \
 	    || { cat $(ECO_SRC)/$$(basename $$patch_file).log; echo "FAIL $$patch_file does not apply"; exit 1; }; \
@@ -25,11 +25,12 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
 
 # synthesis of the patched rtl with release 1.0's script
 ECO_FLOW := $(ECO_BUILD)/flow
-$(STAMPS)/eco_synth.sum: $(STAMPS)/eco_source.sum tools/synth.tcl tools/tools.mk tools/eco.mk
+# only the rtl patch and what release 1.0's synthesis reads move the eco's synthesis
+$(STAMPS)/eco_synth.sum: eco/rtl.patch rtl/files.f $(RTL) constraints/tsu_func.sdc tools/synth.tcl tools/tools.mk tools/eco.mk
 
 .PHONY: eco-synth eco-edits eco-layout eco-final
 eco-synth: $(ECO_BUILD)/synth/tsu.v
-$(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied
+$(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum | $(ECO_SRC)/applied
 	@mkdir -p $(ECO_BUILD)/synth
 	cd $(ECO_SRC) && $(ECO_SYNTH_CMD) rtl/files.f constraints/tsu_func.sdc $(ECO_BUILD)/synth > $(ECO_BUILD)/synth/synth.log 2>&1 \
 	  || (tail -30 $(ECO_BUILD)/synth/synth.log; exit 1)
@@ -71,7 +72,8 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb tools/gds.tcl
 	GDS_DB=$(ECO_FLOW)/final.odb GDS_OUT=$@ $(GDS_CMD) > $(ECO_FLOW)/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/gds.log; exit 1)
 
 # the project's make run again on the eco's build folder, whose synthesis and layout it takes as they are
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/eco -o $(ECO_BUILD)/synth/tsu.v -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds
+# (-o takes each target as the sub-make names it: the synthesis and views by relative path, the flow by absolute)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/eco -o $(BUILD)/eco/synth/tsu.v -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.gds
 ECO_VIEWS := $(ECO_BUILD)/views
 
 # hand-off views of release 1.1, by release 1.0's views script
@@ -93,7 +95,7 @@ eco-release-views: $(ECO_VIEWS)/tsu.gds
 # the project's own checks on the eco layout: scan shift, four-state reset on the netlist, the scoreboard
 # loop, equivalence with the patched rtl, floorplan and scan, the slvt share and the lef's m7 bands
 eco-scripts: $(ECO_VIEWS)/tsu.gds
-	$(ECO_MAKE) -o $(ECO_VIEWS)/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh \
+	$(ECO_MAKE) -o $(BUILD)/eco/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
 	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(ECO_FLOW)/final.def --floorplan $(ECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(ECO_FLOW)/final.def 0.32
@@ -105,3 +107,9 @@ eco-signoff: $(ECO_VIEWS)/tsu.gds
 	signoff run signoff/tsu_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_eco || true
 	$(MAKE) eco-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_eco/report.json
+
+# the views of release 1.1 read back as the top reads them, against the eco's sign-off
+.PHONY: eco-views-readback
+ECO_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_eco/report.json
+eco-views-readback: $(ECO_VIEWS)/tsu.gds
+	$(ECO_MAKE) -o $(BUILD)/eco/views/tsu.gds READBACK_SIGNOFF=$(abspath $(ECO_READBACK_SIGNOFF)) views-readback
