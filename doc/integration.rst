@@ -697,3 +697,42 @@ not rest on the macro views. Every output comes from a flop, and a search of
 this layout's netlist with its SPEF in the functional mode at SS, for
 unconstrained paths from every data input to the macro pins and from the
 macro outputs to every output, found none.
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (specification,
+section Revisions). For the top it changes the following.
+
+.. list-table:: Release 1.1 against release 1.0 (runs R12 and R14)
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.1
+   * - Outline, pins, pin order
+     - unchanged ([frozen] ports, pins, pin_order and outline pass)
+   * - LEF abstract (``views/1.1/tsu.lef``)
+     - pins, size and the obstructions on M1 to M7 unchanged, so the 40 M7
+       bands stay open; 32 rectangles of the implant layers LVTN, LVTP,
+       RVTN and RVTP differ, because the new cells and the fill placed
+       around them change where each threshold implant lies
+   * - Timing models (``views/1.1/tsu_func_ss.lib``, ``tsu_func_ff.lib``)
+     - written anew from the ECO layout; the port paths are those of
+       release 1.0, whose worst slacks are unchanged
+   * - Clock tree
+     - the same cells, places and sinks ([frozen] clock_tree); the router
+       moved the wires of 17 of the counters' gated clock nets
+   * - Scan chains
+     - unchanged: 16 chains of the same order and lengths
+   * - Power on the workload, IR drop
+     - 45.50 mW (45.49 mW), 2.34% on VDD (unchanged)
+   * - Software
+     - ID reads 0x54535502, and the event counters saturate at 0xFFFFFFFF
+
+A top that integrated release 1.0 takes release 1.1 by replacing the GDS,
+the netlist, the SPEF and the timing models. The abstract's change lies in
+implant layers only, which no router reads. The figures in this section are
+those of run R14, whose layout run R15 and the release build share. The
+views of release 1.1 are built by ``make eco-views`` into
+``build/eco/views/``, and the abstract and the timing models are committed
+in ``views/1.1/``.

@@ -1,6 +1,49 @@
-=================
-TSU release 1.0
-=================
+============
+TSU releases
+============
+
+Release 1.1
+===========
+
+Release 1.1 makes the eight event counters saturate at 0xFFFFFFFF and moves
+ID to 0x54535502. It is a functional ECO on the routed layout of release
+1.0, so the outline, the pins, the scan chains, the clock tree and the
+abstract that the top holds stay as they are (TSU integration notes,
+section Release 1.1). Every cell of release 1.0 keeps its place and size,
+973 cells are added and 904 removed. The release commit and the sign-off
+runs that gave its figures are named in the README.
+
+Changed
+-------
+
+* The RTL, the reference model and the testbench of release 1.1 are the
+  patches in ``eco/``, applied by make to a copy of the sources in
+  ``build/eco/src``. ``rtl/`` stays release 1.0's, and ``make signoff``
+  rebuilds and signs off release 1.0 before the ECO.
+* ``flow/eco_patch.tcl`` is the ECO stage on release 1.0's routed database,
+  and ``signoff/tsu_eco.toml`` its sign-off configuration, with the
+  specification's limits, a [frozen] table against release 1.0's layout and
+  the ECO's size goals.
+* The views of release 1.1 are built by ``make eco-views``, and the
+  abstract and the timing models are committed in ``views/1.1/``. The
+  abstract differs from release 1.0's in the implant layers only.
+
+Not run
+-------
+
+* No top bench run and no netlist run reaches a counter's top value:
+  counting 2^32 events is out of reach, and the top bench may not deposit
+  into the design. The saturation rests on the configuration unit's bench,
+  which deposits the counters near the top in the RTL, and on the proof on
+  the unit (``make eco-formal``).
+* The detailed router moved the wires of 143 nets whose pins the patch did
+  not change, 17 of them gated clock nets of the counters. No way of holding
+  them was tried beyond the router's own.
+* The limitations and the items not run of release 1.0 below hold for
+  release 1.1 too.
+
+Release 1.0
+===========
 
 Release 1.0 hands the TSU to chip integration as a flat ASAP7 hard macro at
 900 MHz with seven SRAM macros. The layout holds 66,538 placed cells and
@@ -9,7 +52,7 @@ sign-off run that gave its figures are named in the README, and the runs
 table lists every run.
 
 Delivered
-=========
+---------
 
 .. list-table:: Views
    :header-rows: 1
@@ -49,7 +92,7 @@ compares them with the ones just built. No GDS, SPEF, netlist or database is
 committed. How the top uses each view is given in the TSU integration notes.
 
 Known limitations
-=================
+-----------------
 
 * The SRAM macros have a typical view only. Their timing carries a 10%
   derate at SS and FF, and their power is the figure of the specification.
@@ -73,7 +116,7 @@ Known limitations
   bound on rst_n and presetn, which ignores clock latency.
 
 Not run
-=======
+-------
 
 * No top was placed or routed against the abstract, and the GDS was not
   merged into a top.
