@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run below was made from a clean build of the commit named, R09 and
-R10 in the working checkout. R10, R11 and R12 have one layout, byte for
-byte. Slack before
-R03 is placement with ideal clocks; from R03 on it is the sign-off command's, with
-extracted parasitics at every corner. Slack is the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 33 ps of setup uncertainty, clocks ideal before the tree.
+Every run below was made from a clean build of the commit named, R09, R10
+and R13 to R15 in the working checkout. R10, R11 and R12 have one layout,
+byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
+before R03 is placement with ideal clocks; from R03 on it is the sign-off
+command's, with extracted parasitics at every corner. Setup slack is the
+slow corner (SS, 0.63 V, 100 C) and hold the fast one, with 5% derates and
+33 ps of setup uncertainty, clocks ideal before the tree.
 Cells exclude taps and macros; area is the placed standard-cell area.
 
 .. list-table::
@@ -142,6 +143,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 66,538
      - 10,183
+   * - R13
+     - 1f849ce, release 1.1 ECO on R12's layout
+     - ECO sign-off FAIL: two ports meet new logic unbuffered, no 1.1 views, no record
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+   * - R14
+     - 49f66ea, release 1.1 ECO
+     - ECO sign-off, every check but the record (no figures yet)
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+   * - R15
+     - 497c73b, release 1.1 ECO, ``--record``
+     - ECO sign-off, figures recorded after R14's were read
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
 
 Records
 -------
@@ -169,3 +200,6 @@ Records
   figures (53 of 54 checks pass; the FF model gap at tri_valid is the miss).
 * ``r12_release.rst``: release 1.0, its clean-checkout sign-off (R12) and
   the release bars.
+* ``r13_eco.rst``: release 1.1 as an ECO on release 1.0's routed database,
+  the patch's size before the run, the stage's development faults, R13's
+  failure, and R14's figures against R12 (R13 to R15).

@@ -19,3 +19,23 @@ tsu,strip_rate_share,0.9798
 tsu,synth_cells,60171
 tsu,timed_endpoints,51292
 tsu,wire_length_um,411095
+tsu_eco,bench_credit_latency_max,163
+tsu_eco,bench_credit_latency_mean,145
+tsu_eco,bench_inflight_max,25
+tsu_eco,bench_setup_cycles,6
+tsu_eco,bench_strip_cycles,2462
+tsu_eco,bench_strip_rate,0.1633
+tsu_eco,cell_area_um2,10199.9
+tsu_eco,core_area_um2,25719.5
+tsu_eco,die_area_um2,26426.8
+tsu_eco,excepted_endpoints,340
+tsu_eco,exceptions,16
+tsu_eco,hold_slack_ns,0.001549
+tsu_eco,max_delays_ns,1.111
+tsu_eco,period_ns,1.111
+tsu_eco,power_mw,45.4985
+tsu_eco,setup_slack_ns,0.032348
+tsu_eco,strip_rate_share,0.9798
+tsu_eco,synth_cells,60384
+tsu_eco,timed_endpoints,51292
+tsu_eco,wire_length_um,419453
