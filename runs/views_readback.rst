@@ -298,3 +298,31 @@ with the kit's libraries as they are and the func figures at SS with them
 were taken in sessions of their own on the same views, outside ``make
 views-readback``. Sign-off's comparison of the committed views with the
 built ones came in after R10 and R11, so neither of them ran it.
+
+Release 1.1 views
+-----------------
+
+The views of the release 1.1 ECO layout (R14 and R15) were written by
+``make eco-views`` and read back by ``make eco-views-readback`` in the
+working checkout at commit 6ad640e, against R15's sign-off, with the same sessions and checks
+as above. 50 of the 54 checks passed. The abstract passed every check, and
+the worst slacks of the views lie as far from sign-off's as release 1.0's
+did (setup at SS +24.0 ps on the views against +32.3 ps).
+
+.. code-block:: text
+
+   FAIL model_ports_setup_ss 687 ports, largest gap 4.1 ps at tri_valid (model +143.9, netlist +148.0), at most 2 ps
+   FAIL model_ports_hold_ss 687 ports, largest gap 3.0 ps at tri_valid (model +64.9, netlist +61.9), at most 2 ps
+   FAIL model_ports_setup_ff 687 ports, largest gap 4.1 ps at tri_valid (model +370.4, netlist +374.5), at most 2 ps
+   FAIL model_ports_hold_ff 687 ports, largest gap 3.4 ps at tri_valid (model +32.1, netlist +28.7), at most 2 ps
+
+The patch's cone of the STATUS busy bit reads ``tri_valid`` and
+``vtx_valid``, so a new gate hangs on the net behind ``tri_valid``'s buffer
+(``rebuffer909``), whose 55 um input wire the model already held as pin
+capacitance. The gap at that port grew from 2.3 ps to 4.1 ps, and the hold
+checks now fail too. Setup reads less slack in the model, the safe side. Hold
+reads 3.0 ps (SS) and 3.4 ps (FF) more in the model than in the netlist,
+the optimistic side, against +61.9 ps and +28.7 ps of hold slack on the
+netlist. The four checks stay in as listed failures. A cone that took the
+STATUS bit from release 1.0's own logic instead of copying the new
+synthesis's would leave the port alone; it was not tried.

@@ -21,37 +21,46 @@ with the warp lane filling the north-west. The routed picture is kept in
 
 ## Status
 
-Release 1.0. `make signoff` from a clean checkout of the release commit
-dbbcb4c rebuilds the block to GDS and gives `SIGNOFF PASS` (run R12),
-and the project's own checks pass on it. Its figures equal those recorded by
-run R11 (clean checkout of 97128f4, `make signoff SIGNOFF_FLAGS=--record`).
-`signoff run signoff/tsu.toml --release` on the same build also gave
-`SIGNOFF PASS`, with no release bar open (record R11 and R12). The RTL and
-the outline are frozen (RTL as of 93fa462, outline in commit c77638c). The
-equivalence tool proves the synthesized netlist equal to the RTL, with x in
-the RTL taken as don't-care, and the placed and routed netlists equal to the
-synthesized one. One item stays open in `signoff/pending`: the placed count
-is above the 50,000 of the original plan, though within the specification's
-derived size. The release note (`doc/release.rst`) lists the views, the
-known limitations and what was not run.
+Release 1.1, an ECO on the routed layout of release 1.0: the eight event
+counters saturate at 0xFFFFFFFF, and ID reads 0x54535502. The outline, the
+pins, the scan chains, the clock tree and the abstract's pins and metal are
+release 1.0's. `make signoff` from a clean checkout rebuilds release 1.0 to
+GDS and signs it off with `signoff/tsu.toml`, as before, then applies the
+patches of `eco/` to a copy of the sources, runs the ECO stage on release
+1.0's routed database and signs release 1.1 off with
+`signoff/tsu_eco.toml`. Release 1.1's figures below come from run R15,
+which recorded them after R14's had been read. The release note
+(`doc/release.rst`) lists what changed, the views, the known limitations and
+what was not run. One item stays open in `signoff/pending`: the placed
+count is above the 50,000 of the original plan, though within the
+specification's derived size.
+
+Release 1.0 still builds from the same checkout: `rtl/` is its RTL, which
+the lock holds, `make final views` writes its layout and views into
+`build/`, `signoff run signoff/tsu.toml` judges them, and its abstract and
+timing models stay in `views/`. Release 1.0 is commit dbbcb4c (run R12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +32.3 ps setup slack | R12 |
-| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) | R12 |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps on the extracted layout | R12 |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R12 (bench workload) |
-| Placed cells | about 50,000 (derived again: about 67,000) | 66,538 (60,171 synthesized; SETUP_CYCLES = 6, nearest in range; 695 hold cells) | R12 |
-| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R12 |
-| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R12 |
-| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% | R12 |
-| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R12 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R12 |
-| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R12 |
-| Equivalence, RTL to routed netlist | proved | equivalent: RTL to synthesis, synthesis to placement and to the routed netlist | R12 |
-| Hand-off views read back as the top reads them | agree with sign-off | 53 of 54 read-back checks pass; the FF timing model is 2.3 ps off the netlist at tri_valid, over the read-back's 2 ps | R10's views, same layout |
-| Planted faults | caught | 14 of 14, one or more for each high finding of the design review | R12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R12, dbbcb4c |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +32.3 ps setup slack (release 1.0's path; the new cones have more) | R15 |
+| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) | R15 |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps on the extracted layout | R15 |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R15 (bench workload) |
+| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized; SETUP_CYCLES = 6, nearest in range) | R15 |
+| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 (set from the patch before the run) | 973, 904, 0, 0 | R15 |
+| ECO size: nets rerouted | at most 2,500 | 2,443, of which 143 moved by the router without a pin change | R15 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | unchanged; the 904 swept gates are the listed exceptions | R15 |
+| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R15 |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R15 |
+| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% | R15 |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R15 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R15 |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R15 |
+| Equivalence, patched RTL to routed netlist | proved | equivalent: patched RTL to the ECO's synthesis, and that to the ECO's routed netlist | R15 |
+| Counter saturation | stops at 0xFFFFFFFF, clear wins | configuration-unit bench from deposits near the top, and a proof on the unit | `make eco-unit`, `make eco-formal` |
+| Hand-off views read back as the top reads them | agree with sign-off | 50 of 54 read-back checks pass; the timing models are 3.0 to 4.1 ps off the netlist at tri_valid, over the read-back's 2 ps | R15's views |
+| Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) | R15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 and release 1.1 | R15 (1.1), R12 (1.0) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
@@ -76,7 +85,8 @@ apply: the block has one level.
 - `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts, cell samples).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
 - `doc/`: the specification, the interface, the integration notes, the design review and the release note.
-- `views/`: the released LEF abstract and timing models, generated by `make views` and copied by `make release-views`.
+- `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`.
+- `eco/`: release 1.1's patches of the RTL, the reference model and the testbench, its design description, the registers it changes, and the proof of the counters' saturation.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/`: everything that names the synthesis, layout, simulation and
   equivalence tools, with their versions (`tools/README.rst`).
@@ -89,8 +99,11 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check |
-| `make signoff` | every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists |
+| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO |
+| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout |
+| `make eco-source` | the sources of release 1.1 in `build/eco/src`: a copy with the patches of `eco/` applied, failing if one does not apply exactly |
+| `make eco-final eco-views` | the ECO on release 1.0's routed database (`flow/eco_patch.tcl`), its GDS, and the views of release 1.1 in `build/eco/views/` |
+| `make eco-unit eco-formal eco-bench` | release 1.1's configuration-unit bench, the proof of the counters' saturation, and the sign-off bench on the patched copy |
 | `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of both modes at each corner (`tsu_func_ss.sdc` and so on) |
 | `make views-readback` | the hand-off views read back in fresh sessions as the top reads them, and compared with the figures of a sign-off run (its slack group at least); outside CI |
 | `make release-views` | copies the LEF abstract and the two Liberty models into `views/` and reads the copies back |
