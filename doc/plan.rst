@@ -1246,7 +1246,8 @@ cells that the database holds. The gates that the old cones leave without
 loads are removed. The new cells are placed with every other cell locked.
 Repair then buffers and sizes the new cells alone, with every start cell and
 every untouched net held. Only the nets whose pins changed are routed
-again, and a second repair round follows where a routed new path has less
-than 20 ps of setup slack. The patch's size is computed from the edit list
+again, though the detailed router moves some neighbouring wires to make
+room. A second repair round follows where a routed new path has less than
+20 ps of setup slack. The patch's size is computed from the edit list
 before any layout step, and the ECO's sign-off configuration holds it as
 its goals.
