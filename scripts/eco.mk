@@ -79,7 +79,9 @@ ECO_VIEWS := $(ECO_BUILD)/views
 # hand-off views of release 1.1, by release 1.0's views script
 .PHONY: eco-views eco-release-views eco-scripts eco-signoff
 eco-views: $(ECO_VIEWS)/tsu.gds
+# the sub-make holds the layout as old, so its views must be taken away to be written anew
 $(ECO_VIEWS)/tsu.gds: $(ECO_FLOW)/final.gds flow/views.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+	rm -rf $(ECO_VIEWS)
 	$(ECO_MAKE) views
 
 # the abstract and the timing models of release 1.1 for the top, in views/1.1/
