@@ -1,4 +1,4 @@
-R13 to R15: release 1.1 as an ECO on release 1.0
+R13 to R16: release 1.1 as an ECO on release 1.0
 =================================================
 
 Release 1.1 makes the event counters saturate and moves ID to 0x54535502
@@ -170,6 +170,31 @@ four-state reset check on the netlist (53 of 53), the scoreboard loop at
 +258.1 ps, the equivalence job from the patched RTL to the ECO's synthesis
 and from there to the routed netlist, the floorplan and scan check (25 of
 25), the SLVT share (0%) and the 40 open M7 bands of the abstract.
+
+R16: views of an earlier layout
+-------------------------------
+
+R16 ran ``make signoff`` from a clean checkout of commit a8d45bb. Release
+1.0 signed off as before (SIGNOFF PASS, 31 checks passed), and the ECO
+rebuilt R14's layout byte for byte (``final.def`` equal). The ECO's sign-off
+then failed its first check, and the run was stopped there.
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 3 items passed
+           fail views/1.1/tsu_func_ff.lib: 68 entries differ from build/eco/views/tsu_func_ff.lib
+           fail views/1.1/tsu_func_ss.lib: 88 entries differ from build/eco/views/tsu_func_ss.lib
+
+``make eco-views`` runs the views rule in a sub-make that holds the ECO
+layout as old, so once ``build/eco/views`` existed it never wrote them
+again. The committed timing models, and the views that R14's and R15's
+``rebuilt`` check and the first read-back compared, were those of the ECO
+layout before R13's fixes. The abstract, the one view that does not follow
+the wires, was equal. The rule now takes the old views away before the
+sub-make, and the views written from R15's layout equal R16's byte for byte.
+The project's checks that read the views (the scoreboard loop on the views'
+SPEF and the abstract's M7 bands) were run again on them and passed, and
+the read-back was done again (record Hand-off views read back).
 
 What the router moved
 ---------------------

@@ -174,6 +174,17 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 66,607
      - 10,200
 
+   * - R16
+     - a8d45bb, clean checkout, ``make signoff``
+     - release 1.0 SIGNOFF PASS; release 1.1's sign-off FAIL at rebuilt (committed models of an earlier ECO layout), stopped
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+
 Records
 -------
 
@@ -202,4 +213,4 @@ Records
   the release bars.
 * ``r13_eco.rst``: release 1.1 as an ECO on release 1.0's routed database,
   the patch's size before the run, the stage's development faults, R13's
-  failure, and R14's figures against R12 (R13 to R15).
+  failure, R14's figures against R12, and R16's stale views (R13 to R16).

@@ -304,25 +304,27 @@ Release 1.1 views
 
 The views of the release 1.1 ECO layout (R14 and R15) were written by
 ``make eco-views`` and read back by ``make eco-views-readback`` in the
-working checkout at commit 6ad640e, against R15's sign-off, with the same sessions and checks
-as above. 50 of the 54 checks passed. The abstract passed every check, and
-the worst slacks of the views lie as far from sign-off's as release 1.0's
-did (setup at SS +24.0 ps on the views against +32.3 ps).
+working checkout, against R15's sign-off, with the same sessions and checks
+as above. A first read-back took views that ``make eco-views`` had left
+from an earlier ECO layout, because its sub-make holds the layout as old
+and so never wrote them again; the rule now takes the views away first, and
+the figures below are those of views written from R15's layout. They equal
+the views that the clean-checkout run R16 built, byte for byte. 52 of the 54
+checks passed, and the abstract passed every check.
 
 .. code-block:: text
 
-   FAIL model_ports_setup_ss 687 ports, largest gap 4.1 ps at tri_valid (model +143.9, netlist +148.0), at most 2 ps
-   FAIL model_ports_hold_ss 687 ports, largest gap 3.0 ps at tri_valid (model +64.9, netlist +61.9), at most 2 ps
-   FAIL model_ports_setup_ff 687 ports, largest gap 4.1 ps at tri_valid (model +370.4, netlist +374.5), at most 2 ps
-   FAIL model_ports_hold_ff 687 ports, largest gap 3.4 ps at tri_valid (model +32.1, netlist +28.7), at most 2 ps
+   FAIL model_ports_setup_ss 687 ports, largest gap 2.2 ps at tri_valid (model +157.9, netlist +160.1), at most 2 ps
+   PASS model_ports_hold_ss 687 ports, largest gap 1.3 ps at tri_valid (model +52.5, netlist +51.2), at most 2 ps
+   FAIL model_ports_setup_ff 687 ports, largest gap 2.2 ps at tri_valid (model +380.3, netlist +382.5), at most 2 ps
+   PASS model_ports_hold_ff 687 ports, largest gap 1.9 ps at tri_valid (model +24.4, netlist +22.5), at most 2 ps
 
-The patch's cone of the STATUS busy bit reads ``tri_valid`` and
-``vtx_valid``, so a new gate hangs on the net behind ``tri_valid``'s buffer
-(``rebuffer909``), whose 55 um input wire the model already held as pin
-capacitance. The gap at that port grew from 2.3 ps to 4.1 ps, and the hold
-checks now fail too. Setup reads less slack in the model, the safe side. Hold
-reads 3.0 ps (SS) and 3.4 ps (FF) more in the model than in the netlist,
-the optimistic side, against +61.9 ps and +28.7 ps of hold slack on the
-netlist. The four checks stay in as listed failures. A cone that took the
-STATUS bit from release 1.0's own logic instead of copying the new
-synthesis's would leave the port alone; it was not tried.
+The gap lies at the same port as in release 1.0, whose 55 um input wire the
+model holds as pin capacitance, and the patch's cone of the STATUS busy bit
+hangs one more gate on the net behind that port's buffer. Setup now misses
+the limit at SS as well as at FF, both on the safe side (the model reads
+less slack). The two checks stay in as listed failures. Worst setup at SS
+reads +21.4 ps on the views, 10.9 ps below sign-off's +32.3 ps, where
+release 1.0's views read 7.4 ps below: on the layout tool's extraction the
+worst paths are the new counter cones (+20.6 ps in the ECO stage's own
+session), while sign-off's worst path is still release 1.0's.

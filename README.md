@@ -58,7 +58,7 @@ timing models stay in `views/`. Release 1.0 is commit dbbcb4c (run R12).
 | Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R15 |
 | Equivalence, patched RTL to routed netlist | proved | equivalent: patched RTL to the ECO's synthesis, and that to the ECO's routed netlist | R15 |
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | configuration-unit bench from deposits near the top, and a proof on the unit | `make eco-unit`, `make eco-formal` |
-| Hand-off views read back as the top reads them | agree with sign-off | 50 of 54 read-back checks pass; the timing models are 3.0 to 4.1 ps off the netlist at tri_valid, over the read-back's 2 ps | R15's views |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 read-back checks pass; setup in the SS and FF timing models is 2.2 ps off the netlist at tri_valid, over the read-back's 2 ps | R15's views |
 | Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) | R15 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 and release 1.1 | R15 (1.1), R12 (1.0) |
 
