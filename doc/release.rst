@@ -28,6 +28,17 @@ Changed
   abstract and the timing models are committed in ``views/1.1/``. The
   abstract differs from release 1.0's in the implant layers only.
 
+Known limitations
+-----------------
+
+* In the read-back of the 1.1 views, the timing models' setup slack at
+  ``tri_valid`` lies 2.2 ps from the netlist's at SS and FF, over the
+  read-back's 2 ps, on the side of less slack (record Hand-off views read
+  back). The patch hangs one more gate behind that port's buffer.
+* The worst new paths, the counters' carry to bit 31, keep +20.6 ps of
+  setup slack in the ECO stage's own timing, where release 1.0's worst path
+  reads +24.9 ps; sign-off's worst path is still release 1.0's (+32.3 ps).
+
 Not run
 -------
 

@@ -1,4 +1,4 @@
-R13 to R16: release 1.1 as an ECO on release 1.0
+R13 to R18: release 1.1 as an ECO on release 1.0
 =================================================
 
 Release 1.1 makes the event counters saturate and moves ID to 0x54535502
@@ -195,6 +195,46 @@ sub-make, and the views written from R15's layout equal R16's byte for byte.
 The project's checks that read the views (the scoreboard loop on the views'
 SPEF and the abstract's M7 bands) were run again on them and passed, and
 the read-back was done again (record Hand-off views read back).
+
+R17 and R18: release 1.1
+------------------------
+
+R17 ran ``make signoff`` from a clean checkout of the release commit
+3c76f13 in 43.0 minutes: release 1.0's flow and sign-off, then the ECO, its
+views, its sign-off and the project's checks on its layout. Release 1.0
+gave SIGNOFF PASS with 31 checks passed, its record check against R11's
+figures among them, and release 1.1 SIGNOFF PASS with 32 checks passed,
+its record check against R15's figures among them. The ECO layout's
+``final.def`` and ``final.gds`` equal R15's byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   PASS  rebuilt      3 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+
+The project's checks passed on both layouts, among them, on release 1.1's,
+scan shift through all 16 chains and the refusal of a broken one, the
+four-state reset check of the netlist (which reads ID 0x54535502 after
+both resets), the scoreboard loop at +258.1 ps and both equivalence proofs.
+
+R18 ran ``signoff run signoff/tsu_eco.toml --release -j 8`` once, on R17's
+build in the same checkout, in 17.1 minutes. It ran every check with the
+release bars and gave SIGNOFF PASS with 32 checks passed and antenna and
+levels not applicable; the report marks the run as a release and lists no
+check as not run, so no bar stands open.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
 
 What the router moved
 ---------------------

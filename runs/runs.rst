@@ -185,6 +185,27 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 66,607
      - 10,200
 
+   * - R17
+     - 3c76f13 (release 1.1), clean checkout, ``make signoff``
+     - SIGNOFF PASS for release 1.0 (31 checks) and release 1.1 (32 checks)
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+   * - R18
+     - 3c76f13, R17's build, ``signoff run signoff/tsu_eco.toml --release``
+     - SIGNOFF PASS with the release bars, 32 checks, none open
+     - +32.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+
 Records
 -------
 
@@ -213,4 +234,5 @@ Records
   the release bars.
 * ``r13_eco.rst``: release 1.1 as an ECO on release 1.0's routed database,
   the patch's size before the run, the stage's development faults, R13's
-  failure, R14's figures against R12, and R16's stale views (R13 to R16).
+  failure, R14's figures against R12, R16's stale views, and release 1.1
+  from a clean checkout with its release bars (R13 to R18).

@@ -28,8 +28,13 @@ release 1.0's. `make signoff` from a clean checkout rebuilds release 1.0 to
 GDS and signs it off with `signoff/tsu.toml`, as before, then applies the
 patches of `eco/` to a copy of the sources, runs the ECO stage on release
 1.0's routed database and signs release 1.1 off with
-`signoff/tsu_eco.toml`. Release 1.1's figures below come from run R15,
-which recorded them after R14's had been read. The release note
+`signoff/tsu_eco.toml`. Release 1.1 is commit 3c76f13: `make signoff`
+from a clean checkout of it (run R17, 43 minutes) gave `SIGNOFF PASS` for
+release 1.0 (31 checks, R12's figures) and for release 1.1 (32 checks), and
+the project's own checks passed on both layouts. `signoff run
+signoff/tsu_eco.toml --release` on the same build gave `SIGNOFF PASS`
+with no release bar open (run R18). Release 1.1's figures below come from run R15, which recorded
+them after R14's had been read; R17 rebuilt R15's layout byte for byte. The release note
 (`doc/release.rst`) lists what changed, the views, the known limitations and
 what was not run. One item stays open in `signoff/pending`: the placed
 count is above the 50,000 of the original plan, though within the
@@ -60,7 +65,7 @@ timing models stay in `views/`. Release 1.0 is commit dbbcb4c (run R12).
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | configuration-unit bench from deposits near the top, and a proof on the unit | `make eco-unit`, `make eco-formal` |
 | Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 read-back checks pass; setup in the SS and FF timing models is 2.2 ps off the netlist at tri_valid, over the read-back's 2 ps | R15's views |
 | Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) | R15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 and release 1.1 | R15 (1.1), R12 (1.0) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 and release 1.1, from one clean checkout | R17, 3c76f13 |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
