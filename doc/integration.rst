@@ -732,7 +732,8 @@ section Revisions). For the top it changes the following.
 A top that integrated release 1.0 takes release 1.1 by replacing the GDS,
 the netlist, the SPEF and the timing models. The abstract's change lies in
 implant layers only, which no router reads. The figures in this section are
-those of run R14, whose layout run R15 and the release build share. The
+those of run R14, whose layout runs R15 and R17 (the clean-checkout
+sign-off of the release commit 3c76f13) share byte for byte. The
 views of release 1.1 are built by ``make eco-views`` into
 ``build/eco/views/``, and the abstract and the timing models are committed
 in ``views/1.1/``.

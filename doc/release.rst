@@ -10,8 +10,10 @@ ID to 0x54535502. It is a functional ECO on the routed layout of release
 1.0, so the outline, the pins, the scan chains, the clock tree and the
 abstract that the top holds stay as they are (TSU integration notes,
 section Release 1.1). Every cell of release 1.0 keeps its place and size,
-973 cells are added and 904 removed. The release commit and the sign-off
-runs that gave its figures are named in the README.
+973 cells are added and 904 removed. Release 1.1 is commit 3c76f13. A
+clean checkout of it signed off both releases with ``make signoff`` (run
+R17) and release 1.1 with the release bars (run R18); its figures are those
+that run R15 recorded, on the same layout.
 
 Changed
 -------
