@@ -8,10 +8,15 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set_thread_count $threads
 
-# slow-corner libraries: lvt logic, the rvt clock gate of the wrapper, then the macros
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
-  read_liberty $lib_dir/asap7sc7p5t_$group
+# slow-corner libraries: the logic's thresholds (lvt unless SYNTH_VTS names others), the rvt clock gate of
+# the wrapper, then the macros
+set vts [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : "LVT"}]
+foreach vt $vts {
+  foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
 }
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
