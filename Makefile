@@ -25,6 +25,8 @@ include scripts/four_state/four_state.mk
 include scripts/views_readback/readback.mk
 include tools/eco.mk
 include scripts/eco.mk
+include tools/grade.mk
+include scripts/grade.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 

@@ -37,6 +37,8 @@ set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L 
 # placement
 set place_density 0.62
 set place_seed 7
+# setup repair in every stage keeps the netlist's logic and pins
+set setup_repair_options {-skip_pin_swap}
 
 # clock tree: skew bounded for the port budgets, register pins kept sharp
 set cts_max_skew 25
@@ -56,10 +58,20 @@ set eco_setup_margin 30
 
 # routing
 set global_route_adjustment 0.25
+# the routed database that the eco stage starts from
+set eco_start route
 # fill of every threshold flavour, since each cell's implant must meet its own kind
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# cells kept from logic, setup repair and the tree: lvt alone, with rvt only for the wrapper's clock gate
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# another grade's settings, from a file of its own, replace those above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }

@@ -25,7 +25,7 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}$setup_repair_options
 repair_hold -hold_margin $hold_margin
 
 # the shift mode's own hold paths (scan ports to the chain ends) are repaired under its constraints

@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ global_route -congestion_report_file $build/route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}$setup_repair_options
 repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

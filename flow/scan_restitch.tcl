@@ -60,7 +60,8 @@ dict for {index names} $chain_flops {
     error "scan restitch: chain $index would start on another flop"
   }
 
-  # the scan output's path (its port buffer, and any buffers the repair put before it) moves to the new last flop
+  # the scan output's path (its port buffer, and any buffers or inverter pairs that the repair put before it)
+  # moves to the new last flop
   set old_last [output_net $block [lindex $flops end]]
   set new_last [output_net $block [lindex $ordered end]]
   set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -74,7 +75,7 @@ dict for {index names} $chain_flops {
       }
     }
     if {$driver eq ""} break
-    if {[string match BUF* [[$driver getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       set tap [$driver findITerm A]
       set net [$tap getNet]
       if {[$net getName] ne [$old_last getName]} {

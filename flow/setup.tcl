@@ -45,8 +45,7 @@ foreach corner $corners {
   }
 }
 
-# logic, setup repair and the tree take lvt alone; rvt stays for the clock gate of the wrapper
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
+set_dont_use $dont_use_cells
 
 # options of the router's own for hold repair, from its hook file when there is one
 set hold_repair_options {}

@@ -2,6 +2,14 @@ include = ["signoff/tsu.limits.toml", "signoff/tsu_common.toml"]
 design = "design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]
+
 [files]
 synth = "build/synth/tsu.v"
 def = "build/flow/final.def"

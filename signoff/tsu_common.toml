@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/tsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsu_shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]

@@ -2,6 +2,14 @@ include = ["signoff/tsu.limits.toml", "signoff/tsu_common.toml", "signoff/tsu_ec
 design = "eco/design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]
+
 # release 1.1: the patched copy's synthesis, and release 1.0's routed database after the functional eco
 [files]
 synth = "build/eco/synth/tsu.v"
