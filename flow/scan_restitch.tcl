@@ -23,6 +23,7 @@ close $fh
 
 set fh [open $build/scan_chains_cts.txt w]
 set kept_steps 0
+set kept_last 0
 set leaf_steps 0
 dict for {index names} $chain_flops {
   set flops {}
@@ -52,20 +53,13 @@ dict for {index names} $chain_flops {
     return $c
   }}} $keyed] {lindex $entry 2}]
 
-  # a synchronizer's first stage may not end a chain
-  if {[first_stage [lindex $ordered end]]} {
-    set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
-  }
-  if {[lindex $ordered 0] ne [lindex $flops 0]} {
-    error "scan restitch: chain $index would start on another flop"
-  }
-
   # the scan output's path (its port buffer, and any buffers or inverter pairs that the repair put before it)
-  # moves to the new last flop
+  # can move to the new last flop only where it serves the port alone; where repair shares a cell of it
+  # with functional loads, the chain keeps its last flop
   set old_last [output_net $block [lindex $flops end]]
-  set new_last [output_net $block [lindex $ordered end]]
   set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set tap ""
+  set shared 0
   set net $out_net
   for {set depth 0} {$depth < 16 && $tap eq ""} {incr depth} {
     set driver ""
@@ -75,6 +69,10 @@ dict for {index names} $chain_flops {
       }
     }
     if {$driver eq ""} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      set shared 1
+      break
+    }
     if {[regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       set tap [$driver findITerm A]
       set net [$tap getNet]
@@ -85,9 +83,22 @@ dict for {index names} $chain_flops {
       break
     }
   }
-  if {$tap eq ""} {
+  if {$tap eq "" && !$shared} {
     error "scan restitch: scan_out\[$index\] is not buffered from the chain's last flop"
   }
+  if {$shared} {
+    set ordered [concat [lsearch -all -inline -not -exact $ordered [lindex $flops end]] [lindex $flops end]]
+    incr kept_last
+  }
+
+  # a synchronizer's first stage may not end a chain
+  if {[first_stage [lindex $ordered end]]} {
+    set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
+  }
+  if {[lindex $ordered 0] ne [lindex $flops 0]} {
+    error "scan restitch: chain $index would start on another flop"
+  }
+  set new_last [output_net $block [lindex $ordered end]]
 
   # each flop after the first takes its scan input from the flop before it
   set previous ""
@@ -137,4 +148,4 @@ while {$removed} {
     incr dropped
   }
 }
-puts "scan restitch: $leaf_steps of $kept_steps shift steps within one clock leaf, $dropped unloaded buffers removed"
+puts "scan restitch: $leaf_steps of $kept_steps shift steps within one clock leaf, $kept_last chains kept their last flop, $dropped unloaded buffers removed"
