@@ -1251,3 +1251,106 @@ room. A second repair round follows where a routed new path has less than
 20 ps of setup slack. The patch's size is computed from the edit list
 before any layout step, and the ECO's sign-off configuration holds it as
 its goals.
+
+The 1 GHz grade
+===============
+
+The GPU's faster bin runs its graphics clusters at 1 GHz. Its TSU, release
+1.2, is release 1.1's function (saturating counters, ID 0x54535502) in a new
+layout with clk at 1,000 ps. It keeps release 1.0's outline, pins, pin order,
+M7 bands, scan ports and power grid, so that it drops into the same place in
+the top with the same abstract pins. The grade's limits are release 1.0's
+with clk at 1,000 ps in the functional mode. pclk, scan shift, the
+uncertainty, the derates, the corners, the IR-drop limit, the layers, the
+SLVT share and the throughput goal are unchanged. The port budgets are
+unchanged in picoseconds, because the top keeps its side of the boundary as
+it is, so the whole cut of 111 ps falls inside the block.
+
+Budgets at 1,000 ps
+-------------------
+
+A register-to-register path has 1,000 ps less 33 ps of uncertainty, about
+25 ps of setup and about 90 ps of clock-to-output at SS, which leaves about
+850 ps of data path after the 5% late derate, or about 810 ps of cell and
+wire delay. The clock's derate on the branches that launch and capture do
+not share costs another 10 to 15 ps. The macros' typical views carry the
+10% derate, so an SRAM read gives 240 ps of its 218 ps access and an SRAM
+write asks 55 ps of its 50 ps setup. The SRAM clocks lead the registers by
+60 to 70 ps at SS (section Clock tree), which the read paths gain and the
+write paths lose. A port path has the period less its outside budget.
+
+.. list-table:: Path classes at 1,000 ps (SS, 5% derates, 33 ps uncertainty)
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Class
+     - Budget inside the block
+     - Release 1.1's layout at 1,000 ps (run R19)
+     - What closes it
+   * - Warp lane FP stages (multipliers, adders, reciprocal)
+     - about 810 ps of cells and wire
+     - -85 to -72 ps, 24 to 29 levels, 900 to 940 ps of cells
+     - SLVT where synthesis at 1,000 ps needs it, SLVT swaps and rebuilt
+       cones in repair
+   * - Plane setup (shared multipliers and adders behind the stage select,
+       area)
+     - about 810 ps
+     - -86 ps (select to multiplier), -84 ps (to adder), -77 ps (area)
+     - as above
+   * - Class unit, configuration counters
+     - about 810 ps
+     - -81 ps and -90 ps
+     - as above
+   * - SRAM read (WVS to plane setup, VB to the class unit, PSB to the
+       output register)
+     - 1,000 + 65 - 33 - 240 - 25, about 765 ps of logic
+     - +29 ps (WVS0, 20 levels), VB +523 ps, PSB +642 ps
+     - no change needed
+   * - SRAM write (address, data and enables)
+     - 1,000 - 65 - 33 - 55 - 90, about 755 ps of logic
+     - +171 ps (VB write enable, 15 levels), PSB +294 ps, WVS +409 ps
+     - no change needed
+   * - Inputs vtx_*, tri_* (budget 445 ps outside)
+     - 555 ps, less setup and uncertainty
+     - +27 ps and +29 ps
+     - repair
+   * - Input ret_ready (500 ps), ps_ready (555 ps)
+     - 500 ps and 445 ps
+     - +126 ps and -68 ps (ps_ready to the reservation flag, 12 levels)
+     - a rebuilt cone that takes ps_ready to its last gates, and SLVT
+   * - Outputs vtx_ready, tri_ready, ret_*, ps_*
+     - 555, 500 and 445 ps, less clock-to-output and uncertainty
+     - +48, +132 and +64 ps
+     - no change needed
+   * - APB on pclk, crossings and resets
+     - 2,750 ps of the 5 ns pclk period; crossings and reset pins bounded
+       by 1,000 ps, the faster period
+     - +2,430 ps
+     - no change needed
+   * - Scoreboard loop
+     - as any register-to-register path, with no exception
+     - +147 ps
+     - no change needed
+
+Implementation
+--------------
+
+The grade is built by the same scripts as release 1.0, with the settings
+of ``flow/grade_1ghz.tcl`` and the constraints of
+``constraints/tsu_1ghz_func.sdc``, which differ from release 1.0's only in
+the period and in the 1,000 ps bound on crossings and reset pins. The
+shift mode is release 1.0's. Synthesis maps the patched sources to LVT and
+SLVT at 1,000 ps, and picks SLVT only where a path needs it, by the cells'
+own delay and leakage. Flops that synthesis takes in SLVT get their SLVT
+scan twins. Setup repair may swap a cell to SLVT and rebuild the cones of
+late paths, which takes a late input such as ps_ready to the last gates of
+its cone. After routing, setup is repaired once more at SS alone, because a
+session with one corner takes the port budgets from that corner's own mean
+clock arrival, as sign-off does. Hold repair, the hold cells and the ECO
+stage's guard band are release 1.0's.
+
+The clock tree is built with release 1.0's settings. At 1,000 ps, 5% of the
+period is 50 ps, and the tree's skew bound of 25 ps keeps the port registers
+well within it. The SRAM clock lead of 40 ps at FF is kept, because the
+macros' 50 ps of hold and the registers' clock-to-output do not change with
+the period, and the write paths have more than 150 ps of setup to give.

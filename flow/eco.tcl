@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build/$eco_start.odb
+design_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

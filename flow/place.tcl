@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $build/floorplan.odb
+design_settings
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]

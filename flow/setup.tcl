@@ -47,8 +47,10 @@ foreach corner $corners {
 
 set_dont_use $dont_use_cells
 
-# options of the router's own for hold repair, from its hook file when there is one
+# options of the router's own for hold repair, and its settings on a loaded design, from its hook file when
+# there is one
 set hold_repair_options {}
+proc design_settings {} {}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }

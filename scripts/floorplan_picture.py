@@ -30,7 +30,7 @@ UNITS = {
 BUFFERS = ("clock-tree, hold, repair and port buffers", 0xB4B4B4)
 NO_UNIT = ("gates that reach no unit", 0x000000)
 BUFFER_NAME = re.compile(r"(clkbuf_(leaf_)?|hold|rebuffer|input|output|load_slew)\d")
-GATE_NAME = re.compile(r"_\d+_$")
+GATE_NAME = re.compile(r"(_\d+_|remap\d+)$")
 PHYSICAL_NAME = re.compile(r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_")
 
 # macro roles: instance name, master, count

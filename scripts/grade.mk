@@ -87,7 +87,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/1ghz SDC_FUNC=$(GRADE_S
   -o $(BUILD)/1ghz/synth/tsu.v -o $(GRADE_FLOW)/final.odb -o $(GRADE_FLOW)/final.gds
 GRADE_VIEWS := $(GRADE_BUILD)/views
 
-.PHONY: grade-views grade-release-views grade-scripts grade-signoff grade-views-readback grade-early
+.PHONY: grade-views grade-release-views grade-scripts grade-signoff grade-views-readback grade-function grade-early
 # hand-off views of the grade, by release 1.0's views script; the sub-make holds the layout as old, so its
 # old views are taken away first
 grade-views: $(GRADE_VIEWS)/tsu.gds
@@ -127,6 +127,10 @@ GRADE_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_1ghz/report.json
 grade-views-readback: $(GRADE_VIEWS)/tsu.gds
 	$(GRADE_MAKE) -o $(BUILD)/1ghz/views/tsu.gds READBACK_SIGNOFF=$(abspath $(GRADE_READBACK_SIGNOFF)) views-readback
 
-# sign-off's early checks on the grade's placed design, for continuous integration
+# the grade's lock and design checks, and sign-off's early checks on its placed design, for continuous integration
+grade-function: eco-source
+	signoff run signoff/tsu_1ghz.toml --only lock,design -j 4 --out $(BUILD)/signoff/grade_function
+
+# sign-off's early checks on the placed design
 grade-early: $(GRADE_FLOW)/place.odb
 	signoff run signoff/tsu_1ghz.toml --early $(GRADE_FLOW)/place.def -j $(THREADS) --out $(BUILD)/signoff/grade_early
