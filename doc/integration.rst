@@ -737,3 +737,57 @@ sign-off of the release commit 3c76f13) share byte for byte. The
 views of release 1.1 are built by ``make eco-views`` into
 ``build/eco/views/``, and the abstract and the timing models are committed
 in ``views/1.1/``.
+
+Release 1.2, the 1 GHz grade
+============================
+
+Release 1.2 is the TSU of the GPU's 1 GHz bin: release 1.1's function in a
+new layout with clk at 1,000 ps (TSU specification, section The 1 GHz
+grade). It keeps release 1.0's footprint, so one place in the top serves
+both grades.
+
+.. list-table:: Release 1.2 against release 1.1 (runs R25 and R15)
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.2
+   * - Outline, pins, pin order
+     - release 1.0's ([frozen] ports, pins, pin_order and outline pass
+       against release 1.0's routed DEF)
+   * - LEF abstract (``views/1.2/tsu.lef``)
+     - size, pins, supply pins and the obstructions on M1 to M9 as in release
+       1.0, so the 40 M7 bands stay open; the implant layers differ, because
+       the cells are placed anew, and SLVTN and SLVTP appear with the SLVT
+       cells
+   * - Clock
+     - clk 1,000 ps; pclk, scan shift and the port budgets outside the block
+       unchanged
+   * - Clock tree (SS)
+     - mean latency at the registers 269 ps (258 ps), skew 42.4 ps (21.5 ps),
+       skew at the port registers 28.0 ps (8.8 ps), within 5% of the period
+   * - Power on the workload
+     - 49.48 mW (45.50 mW), of which leakage 1.10 mW (0.99 mW) and the SRAM
+       macros 41.16 mW; the workload runs 5.0 us at 1 GHz
+   * - Static IR drop
+     - 2.57% on VDD, 18.0 mV (2.34%)
+   * - Timing models (``views/1.2/tsu_func_ss.lib``, ``tsu_func_ff.lib``)
+     - written from the grade's layout; SS setup slack +26.6 ps, FF hold
+       +1.8 ps inside the block
+   * - Cells
+     - 65,214 placed cells, 19.42% of them SLVT; 16 scan chains on the same
+       ports, of 803 and 129 flops
+   * - Software
+     - as release 1.1: ID reads 0x54535502, the counters saturate
+
+The top tells the two grades' views apart by their folders (``views/`` and
+``views/1.1/`` for 900 MHz, ``views/1.2/`` for 1 GHz) and by the comment of
+each timing model, which names the constraints it was written from
+(``tsu_1ghz_func.sdc`` for the grade). The libraries and the cell keep the
+names ``tsu_func_ss``, ``tsu_func_ff`` and ``tsu`` in both grades, so that
+the top's netlist and scripts stay the same: a top run reads one grade's
+views, never both. The stand-alone SDC of the grade (``tsu_func_ss.sdc`` in
+``build/1ghz/views/``) creates clk at 1,000 ps and states the port budgets
+against the grade's own mean clock arrival. The views of release 1.2 are
+built by ``make grade-views`` into ``build/1ghz/views/``, and the abstract
+and the timing models are committed in ``views/1.2/``. The figures in this
+section are those of run R25.

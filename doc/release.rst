@@ -2,6 +2,66 @@
 TSU releases
 ============
 
+Release 1.2, the 1 GHz grade
+============================
+
+Release 1.2 is the TSU of the GPU's 1 GHz bin. It is release 1.1's function
+(saturating counters, ID 0x54535502) in a new layout with clk at 1,000 ps,
+in release 1.0's outline and with its pins, pin order, M7 bands, scan ports
+and power grid (TSU integration notes, section Release 1.2, the 1 GHz
+grade). Releases 1.0 and 1.1 stay as they were, and ``make signoff`` still
+rebuilds and signs them off. The grade is not signed off: its sign-off is
+OPEN on one run of the locked testbench (Known limitations). Its figures
+are those of run R26.
+
+Changed against release 1.1
+---------------------------
+
+* A new layout, not an ECO: synthesis of release 1.1's patched sources at
+  1,000 ps with LVT and SLVT, and release 1.0's flow scripts with the
+  settings of ``flow/grade_1ghz.tcl``: SLVT allowed, SLVT scan twins for
+  SLVT flops, setup repair that may rebuild late cones, and a setup repair
+  at SS alone after routing (``flow/setup_repair.tcl``).
+* ``constraints/tsu_1ghz_func.sdc`` differs from the functional constraints
+  only in the period of clk and in the 1,000 ps bound on crossings and reset
+  pins. ``signoff/tsu_1ghz.toml`` includes the specification's grade limits
+  unchanged, and its [frozen] table holds the ports, pins, pin order and
+  outline against release 1.0's routed DEF.
+* 19.42% of the cells are SLVT (limit 32%), 65,214 placed cells against
+  66,607. Setup at SS +26.6 ps at 1,000 ps, hold at FF +1.8 ps, power on the
+  workload 49.48 mW, IR drop 2.57%, scoreboard loop +206.1 ps.
+* The views are built by ``make grade-views``, and the abstract and the
+  timing models are committed in ``views/1.2/``. The abstract has release
+  1.0's size, pins and metal; its implant layers differ.
+
+Known limitations
+-----------------
+
+* The locked testbench's run ``test=reset,seed=7`` fails at clk 1.000 ns, on
+  this RTL and on release 1.0's alike: it presents a triangle at the second
+  clk edge after rst_n falls, which the block accepts and the core reset
+  then drops as the interface specification states, and it still expects
+  the triangle's credit. The same run fails the gate-level simulations, and
+  coverage and the mutant runs cannot start at 1,000 ps. These four stand
+  in ``signoff/pending``, so the grade's sign-off is OPEN and its release
+  bars are not met. Release 1.1's sign-off judges coverage and mutants of the
+  same RTL at 1.111 ns, where the run passes by its random draw.
+* Setup at SS is met by 26.6 ps. The worst port path, ps_ready to the
+  plane-set buffer's reservation flag, reads worse in the flow's own timing
+  than in sign-off's, because the flow takes the port budget from a
+  reference register.
+* Skew at the port registers is 28.0 ps against the limit of 50 ps, where
+  release 1.1 has 8.8 ps. Its cause was not analysed.
+* The limitations of releases 1.0 and 1.1 below hold for release 1.2 too,
+  but for those of the ECO.
+
+Not run
+-------
+
+* The items not run of release 1.0 below hold for release 1.2: no top placed
+  or routed against the abstract, no capture mode, no ATPG.
+* No top bench run reaches a counter's top value, as in release 1.1.
+
 Release 1.1
 ===========
 

@@ -1,4 +1,4 @@
-R19 to R26: the 1 GHz grade (release 1.2)
+R19 to R28: the 1 GHz grade (release 1.2)
 ==========================================
 
 The 1 GHz grade is release 1.1's function in a new layout with clk at
@@ -135,3 +135,184 @@ stages, plane setup's shared operators, the class unit, the counters and the
 ps_ready input are, each 70 to 90 ps short in LVT. The budgets of each class
 and what closes it are derived in the specification (section The 1 GHz
 grade).
+
+Layout attempts
+---------------
+
+Each attempt rebuilt the grade from synthesis or from the stage that its
+change touched (``make grade-final grade-views``, ``build/1ghz/``). Synthesis
+takes half a minute and the layout from floorplan to GDS about 1.2 minutes,
+so every idea was judged on a routed layout, first in the flow's own timing
+and then by sign-off.
+
+R20: SLVT where paths need it. Synthesis of the patched sources at
+1,000 ps with LVT and SLVT (``SYNTH_VTS``), and every flow stage free to use
+SLVT. Synthesis took 15,217 of 59,685 cells in SLVT and estimated the clock
+met with 22 ps to spare; LVT alone gave 64,042 cells and 7 ps. The first run
+stopped in the scan restitch after the tree, because repair had put an
+inverter pair on a scan output's path (``scan_out[0] is not buffered from
+the chain's last flop``); the restitch was taught to follow inverters. The
+routed layout then read -0.8 ps in the flow's two-corner session, and -14.7
+ps at SS alone, on one end:
+
+.. code-block:: text
+
+   setup class port ps_ready -> register u_plane_buffer.psb_can_reserve | 1 | -14.7 | 12 levels | 327.6 ps cells | 8.1 ps wire
+
+Every register-to-register class met. SLVT stood at 22.1% of 64,798 cells.
+The difference between the two sessions lies in the port budget: with both
+corners loaded, one reference register serves both corners, and at SS its
+latency lay 15 ps below the mean of that corner.
+
+R21: setup repair at SS alone. ``flow/setup_repair.tcl`` repairs setup
+after routing in a session with the slow corner alone, where the port
+budgets count from that corner's own mean, with a 10 ps margin. It mended
+nothing: with ``-skip_pin_swap`` the repair may only size and buffer, and
+the ps_ready cone (a chain of four full adders behind an OR of ps_ready)
+kept its form (-14.6 to -13.3 ps). Sign-off's timing alone
+(``--only slack,electrical``) read the same layout at +3.2 ps on that path
+and +1.5 ps of hold, since sign-off counts the budget from the mean arrival
+itself, about 16 ps later than the flow's reference register.
+
+R22: rebuilt cones. Setup repair in every stage may now rebuild the cones of
+late paths (``-skip_pin_swap -remap``). Placement rebuilt 519 cones and came
+out at +38.7 ps, against +15.5 ps before; the routed layout read +11.0 ps
+at SS alone. The whole sign-off then failed two checks, and the project's
+floorplan and scan check a third:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 138 of 12168 registers' next states differ from the synthesised netlist:
+                 u_scoreboard.g_quad[0].state_q[2], ... u_scoreboard.g_wreq[0].data_q[0] and 133 more
+   FAIL  bench   fail run/test=reset,seed=7: BENCH FAIL 19749.000 ns reset: credit be02 after the core reset missing
+   FAIL scan.plain_flops 234 flops without scan: u_config.g_word[24].value_q[10]$_SDFF_PP0_, ...
+
+The placed netlist was still equal to the synthesized one, and the
+netlist after the tree was not. The repairs after the tree had shared the
+inverters behind some chains' last flops between the scan output and
+functional loads (22 of them on chain 13), and the restitch moved that
+shared path to the chain's new last flop. It now keeps a chain's last flop
+where a cell of the scan output's path has other loads (three chains).
+The 234 plain flops were synthesis's SLVT flops, which the scan swap did
+not know; the grade now maps them to their SLVT scan twins. The bench
+failure is the locked testbench's own (see below).
+
+R23 and R24. With the restitch kept from moving shared paths (R23) the
+equivalence job passed; the SLVT scan twins (R24) gave full scan, 16 chains
+of 803 and 129 flops. R24's sign-off failed ``electrical`` once more:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: vtx_valid
+
+A rebuilt cone at placement had taken the vtx_valid net straight to an
+AOI22 of its cone. The router's hook now keeps each port's own buffer where
+repair may rebuild cones.
+
+R25: the layout of the grade. Every stage as in R24, with the ports' buffers
+kept. The flow's timing by stage (SS, extracted after routing):
+
+.. code-block:: text
+
+   place        +40.3 ps   778 cones rebuilt, 10,562 threshold swaps
+   cts          +21.9 ps   hold +2.3 ps
+   route        +15.2 ps   hold -5.6 ps (before the ECO stage)
+   route_setup  +15.7 ps at SS alone, +15.2 ps after its repair
+   final        +15.2 ps   hold +2.1 ps
+
+Sign-off passed every check but the record and the four that hang on the
+bench's reset run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   OPEN  bench        15 of 16 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   FAIL  gatesim      22 of 24 items passed
+   ERROR record       0 of 1 items passed
+   figures: ... power_mw=49.481 period_ns=1 setup_slack_ns=0.026585 hold_slack_ns=0.001774 ...
+
+The project's own checks passed on R25's layout: scan shift through all 16
+chains (``16 passed, 0 failed``), the broken chain refused, the four-state
+reset check on the netlist (53 passed), the scoreboard loop at SS at
+1,000 ps (``loop_slack_ps 206.1``), equivalence of the patched RTL with the
+grade's synthesis and of that with the routed netlist, the floorplan and
+scan check (25 passed), the SLVT share (19.42%) and the M7 bands of the LEF.
+
+.. list-table:: SLVT by unit on R25's layout (``scripts/vt_units.py``; gates take the unit of the cells they drive)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+     - Share of the unit
+   * - warp lane
+     - 24,630
+     - 5,631
+     - 22.9%
+   * - plane setup
+     - 14,024
+     - 4,637
+     - 33.1%
+   * - clock-tree, hold, repair and port buffers
+     - 5,498
+     - 1,126
+     - 20.5%
+   * - vertex buffer
+     - 6,235
+     - 1,071
+     - 17.2%
+   * - plane-set buffer
+     - 3,620
+     - 93
+     - 2.6%
+   * - reuse scoreboard
+     - 3,535
+     - 67
+     - 1.9%
+   * - configuration
+     - 3,058
+     - 31
+     - 1.0%
+   * - other units
+     - 4,614
+     - 10
+     - 0.2%
+   * - all
+     - 65,214
+     - 12,666
+     - 19.42%
+
+The bench's reset run at 1,000 ps
+---------------------------------
+
+The locked testbench's run ``test=reset,seed=7`` fails at clk 1.000 ns on
+release 1.1's RTL and on release 1.0's alike (``PERIOD_NS=1.0 tb/run.sh
+test=reset`` on both), so the failure belongs to no layout. A trace of the
+ports around the third core reset of the run shows its cause:
+
+.. code-block:: text
+
+   19700.390  rst_n falls
+   19700.5    first edge that samples rst_n low; tri_ready 1
+   19701.5    second edge: tri_valid 1 (slots 1, 0, 2, tag be02), tri_ready 1, so the triangle is accepted
+   19702.5    third edge: the core reset takes effect, tri_ready 0
+   19708.4    rst_n rises; the bench then expects the credit of be02
+   19749.0    BENCH FAIL reset: credit be02 after the core reset missing
+
+The interface specification (section Resets) states that a transfer
+accepted at the first two edges that sample rst_n low is dropped, and the
+block drops it. The bench presents its triangle one clk cycle after rst_n
+falls whenever the port is free at that moment, and then counts on a credit.
+At 1.111 ns the same seed finds the port busy and presents the triangle
+later, so the run passes there by its draw alone. The same run therefore
+fails the gate-level simulations of both netlists, and coverage and the
+mutant runs cannot start. These four stand in ``signoff/pending`` with this
+cause, and the grade's sign-off is OPEN, not PASS. The testbench may not
+change. An RTL change that closed the ports from the first edge would need
+the raw rst_n in the port logic, outside its synchronizer, which the
+specification's crossing rules forbid, so no RTL change was made.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below was made from a clean build of the commit named, R09, R10
-and R13 to R15 in the working checkout. R10, R11 and R12 have one layout,
+Every run below was made from a clean build of the commit named, R09, R10,
+R13 to R15 and R19 to R26 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -205,6 +205,76 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 66,607
      - 10,200
+   * - R19
+     - 68ce8c2 with the grade's constraints, R15's layout timed at 1,000 ps
+     - static timing, one corner a session (``make grade-reading``)
+     - -90.4
+     - -37,140 (828 ends)
+     - +2.3
+     - 0
+     - 0
+     - 66,607
+     - 10,200
+   * - R20
+     - working checkout before 12a0843, grade: SLVT in synthesis and repair
+     - GDS; flow timing only
+     - -14.7 (flow, SS alone)
+     - -14.7
+     - +2.1 (flow)
+     - 0
+     - 0 router
+     - 64,798
+     - not read
+   * - R21
+     - working checkout before 12a0843, grade: and a setup repair at SS alone after routing
+     - GDS; sign-off slack and electrical only
+     - +3.2
+     - 0
+     - +1.5
+     - 0
+     - 0 router
+     - 64,900
+     - not read
+   * - R22
+     - 12a0843, grade: and rebuilt cones in setup repair
+     - sign-off FAIL: equiv (138 scoreboard registers), bench; 234 flops without scan
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - 64,956
+     - not read
+   * - R23
+     - 64af4f5, grade: restitch keeps shared scan output paths
+     - GDS; the project's checks: equivalence passes, 234 flops without scan
+     - +14.4 (flow)
+     - 0
+     - +2.1 (flow)
+     - 0
+     - 0 router
+     - 64,936
+     - 10,095
+   * - R24
+     - 64af4f5 with the SLVT scan twins of 10c083b, grade
+     - sign-off FAIL: electrical (vtx_valid meets logic unbuffered)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - 64,788
+     - not read
+   * - R25
+     - b224aff and 10c083b, grade: port buffers kept
+     - sign-off FAIL: record (no figures yet), gatesim; bench, coverage and mutants open
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
 
 Records
 -------
@@ -236,3 +306,7 @@ Records
   the patch's size before the run, the stage's development faults, R13's
   failure, R14's figures against R12, R16's stale views, and release 1.1
   from a clean checkout with its release bars (R13 to R18).
+* ``r19_1ghz.rst``: the 1 GHz grade: release 1.1's layout timed at 1,000 ps
+  by path class (R19), the layout attempts and their causes and fixes (R20
+  to R25), the locked bench's reset run at 1,000 ps, the grade's figures
+  against R15, and its clean-checkout sign-off (R19 to R28).

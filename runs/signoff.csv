@@ -19,6 +19,26 @@ tsu,strip_rate_share,0.9798
 tsu,synth_cells,60171
 tsu,timed_endpoints,51292
 tsu,wire_length_um,411095
+tsu_1ghz,bench_credit_latency_max,163
+tsu_1ghz,bench_credit_latency_mean,145
+tsu_1ghz,bench_inflight_max,25
+tsu_1ghz,bench_setup_cycles,6
+tsu_1ghz,bench_strip_cycles,2463
+tsu_1ghz,bench_strip_rate,0.1632
+tsu_1ghz,cell_area_um2,10133.5
+tsu_1ghz,core_area_um2,25719.5
+tsu_1ghz,die_area_um2,26426.8
+tsu_1ghz,excepted_endpoints,340
+tsu_1ghz,exceptions,16
+tsu_1ghz,hold_slack_ns,0.001774
+tsu_1ghz,max_delays_ns,2.111
+tsu_1ghz,period_ns,1
+tsu_1ghz,power_mw,49.4814
+tsu_1ghz,setup_slack_ns,0.026585
+tsu_1ghz,strip_rate_share,0.9792
+tsu_1ghz,synth_cells,59678
+tsu_1ghz,timed_endpoints,51292
+tsu_1ghz,wire_length_um,409740
 tsu_eco,bench_credit_latency_max,163
 tsu_eco,bench_credit_latency_mean,145
 tsu_eco,bench_inflight_max,25

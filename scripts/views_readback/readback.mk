@@ -27,5 +27,5 @@ $(READBACK)/netlist_%.txt $(READBACK)/project_%.txt: $(VIEWS)/tsu.gds scripts/vi
 	@mkdir -p $(READBACK)
 	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) $(READBACK_RUN) scripts/views_readback/netlist.tcl \
 	  > $(READBACK)/netlist_$*.log 2>&1 || (tail -20 $(READBACK)/netlist_$*.log; exit 1)
-	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) READBACK_SDC=$(CURDIR)/constraints/tsu_$(word 1,$(subst _, ,$*)).sdc \
+	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) READBACK_SDC=$(if $(filter func,$(word 1,$(subst _, ,$*))),$(SDC_FUNC),$(SDC_SHIFT)) \
 	  $(READBACK_RUN) scripts/views_readback/netlist.tcl > $(READBACK)/project_$*.log 2>&1 || (tail -20 $(READBACK)/project_$*.log; exit 1)
