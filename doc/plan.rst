@@ -1147,8 +1147,10 @@ Cell use
 ========
 
 The limits allow SLVT in at most 32% of the cells and put no bound on LVT
-or RVT. The block is built in LVT, which meets the scoreboard loop at SS, so
-no step spends SLVT leakage, and the kit's RVT hold cells carry hold repair.
+or RVT. Releases 1.0 and 1.1 are built in LVT, which meets the scoreboard
+loop at SS, so no step spends SLVT leakage, and the kit's RVT hold cells carry
+hold repair. The 1 GHz grade takes SLVT where its paths need it (section
+The 1 GHz grade).
 
 .. list-table:: Cells by step
    :header-rows: 1
@@ -1354,3 +1356,42 @@ period is 50 ps, and the tree's skew bound of 25 ps keeps the port registers
 well within it. The SRAM clock lead of 40 ps at FF is kept, because the
 macros' 50 ps of hold and the registers' clock-to-output do not change with
 the period, and the write paths have more than 150 ps of setup to give.
+
+.. list-table:: Clock tree of the grade at sign-off (run R26)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1 (run R15)
+   * - Latency (mean, at the registers, SS)
+     - 269 ps
+     - 258 ps
+   * - Skew
+     - 42.4 ps
+     - 21.5 ps
+   * - Skew at the port registers, SS (limit 50 ps)
+     - 28.0 ps
+     - 8.8 ps
+   * - Slew at register clock pins, TT
+     - 24.1 ps
+     - 23.7 ps
+
+The tree builder reported 19.3 ps of skew at the registers of clk after the
+tree; the skew at sign-off is larger, and its cause was not analysed.
+
+.. list-table:: Results of the grade (run R26)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS, 1,000 ps
+     - +26.6 ps (ps_ready to the plane-set buffer's reservation flag)
+   * - Hold slack at FF and SS
+     - +1.8 ps and +8.6 ps
+   * - Scoreboard loop at SS
+     - +206.1 ps
+   * - Placed cells, SLVT share
+     - 65,214, 19.42% SLVT (33.1% of plane setup's cells, 22.9% of the
+       warp lane's)
+   * - Power on the workload, IR drop
+     - 49.48 mW (leakage 1.10 mW), 2.57%

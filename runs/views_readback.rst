@@ -328,3 +328,29 @@ reads +21.4 ps on the views, 10.9 ps below sign-off's +32.3 ps, where
 release 1.0's views read 7.4 ps below: on the layout tool's extraction the
 worst paths are the new counter cones (+20.6 ps in the ECO stage's own
 session), while sign-off's worst path is still release 1.0's.
+
+Release 1.2 views
+-----------------
+
+The views of the 1 GHz grade's layout (R25, the layout that R26 recorded)
+were written by ``make grade-views`` and read back by ``make
+grade-views-readback`` in the working checkout, with the grade's constraints
+for the project's own sessions, and compared with R25's sign-off. All 54
+checks passed, the timing models within 1.5 ps of the netlist at every port.
+
+.. code-block:: text
+
+   mode corner  slack           sign-off  hand-off   project     model
+   func SS      setup              +26.6     +16.5     +16.5         -
+   func SS      inputs_setup       +53.1     +74.2     +52.2     +74.5
+   func FF      hold                +1.8      +2.1      +2.1         -
+   PASS model_ports_setup_ss 687 ports, largest gap 1.5 ps at tri_ready (model +193.5, netlist +195.0), at most 2 ps
+   PASS model_ports_setup_ff 687 ports, largest gap 1.4 ps at vtx_ready (model +340.8, netlist +342.2), at most 2 ps
+   PASS lef_m7_bands_open 40 bands, 33.35% of the width, 0 of 41 M7 obstructions inside a band
+   54 passed, 0 failed
+
+Worst setup at SS reads 10.1 ps lower on the views than at sign-off, on the
+layout tool's extraction, as in releases 1.0 and 1.1. The gap at tri_valid
+of the earlier releases is gone, since the grade's input buffers stand at
+their pins. The models cannot hold the bound of 1,000 ps on rst_n and
+presetn, as before.

@@ -21,51 +21,68 @@ with the warp lane filling the north-west. The routed picture is kept in
 
 ## Status
 
-Release 1.1, an ECO on the routed layout of release 1.0: the eight event
-counters saturate at 0xFFFFFFFF, and ID reads 0x54535502. The outline, the
-pins, the scan chains, the clock tree and the abstract's pins and metal are
-release 1.0's. `make signoff` from a clean checkout rebuilds release 1.0 to
-GDS and signs it off with `signoff/tsu.toml`, as before, then applies the
-patches of `eco/` to a copy of the sources, runs the ECO stage on release
-1.0's routed database and signs release 1.1 off with
-`signoff/tsu_eco.toml`. Release 1.1 is commit 3c76f13: `make signoff`
-from a clean checkout of it (run R17, 43 minutes) gave `SIGNOFF PASS` for
-release 1.0 (31 checks, R12's figures) and for release 1.1 (32 checks), and
-the project's own checks passed on both layouts. `signoff run
-signoff/tsu_eco.toml --release` on the same build gave `SIGNOFF PASS`
-with no release bar open (run R18). Release 1.1's figures below come from run R15, which recorded
-them after R14's had been read; R17 rebuilt R15's layout byte for byte. The release note
-(`doc/release.rst`) lists what changed, the views, the known limitations and
-what was not run. One item stays open in `signoff/pending`: the placed
+Three releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
+the layout that the GPU top integrates. Release 1.1 is an ECO on its routed
+layout: the eight event counters saturate at 0xFFFFFFFF, and ID reads
+0x54535502. Release 1.2 is the 1 GHz grade: release 1.1's function in a new
+layout with clk at 1,000 ps, in release 1.0's outline, pins, pin order and
+M7 bands. `make signoff` from a clean checkout rebuilds release 1.0 to GDS
+and signs it off with `signoff/tsu.toml`, applies the patches of `eco/` to a
+copy of the sources and signs release 1.1's ECO off with
+`signoff/tsu_eco.toml`, then synthesizes and lays out the grade in
+`build/1ghz/` and judges it with `signoff/tsu_1ghz.toml`, running the
+project's own checks on each layout.
+
+Releases 1.0 and 1.1 are signed off: release 1.1 is commit 3c76f13 (runs
+R17 and R18, `SIGNOFF PASS`, with the release bars), and release 1.0 is
+commit dbbcb4c (run R12). Their figures are unchanged, and the grade's
+commits rebuilt both layouts byte for byte (run R27).
+
+The grade is not signed off. Its layout meets 1,000 ps with +26.6 ps of
+setup and +1.8 ps of hold, and every check of the sign-off command passes
+but four, which stand in `signoff/pending`: one run of the locked testbench
+(`test=reset,seed=7`) fails at 1.000 ns on release 1.1's RTL and on release
+1.0's alike, because the bench expects a credit for a triangle that it
+presents at the second clk edge after rst_n falls, which the interface
+specification lets the block drop. The same run fails the gate-level
+simulations, and coverage and the mutant runs cannot start. The grade's
+sign-off is therefore `SIGNOFF OPEN`, and its release bars are not met
+(runs R26 to R28, record `runs/r19_1ghz.rst`). The project's own checks
+pass on the grade's layout. The cell count stays open as before: the placed
 count is above the 50,000 of the original plan, though within the
 specification's derived size.
 
-Release 1.0 still builds from the same checkout: `rtl/` is its RTL, which
-the lock holds, `make final views` writes its layout and views into
-`build/`, `signoff run signoff/tsu.toml` judges them, and its abstract and
-timing models stay in `views/`. Release 1.0 is commit dbbcb4c (run R12).
+Release 1.0 builds with `make final views` into `build/` from `rtl/`, which
+the lock holds, and its abstract and timing models are in `views/`. Release
+1.1 builds with `make eco-final eco-views` into `build/eco/`, with its views
+in `views/1.1/`. The grade builds with `make grade-final grade-views` into
+`build/1ghz/`, with its views in `views/1.2/`. The release note
+(`doc/release.rst`) lists for each release what changed, the known
+limitations and what was not run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (900 MHz, ECO) | Release 1.2 (1 GHz grade) |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps | +32.3 ps setup slack (release 1.0's path; the new cones have more) | R15 |
-| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) | R15 |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps on the extracted layout | R15 |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 | R15 (bench workload) |
-| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized; SETUP_CYCLES = 6, nearest in range) | R15 |
-| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 (set from the patch before the run) | 973, 904, 0, 0 | R15 |
-| ECO size: nets rerouted | at most 2,500 | 2,443, of which 143 moved by the router without a pin change | R15 |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | unchanged; the 904 swept gates are the listed exceptions | R15 |
-| Starting utilization, outline 1.4:1 | 53% | 52.92%, core 189.756 x 135.540 um, die 191.916 x 137.700 um | R15 |
-| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) | R15 |
-| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% | R15 |
-| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF | R15 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | R15 |
-| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift through all passes | R15 |
-| Equivalence, patched RTL to routed netlist | proved | equivalent: patched RTL to the ECO's synthesis, and that to the ECO's routed netlist | R15 |
-| Counter saturation | stops at 0xFFFFFFFF, clear wins | configuration-unit bench from deposits near the top, and a proof on the unit | `make eco-unit`, `make eco-formal` |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 read-back checks pass; setup in the SS and FF timing models is 2.2 ps off the netlist at tri_valid, over the read-back's 2 ps | R15's views |
-| Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) | R15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release 1.0 and release 1.1, from one clean checkout | R17, 3c76f13 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps; 1,000 ps for the grade | +32.3 ps setup slack (R15) | +26.6 ps setup slack at 1,000 ps (R26) |
+| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) (R15) | +1.8 ps (FF), +8.6 ps (SS) (R26) |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps (R15) | +206.1 ps at 1,000 ps (R26) |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 (R15) | 0.1632 x 6 = 0.98 (R26) |
+| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized) (R15) | 65,214 (59,678 synthesized) (R26) |
+| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% (R15) | SLVT 19.42%, largest in plane setup (33.1% of its cells) (R25) |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) (R15) | 2.57% (VDD, 18.0 mV) (R26) |
+| Power on the workload | not limited | 45.50 mW, leakage 0.99 mW (R15) | 49.48 mW, leakage 1.10 mW (R26) |
+| Skew at the port registers | ≤ 5% of the period | 8.8 ps (R15) | 28.0 ps of 50 ps (R26) |
+| Starting utilization, outline 1.4:1 | 53% | 52.92%, die 191.916 x 137.700 um (R15) | release 1.0's outline ([frozen] passes) (R26) |
+| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 | 973, 904, 0, 0 (R15) | not an ECO |
+| ECO size: nets rerouted | at most 2,500 | 2,443 (R15) | not an ECO |
+| Frozen against release 1.0 | 1.1: ports, pins, pin order, outline, placement, clock tree; 1.2: ports, pins, pin order, outline | unchanged but the 904 swept gates (R15) | unchanged (R26) |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF (R15) | the same 40 bands open in the LEF (R25) |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (R15) | 0 router violations, DRC and LVS pass (R26) |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) |
+| Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) |
+| Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) |
+| Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) (R15) | none listed for the grade |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R17, 3c76f13) | SIGNOFF OPEN: the locked bench's reset run at 1.000 ns (R26, R27) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
