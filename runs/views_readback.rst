@@ -351,6 +351,6 @@ checks passed, the timing models within 1.5 ps of the netlist at every port.
 
 Worst setup at SS reads 10.1 ps lower on the views than at sign-off, on the
 layout tool's extraction, as in releases 1.0 and 1.1. The gap at tri_valid
-of the earlier releases is gone, since the grade's input buffers stand at
-their pins. The models cannot hold the bound of 1,000 ps on rst_n and
-presetn, as before.
+of the earlier releases does not appear on this layout, whose input wires
+are its own; why was not examined. The models cannot hold the bound of
+1,000 ps on rst_n and presetn, as before.
