@@ -316,3 +316,68 @@ cause, and the grade's sign-off is OPEN, not PASS. The testbench may not
 change. An RTL change that closed the ports from the first edge would need
 the raw rst_n in the port logic, outside its synchronizer, which the
 specification's crossing rules forbid, so no RTL change was made.
+
+R26: the grade's figures against release 1.1
+--------------------------------------------
+
+R26 ran the whole sign-off on R25's layout with ``--record`` after R25's
+figures had been read, and gave the same figures: ``SIGNOFF OPEN tsu_1ghz
+(not signed off): 26 passed; open: bench, coverage, mutants, gatesim``.
+
+.. list-table:: Release 1.2 (R26, 1,000 ps) against release 1.1 (R15, 1,111 ps), sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R26
+   * - Setup slack, func, SS / TT / FF
+     - +32.3 / +183.6 / +261.0 ps
+     - +26.6 / +153.5 / +210.5 ps
+   * - Hold slack, func, SS / TT / FF
+     - +10.7 / +6.2 / +1.5 ps
+     - +8.6 / +4.3 / +1.8 ps
+   * - Setup slack, shift, SS / FF
+     - +967.4 / +1,039.6 ps
+     - +974.8 / +1,040.6 ps
+   * - Hold slack, shift, SS / FF
+     - +10.7 / +1.5 ps
+     - +8.6 / +1.8 ps
+   * - TNS, failing ends (setup and hold)
+     - 0, 0
+     - 0, 0
+   * - SLVT share
+     - 0%
+     - 19.42%
+   * - Placed cells, synthesized cells
+     - 66,607, 60,384
+     - 65,214, 59,678
+   * - Cell area, utilization
+     - 10,199.9 um², 55.46%
+     - 10,133.5 um², 55.20%
+   * - Power on the workload, of it leakage and SRAM macros
+     - 45.50 mW, 0.99 mW, 37.91 mW
+     - 49.48 mW, 1.10 mW, 41.16 mW
+   * - Static IR drop (VDD)
+     - 2.34%, 16.4 mV
+     - 2.57%, 18.0 mV
+   * - Clock latency at SS, skew, skew at the port registers
+     - 258.0 ps, 21.5 ps, 8.8 ps
+     - 269.3 ps, 42.4 ps, 28.0 ps
+   * - Wire length, vias
+     - 419,453 um, 677,470
+     - 409,740 um, 662,842
+   * - Router violations, deck violations, the deck's stock markers
+     - 0, 0, 33,097
+     - 0, 0, 33,216
+   * - Scoreboard loop at SS (project's check)
+     - +258.1 ps (+147.1 ps at 1,000 ps, R19)
+     - +206.1 ps
+   * - Run time
+     - ECO stage 1.6 min, sign-off 17.7 min
+     - synthesis 0.5 min, layout 1.2 min, views 0.2 min, sign-off 16.2 min
+
+Hold at SS and TT is 2 ps lower and at FF 0.3 ps higher: SLVT cells on the
+short paths speed them at both corners, and hold repair pads to the same
+margin. The SRAM macros draw more power at 1 GHz, as the workload runs in
+fewer nanoseconds, and leakage rises by 11% for a fifth of the cells in
+SLVT, since synthesis picked SLVT for late cells alone.
