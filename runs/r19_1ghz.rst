@@ -376,8 +376,8 @@ figures had been read, and gave the same figures: ``SIGNOFF OPEN tsu_1ghz
      - ECO stage 1.6 min, sign-off 17.7 min
      - synthesis 0.5 min, layout 1.2 min, views 0.2 min, sign-off 16.2 min
 
-Hold at SS and TT is 2 ps lower and at FF 0.3 ps higher: SLVT cells on the
-short paths speed them at both corners, and hold repair pads to the same
-margin. The SRAM macros draw more power at 1 GHz, as the workload runs in
-fewer nanoseconds, and leakage rises by 11% for a fifth of the cells in
-SLVT, since synthesis picked SLVT for late cells alone.
+Hold repair pads to the same margin in both layouts, and the worst hold at
+FF stays near 2 ps. The SRAM macros draw more power at 1 GHz, as the
+workload runs in fewer nanoseconds, and leakage rises by 11% with a fifth
+of the cells in SLVT. Sign-off's power is taken at its default corner, so
+the leakage at SS, several times higher, was not read.
