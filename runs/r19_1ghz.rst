@@ -243,6 +243,11 @@ reset check on the netlist (53 passed), the scoreboard loop at SS at
 grade's synthesis and of that with the routed netlist, the floorplan and
 scan check (25 passed), the SLVT share (19.42%) and the M7 bands of the LEF.
 
+.. figure:: images/r25_grade_floorplan.png
+
+   The grade's layout (R25, ``make grade-floorplan-picture``): release 1.0's
+   macros, pins and outline, the cells placed anew and coloured by unit.
+
 .. list-table:: SLVT by unit on R25's layout (``scripts/vt_units.py``; gates take the unit of the cells they drive)
    :header-rows: 1
 

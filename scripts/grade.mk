@@ -134,3 +134,10 @@ grade-function: eco-source
 # sign-off's early checks on the placed design
 grade-early: $(GRADE_FLOW)/place.odb
 	signoff run signoff/tsu_1ghz.toml --early $(GRADE_FLOW)/place.def -j $(THREADS) --out $(BUILD)/signoff/grade_early
+
+# the floorplan of the grade's layout, cells coloured by unit
+.PHONY: grade-floorplan-picture
+grade-floorplan-picture: $(GRADE_FLOW)/floorplan.png
+$(GRADE_FLOW)/floorplan.png: $(GRADE_FLOW)/final.odb scripts/floorplan_picture.py scripts/check_floorplan.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(GRADE_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --rtl $(ECO_SRC)/rtl/tsu.sv \
+	  --out $@ > $(GRADE_FLOW)/floorplan_picture.log 2>&1 || (cat $(GRADE_FLOW)/floorplan_picture.log; exit 1)

@@ -17,7 +17,8 @@ warped-vertex stores (WVS0, WVS1) in one column at the north edge, the
 plane-set buffer (PSB0, PSB1) in the north-east corner in front of the
 plane-set pins on the east edge, and the standard cells coloured by unit,
 with the warp lane filling the north-west. The routed picture is kept in
-`runs/images/r10_final.png`.
+`runs/images/r10_final.png`. The 1 GHz grade's floorplan, the same macros and pins with the cells
+placed anew, is `runs/images/r25_grade_floorplan.png`.
 
 ## Status
 
