@@ -11,8 +11,11 @@ in release 1.0's outline and with its pins, pin order, M7 bands, scan ports
 and power grid (TSU integration notes, section Release 1.2, the 1 GHz
 grade). Releases 1.0 and 1.1 stay as they were, and ``make signoff`` still
 rebuilds and signs them off. The grade is not signed off: its sign-off is
-OPEN on one run of the locked testbench (Known limitations). Its figures
-are those of run R26.
+OPEN on one run of the locked testbench (Known limitations). The grade's
+commit is 0e78421. A clean checkout of it rebuilt releases 1.0 and 1.1 byte
+for byte and signed both off, and gave SIGNOFF OPEN for the grade with
+``make signoff`` (run R27); the release bars fail on the four open checks
+(run R28). Its figures are those that run R26 recorded, on the same layout.
 
 Changed against release 1.1
 ---------------------------

@@ -386,3 +386,42 @@ FF stays near 2 ps. The SRAM macros draw more power at 1 GHz, as the
 workload runs in fewer nanoseconds, and leakage rises by 11% with a fifth
 of the cells in SLVT. Sign-off's power is taken at its default corner, so
 the leakage at SS, several times higher, was not read.
+
+R27 and R28: from a clean checkout
+----------------------------------
+
+R27 was ``make signoff`` from a clean checkout of commit 0e78421 (57.5
+minutes, 8 threads). It rebuilt release 1.0 and release 1.1 byte for byte
+against the build of 3c76f13 (R17): the synthesized netlists, the final DEF
+and GDS, the LEF abstracts and the timing models of both are the same files.
+Their sign-off passed as before, and so did their [[rebuilt]] views and
+their recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN tsu_1ghz (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+The grade's synthesis, layout and views came out byte for byte as R25's,
+its record check passed against R26's figures (22 of 22), and the
+project's own checks passed on all three layouts. ``make signoff`` ends
+with an error, because its last step refuses any verdict but PASS.
+
+R28 ran ``signoff run signoff/tsu_1ghz.toml --release`` on R27's build
+(14.5 minutes). The release bars take no pending row, so the four checks
+that hang on the bench's reset run fail there, and every other check
+passes:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed
+   ERROR mutants      0 of 1 items passed
+   ERROR coverage     1 of 2 items passed
+   FAIL  gatesim      22 of 24 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL tsu_1ghz (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+What was not run: no sign-off of the grade with the bench at another seed
+or period (the locked runs stand as they are), no analysis of the larger
+clock skew at sign-off, and no leakage figure at SS.

@@ -275,6 +275,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 65,214
      - 10,133
+   * - R26
+     - b224aff and 10c083b, grade, ``--record`` on R25's layout
+     - sign-off OPEN: bench, coverage, mutants and gatesim on the locked bench's reset run
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
+   * - R27
+     - 0e78421, clean checkout, ``make signoff`` (57.5 min)
+     - release 1.0 PASS (31 checks), release 1.1 PASS (32), grade OPEN (27 passed, 4 open)
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
+   * - R28
+     - 0e78421, R27's build, ``signoff run signoff/tsu_1ghz.toml --release``
+     - SIGNOFF FAIL with the release bars: 27 passed, the four pending checks fail
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
 
 Records
 -------

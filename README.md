@@ -36,8 +36,12 @@ project's own checks on each layout.
 
 Releases 1.0 and 1.1 are signed off: release 1.1 is commit 3c76f13 (runs
 R17 and R18, `SIGNOFF PASS`, with the release bars), and release 1.0 is
-commit dbbcb4c (run R12). Their figures are unchanged, and the grade's
-commits rebuilt both layouts byte for byte (run R27).
+commit dbbcb4c (run R12). The grade's commit is 0e78421: `make signoff`
+from a clean checkout of it (run R27, 57.5 minutes) rebuilt releases 1.0
+and 1.1 byte for byte against 3c76f13's build and gave `SIGNOFF PASS` for
+both (31 and 32 checks, their recorded figures), and `SIGNOFF OPEN` for the
+grade (27 checks passed, 4 open). Later commits change documents, records
+and a picture target only.
 
 The grade is not signed off. Its layout meets 1,000 ps with +26.6 ps of
 setup and +1.8 ps of hold, and every check of the sign-off command passes
@@ -47,8 +51,11 @@ but four, which stand in `signoff/pending`: one run of the locked testbench
 presents at the second clk edge after rst_n falls, which the interface
 specification lets the block drop. The same run fails the gate-level
 simulations, and coverage and the mutant runs cannot start. The grade's
-sign-off is therefore `SIGNOFF OPEN`, and its release bars are not met
-(runs R26 to R28, record `runs/r19_1ghz.rst`). The project's own checks
+sign-off is therefore `SIGNOFF OPEN`, and `signoff run
+signoff/tsu_1ghz.toml --release` on R27's build fails on those four checks
+(run R28; record `runs/r19_1ghz.rst`). The grade's figures below come from
+run R26, which recorded them after R25's had been read; R27 rebuilt R25's
+layout byte for byte. The project's own checks
 pass on the grade's layout. The cell count stays open as before: the placed
 count is above the 50,000 of the original plan, though within the
 specification's derived size.
@@ -83,7 +90,7 @@ limitations and what was not run.
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL |
 | Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) |
 | Planted faults | caught | 4 of 4 on the new logic (release 1.0: 14 of 14) (R15) | none listed for the grade |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R17, 3c76f13) | SIGNOFF OPEN: the locked bench's reset run at 1.000 ns (R26, R27) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R17, 3c76f13) | SIGNOFF OPEN: the locked bench's reset run at 1.000 ns (R27, 0e78421); the release bars fail on it (R28) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
