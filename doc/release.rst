@@ -48,7 +48,8 @@ Known limitations
   coverage and the mutant runs cannot start at 1,000 ps. These four stand
   in ``signoff/pending``, so the grade's sign-off is OPEN and its release
   bars are not met. Release 1.1's sign-off judges coverage and mutants of the
-  same RTL at 1.111 ns, where the run passes by its random draw.
+  same RTL at 1.111 ns, where the run's traffic keeps the port busy at that
+  moment, so the run passes there by chance.
 * Setup at SS is met by 26.6 ps. The worst port path, ps_ready to the
   plane-set buffer's reservation flag, reads worse in the flow's own timing
   than in sign-off's, because the flow takes the port budget from a

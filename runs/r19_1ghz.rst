@@ -313,8 +313,12 @@ The interface specification (section Resets) states that a transfer
 accepted at the first two edges that sample rst_n low is dropped, and the
 block drops it. The bench presents its triangle one clk cycle after rst_n
 falls whenever the port is free at that moment, and then counts on a credit.
-At 1.111 ns the same seed finds the port busy and presents the triangle
-later, so the run passes there by its draw alone. The same run therefore
+At 1.111 ns the run's traffic, which follows the period, is different: at
+the same core reset the input queue is full at the first edge (tri_ready
+low), the bench waits, and the triangle comes at the third edge, once the
+reset has taken effect, so it is held and accepted after the reset and its
+credit arrives (traced the same way). The run passes there by its traffic
+alone, and the race stays latent in releases 1.0 and 1.1. The same run therefore
 fails the gate-level simulations of both netlists, and coverage and the
 mutant runs cannot start. These four stand in ``signoff/pending`` with this
 cause, and the grade's sign-off is OPEN, not PASS. The testbench may not
