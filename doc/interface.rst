@@ -698,6 +698,10 @@ budget before the next edge.
      -
      -
 
+The 1 GHz grade (release 1.2) keeps these budgets in picoseconds with clk
+at 1,000 ps, so the share inside the block is 111 ps shorter on every clk
+port. Its ports, protocol, registers and reset behaviour are release 1.1's.
+
 .. list-table:: Port budgets in shift (clk and pclk 10 ns)
    :header-rows: 1
 
