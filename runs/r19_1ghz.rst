@@ -426,6 +426,10 @@ passes:
    PASS  record       22 of 22 items passed
    SIGNOFF FAIL tsu_1ghz (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
 
+Sign-off's worst port register at SS is ``u_warp_lane.u_recip.u_mul_t.y[3]``,
+28.0 ps after the mean of 269.3 ps (limit 50 ps); why the skew at sign-off
+is twice that of release 1.1 was not analysed.
+
 What was not run: no sign-off of the grade with the bench at another seed
 or period (the locked runs stand as they are), no analysis of the larger
 clock skew at sign-off, and no leakage figure at SS.
