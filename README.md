@@ -6,7 +6,8 @@ geometry pipeline, classifies each triangle into the lens quadrants it
 covers, warps its vertices per quadrant (w' = w + A·x + B·y), projects them
 to signed 16.8 screen coordinates, culls, and sends one FP32 plane set per
 covered quadrant to the rasterizer. It is a flat ASAP7 hard macro at 900 MHz
-with seven SRAM macros, configured over APB.
+with seven SRAM macros, configured over APB, with a 1 GHz grade in the same
+footprint.
 
 ![Floorplan of the signed-off layout, runs R10 to R12](runs/images/floorplan.png)
 
@@ -40,8 +41,8 @@ commit dbbcb4c (run R12). The grade's commit is 0e78421: `make signoff`
 from a clean checkout of it (run R27, 57.5 minutes) rebuilt releases 1.0
 and 1.1 byte for byte against 3c76f13's build and gave `SIGNOFF PASS` for
 both (31 and 32 checks, their recorded figures), and `SIGNOFF OPEN` for the
-grade (27 checks passed, 4 open). Later commits change documents, records
-and a picture target only.
+grade (27 checks passed, 4 open). Later commits change documents, records,
+the wording of the pending list and a picture target only.
 
 The grade is not signed off. Its layout meets 1,000 ps with +26.6 ps of
 setup and +1.8 ps of hold, and every check of the sign-off command passes
@@ -55,8 +56,7 @@ sign-off is therefore `SIGNOFF OPEN`, and `signoff run
 signoff/tsu_1ghz.toml --release` on R27's build fails on those four checks
 (run R28; record `runs/r19_1ghz.rst`). The grade's figures below come from
 run R26, which recorded them after R25's had been read; R27 rebuilt R25's
-layout byte for byte. The project's own checks
-pass on the grade's layout. The cell count stays open as before: the placed
+layout byte for byte. The project's own checks pass on the grade's layout. The cell count stays open as before: the placed
 count is above the 50,000 of the original plan, though within the
 specification's derived size.
 
