@@ -95,3 +95,9 @@ fails = "bench:run/test=reset,seed=7"
 name = "s4_no_psb_reservation"
 patch = "tests/faults/s4_no_psb_reservation.patch"
 fails = "bench:run/test=apbreset,seed=8"
+
+# the triangle port's ready left ungated by the synchronized reset, so it accepts at the third clk edge
+[[fault]]
+name = "reset_tri_ready_ungated"
+patch = "tests/faults/reset_tri_ready_ungated.patch"
+fails = "bench:run/test=reset,seed=7"

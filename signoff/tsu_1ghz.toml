@@ -29,3 +29,10 @@ built = "build/1ghz/views/tsu.lef"
 [[rebuilt]]
 committed = "views/1.2/tsu_func_*.lib"
 built = "build/1ghz/views/tsu_func_*.lib"
+
+# the triangle port's ready left ungated by the synchronized reset, so it accepts at the third clk edge
+[[fault]]
+name = "reset_tri_ready_ungated"
+patch = "tests/faults/reset_tri_ready_ungated.patch"
+build = "make eco-source"
+fails = "bench:run/test=reset,seed=7"

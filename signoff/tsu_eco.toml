@@ -82,3 +82,10 @@ name = "eco_compare_inverted_bench"
 patch = "tests/faults/eco_compare_inverted.patch"
 build = "make eco-source"
 fails = "bench:run/test=workload"
+
+# the triangle port's ready left ungated by the synchronized reset, so it accepts at the third clk edge
+[[fault]]
+name = "reset_tri_ready_ungated"
+patch = "tests/faults/reset_tri_ready_ungated.patch"
+build = "make eco-source"
+fails = "bench:run/test=reset,seed=7"

@@ -29,34 +29,196 @@
     apb_lock = 1'b1;
   endtask
 
-  // a port transfer held through a core reset; it must go in soon after the synchronizer releases
+  // clk edges of a core reset, counted from the first edge that samples rst_n low
+  int reset_runs = 0;
+  int reset_low = 0;
+  int reset_high = 100;
+  int reset_run = 0;
+
+  // the transfer that a reset round holds on the port, and what became of it
+  bit          held_on = 1'b0;
+  bit          held_vertex = 1'b0;
+  logic [32:0] held_triangle = '0;
+  int          held_first_low = 0;
+  bit          held_shown = 1'b0;
+  bit          held_taken = 1'b0;
+  int          held_taken_low = 0;
+  int          held_taken_high = 0;
+  real         held_taken_time = 0.0;
+  bit          watch_on = 1'b0;
+  logic [15:0] watch_tag = '0;
+  int          watch_credits = 0;
+  int          watch_plane_sets = 0;
+  int          reset_round = 0;
+
+  always @(posedge clk) begin
+    string edge_text;
+
+    if (!rst_n) begin
+      if (reset_low == 0) reset_runs++;
+      reset_low++;
+      reset_run = reset_low;
+      reset_high = 0;
+    end else begin
+      reset_low = 0;
+      reset_high++;
+    end
+
+    // the ports closed from the third low edge until they reopen; ret_valid and ps_valid are registers that
+    // the reset clears at the third edge, so a credit or plane set may still be transferred there, and the
+    // expected credits and plane sets check it as a normal transfer
+    if (reset_runs > 1 && ((!rst_n && reset_low >= 3) || (rst_n && reset_high <= 3 && reset_run >= 3))) begin
+      edge_text = rst_n ? $sformatf("clk edge %0d after rst_n rose", reset_high) : $sformatf("clk edge %0d of a core reset", reset_low);
+      if (vtx_ready || tri_ready) fail($sformatf("vtx_ready %0d tri_ready %0d at %s", vtx_ready, tri_ready, edge_text));
+      if ((ret_valid || ps_valid) && reset_low != 3) fail($sformatf("ret_valid %0d ps_valid %0d at %s", ret_valid, ps_valid, edge_text));
+    end
+
+    if (held_on && !held_taken && tri_valid && {tri_cull, tri_tag, tri_slot2, tri_slot1, tri_slot0} == held_triangle
+        && vtx_valid == held_vertex) begin
+      if (!held_shown) begin
+        held_shown = 1'b1;
+        held_first_low = rst_n ? 0 : reset_low;
+      end
+      if (tri_ready) begin
+        held_taken = 1'b1;
+        held_taken_low = rst_n ? 0 : reset_low;
+        held_taken_high = rst_n ? reset_high : 0;
+        held_taken_time = $realtime;
+        if (held_vertex && !vtx_ready) fail("held vertex write and triangle accepted at different edges");
+      end
+    end
+
+    if (watch_on && ret_valid && ret_ready && ret_tag == watch_tag) watch_credits++;
+    if (watch_on && ps_valid && ps_ready && ps_data[351:336] == watch_tag) watch_plane_sets++;
+  end
+
+  // the round's transfer, driven a quarter cycle after each falling edge so that an aborted port driver
+  // clearing the port at that edge cannot withdraw it, and held until the port accepts it
+  task automatic drive_held();
+    if (held_vertex) begin
+      vtx_slot = 5'd0;
+      vtx_pos = position(FP_HALF, FP_HALF, FP_HALF, FP_ONE);
+    end
+    vtx_valid = held_vertex;
+    {tri_cull, tri_tag, tri_slot2, tri_slot1, tri_slot0} = held_triangle;
+    tri_valid = 1'b1;
+  endtask
+
+  task automatic hold_until_taken(input bit with_vertex, input logic [32:0] triangle);
+    held_vertex = with_vertex;
+    held_triangle = triangle;
+    held_shown = 1'b0;
+    held_taken = 1'b0;
+    held_on = 1'b1;
+    drive_held();
+    while (!held_taken) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (held_taken) begin
+        vtx_valid = 1'b0;
+        tri_valid = 1'b0;
+      end else begin
+        drive_held();
+      end
+    end
+    held_on = 1'b0;
+  endtask
+
+  // a port transfer presented at a given clk edge of a core reset; one the port takes at the first two
+  // edges is dropped and presented again after the reset, one held into the reset must go in soon after
   task automatic present_across_reset(input bit with_vertex, input logic [32:0] triangle, input real fall);
-    real released;
-    real bound;
+    real    released;
+    real    bound;
+    int     present_edge;
+    int     taken_low;
+    bit     dropped;
+    string  tag_text;
 
     // a configuration write that outlives the reset may still be applied, and closes the ports while it drains
     bound = apb_psel && apb_pwrite && word_index(apb_paddr) >= 0 ? 200.0 : 8.0;
-    port_step();
-    if (with_vertex) begin
-      vtx_slot = 5'd0;
-      vtx_pos = position(FP_HALF, FP_HALF, FP_HALF, FP_ONE);
-      vtx_valid = 1'b1;
+    present_edge = reset_round % 3 == 0 ? 1 : reset_round % 3 == 1 ? 2 : 3 + below(6);
+    reset_round++;
+    tag_text = $sformatf("%h", triangle[30:15]);
+    watch_tag = triangle[30:15];
+    watch_credits = 0;
+    watch_plane_sets = 0;
+    watch_on = 1'b1;
+    dropped = 1'b0;
+    released = 0.0;
+
+    fork
+      begin
+        #(fall + 8.0 * period_ns - $realtime);
+        // eight clk edges sample rst_n low whatever the clock's rounding
+        if (reset_low < 8) begin
+          wait (reset_low >= 8);
+          #(period_ns / 4.0);
+        end
+        rst_n = 1'b1;
+        released = $realtime;
+      end
+      // an aborted port driver may still leave its gap loop and drive a transfer of the case; take it off
+      // the port whenever the round's transfer is not on it
+      while (port_busy) begin
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (!held_on) begin
+          vtx_valid = 1'b0;
+          tri_valid = 1'b0;
+        end
+      end
+      begin
+        if (present_edge > 1) begin
+          wait (reset_low >= present_edge - 1);
+          @(negedge clk);
+          #(period_ns / 4.0);
+        end
+        hold_until_taken(with_vertex, triangle);
+        if (held_first_low != present_edge) begin
+          fail($sformatf("round %0d: transfer %s meant for clk edge %0d of the core reset was first on the port at edge %0d",
+                         reset_round - 1, tag_text, present_edge, held_first_low));
+        end
+        taken_low = held_taken_low;
+        if (taken_low >= 3) begin
+          fail($sformatf("round %0d: transfer %s accepted at clk edge %0d of the core reset", reset_round - 1, tag_text, taken_low));
+        end
+        dropped = taken_low == 1 || taken_low == 2;
+        if (dropped) begin
+          wait (rst_n);
+          if (watch_credits != 0 || watch_plane_sets != 0) begin
+            fail($sformatf("round %0d: transfer %s dropped at clk edge %0d of the core reset gave %0d credits and %0d plane sets",
+                           reset_round - 1, tag_text, taken_low, watch_credits, watch_plane_sets));
+          end
+          hold_until_taken(with_vertex, triangle);
+        end
+        // from here on the credit is expected, once
+        if (watch_credits != 0 || watch_plane_sets != 0) begin
+          fail($sformatf("round %0d: %0d credits and %0d plane sets of %s before the port took it after the core reset",
+                         reset_round - 1, watch_credits, watch_plane_sets, tag_text));
+        end
+        expected_ret.push_back(triangle[30:15]);
+      end
+    join
+
+    if (held_taken_time - released > bound * period_ns) begin
+      fail($sformatf("triangle %s held across the core reset went in %0.1f clk cycles after rst_n rose",
+                     tag_text, (held_taken_time - released) / period_ns));
     end
-    {tri_cull, tri_tag, tri_slot2, tri_slot1, tri_slot0} = triangle;
-    tri_valid = 1'b1;
-    #(fall + 8.0 * period_ns - $realtime);
-    rst_n = 1'b1;
-    released = $realtime;
-    expected_ret.push_back(triangle[30:15]);
-    while (vtx_valid || tri_valid) begin
-      port_step();
-      if (vtx_fire) vtx_valid = 1'b0;
-      if (tri_fire) tri_valid = 1'b0;
+    if (dropped) begin
+      $display("reset round %0d: %s presented at clk edge %0d of the core reset, accepted at edge %0d and dropped, presented again and accepted at edge %0d after rst_n rose",
+               reset_round - 1, tag_text, present_edge, taken_low, held_taken_high);
+    end else begin
+      $display("reset round %0d: %s presented at clk edge %0d of the core reset, held, accepted at edge %0d after rst_n rose",
+               reset_round - 1, tag_text, present_edge, held_taken_high);
     end
-    if (tri_fire_time - released > bound * period_ns) begin
-      fail($sformatf("triangle held across the core reset went in %0.1f clk cycles after rst_n rose",
-                     (tri_fire_time - released) / period_ns));
-    end
+  endtask
+
+  // the round's credit arrived exactly once
+  task automatic check_held_credit(input string when);
+    watch_on = 1'b0;
+    if (watch_plane_sets != 0) fail($sformatf("%s: %0d plane sets of %h", when, watch_plane_sets, watch_tag));
+    if (watch_credits != 1) fail($sformatf("%s: %0d credits of %h, expected one", when, watch_credits, watch_tag));
+    else $display("reset round %0d: credit %h received", reset_round - 1, watch_tag);
   endtask
 
   // read of ID as the first transfer after an APB reset that came with a core reset
@@ -79,6 +241,9 @@
 
     tag = 16'hBE00 + 16'(round);
     target = 2 + below(60);
+
+    // the case reads its counters from zero, should the reset come after those reads
+    apb_write(ADDR_CONTROL, 32'h1, 1'b0);
     start = ps_total;
     abort_case = 1'b0;
     fork
@@ -97,7 +262,6 @@
         end
         shadow_reset();
         $display("core reset at %0.3f ns, %0d plane sets into the case, APB reset %0d", fall, ps_total - start, both);
-        while (port_busy) @(negedge clk);
         fork
           present_across_reset(round % 2 == 1, triangle_word(round % 2 == 1 ? 5'd0 : 5'd1, 5'd0, round % 2 == 1 ? 5'd0 : 5'd2, tag, 2'b00), fall);
           if (both) first_read_after_both();
@@ -110,6 +274,7 @@
     wait_credits();
     repeat (40) port_step();
     if (expected_ret.size() != 0) fail($sformatf("credit %h after the core reset missing", tag));
+    check_held_credit("after core reset in traffic");
     check_words("after core reset");
     counters_expect(1, round % 2 == 1 ? 0 : 1, round % 2 == 1 ? 1 : 0);
     check_counters(counters_want, "after core reset");
@@ -165,6 +330,7 @@
     wait_credits();
     repeat (8) port_step();
     if (expected_ret.size() != 0) fail($sformatf("credit %h after the core reset missing", tag));
+    check_held_credit($sformatf("after core reset %0d cycles into a transfer", k));
     apb_access(1'b0, word_address(0), '0, read_data, error, done, overlapped);
     if (!done || error) fail($sformatf("read of Q0_A after the core reset: done %0d pslverr %0d", done, error));
     else if (shadow_known[0] ? read_data != shadow[0] : !(read_data == word_reset(0) || read_data == value)) begin
@@ -181,7 +347,7 @@
 
     run_case("basic", finished);
     if (!finished) fail("case basic from power-up did not finish");
-    for (int round = 0; round < 4; round++) core_reset_in_traffic(round, round == 3);
+    for (int round = 0; round < 6; round++) core_reset_in_traffic(round, round == 3);
 
     // length of an undisturbed transfer, which the offsets below must span
     capture = 1'b0;
