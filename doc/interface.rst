@@ -613,12 +613,14 @@ Resets.
 No port accepts a transfer while its domain is in reset.
 
 Counted from the first clk edge that samples rst_n low, the core reset takes
-effect at the third edge. From that edge vtx_ready, tri_ready, ret_valid and
-ps_valid are low until the reset ends. A vertex write or triangle accepted
-at the first two edges is dropped, and a credit or plane set transferred
-at them is a normal transfer. vtx_ready and tri_ready are the ready flop
-gated by the synchronized reset, so they fall at the edge at which the
-reset takes effect. Counted from the first clk edge that samples
+effect at the third edge. From that edge vtx_ready and tri_ready are low
+until the reset ends, and from the fourth edge ret_valid and ps_valid are
+low too. A vertex write or triangle accepted at the first two edges is
+dropped, without a credit. vtx_ready and tri_ready are the ready flop gated
+by the synchronized reset, so they fall at the edge at which the reset takes
+effect. ret_valid and ps_valid are registers that the reset clears at that
+edge, so a credit or plane set can still be transferred at any of the first
+three edges, and such a transfer is a normal one. Counted from the first clk edge that samples
 rst_n high, vtx_ready and tri_ready rise at the third edge, so the first
 vertex write or triangle can be accepted at the fourth. A core reset drops
 every triangle in flight and every plane set in the buffer without a credit,
