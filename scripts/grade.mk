@@ -122,6 +122,28 @@ grade-signoff: $(GRADE_VIEWS)/tsu.gds
 	$(MAKE) grade-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_1ghz/report.json
 
+# the clock tree at the port registers of the grade and of release 1.1 at the slow corner, and their leakage
+# at both corners, one corner a session
+GRADE_CLOCK_READING := $(GRADE_BUILD)/clock_reading
+.PHONY: grade-clock-reading
+grade-clock-reading: $(GRADE_VIEWS)/tsu.gds $(ECO_VIEWS)/tsu.gds
+	@mkdir -p $(GRADE_CLOCK_READING)
+	@rm -f $(GRADE_CLOCK_READING)/*.txt*
+	for layout in grade:$(GRADE_VIEWS):$(GRADE_SDC) release11:$(ECO_VIEWS):$(CURDIR)/constraints/tsu_func.sdc; do \
+	  name=$${layout%%:*}; rest=$${layout#*:}; views=$${rest%%:*}; sdc=$${rest#*:}; \
+	  db=$$(dirname $$views)/flow/final.odb; \
+	  FLOW_CORNERS=slow FLOW_BUILD=$(GRADE_CLOCK_READING) READING_DB=$$db READING_SPEF=$$views/tsu.spef SDC_FUNC=$$sdc \
+	    READING_REPORT=$(GRADE_CLOCK_READING)/clock_$${name}.txt $(PNR_CMD) scripts/grade_clock_reading.tcl \
+	    > $(GRADE_CLOCK_READING)/clock_$${name}.log 2>&1 || { tail -20 $(GRADE_CLOCK_READING)/clock_$${name}.log; exit 1; }; \
+	  for corner in slow fast; do \
+	    FLOW_CORNERS=$$corner FLOW_BUILD=$(GRADE_CLOCK_READING) READING_DB=$$db READING_SPEF=$$views/tsu.spef SDC_FUNC=$$sdc \
+	      READING_REPORT=$(GRADE_CLOCK_READING)/leakage_$${name}_$$corner.txt $(PNR_CMD) scripts/grade_leakage_reading.tcl \
+	      > $(GRADE_CLOCK_READING)/leakage_$${name}_$$corner.log 2>&1 || { tail -20 $(GRADE_CLOCK_READING)/leakage_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@grep -h "port_skew_ps\|^clk registers" $(GRADE_CLOCK_READING)/clock_*.txt
+	@grep -H "^total\|^SLVT\|^LVT\|^macro" $(GRADE_CLOCK_READING)/leakage_*.txt
+
 # the views of the grade read back as the top reads them, against the grade's sign-off
 GRADE_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_1ghz/report.json
 grade-views-readback: $(GRADE_VIEWS)/tsu.gds
