@@ -149,9 +149,9 @@ GRADE_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_1ghz/report.json
 grade-views-readback: $(GRADE_VIEWS)/tsu.gds
 	$(GRADE_MAKE) -o $(BUILD)/1ghz/views/tsu.gds READBACK_SIGNOFF=$(abspath $(GRADE_READBACK_SIGNOFF)) views-readback
 
-# the grade's lock and design checks, and sign-off's early checks on its placed design, for continuous integration
+# the grade's lock, design and bench checks at 1,000 ps, and sign-off's early checks on its placed design, for continuous integration
 grade-function: eco-source
-	signoff run signoff/tsu_1ghz.toml --only lock,design -j 4 --out $(BUILD)/signoff/grade_function
+	signoff run signoff/tsu_1ghz.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_function
 
 # sign-off's early checks on the placed design
 grade-early: $(GRADE_FLOW)/place.odb
