@@ -194,3 +194,117 @@ configuration requires the run or simulation named below to fail on it.
        Murphi slot protocol model (the variant in which the rasterizer waits
        for a configuration write must fail). The rasterizer's part is a
        rule of the interface, which no fault in the block can show.
+
+Review of the reset rounds
+==========================
+
+The core-reset rounds of the testbench were rewritten for release 1.2 so
+that they count clk edges from the first edge that samples rst_n low. The
+change was read against the interface specification (section Resets) and
+against the rounds of release 1.1, by a reader who had not written it,
+looking for a check that had become weaker, a case no longer reached and a
+race in the new code. T1 to T13 are its cases. The runs named are those of
+tb/run.sh at both periods and of sign-off (runs R29 and R30).
+
+.. list-table:: Reset rounds
+   :header-rows: 1
+   :widths: 5 33 12 28 22
+
+   * - Case
+     - What was read
+     - Finding
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The planted fault with tri_ready not gated by the synchronized reset,
+       so the port accepts at the third edge.
+     - holds
+     - None needed. The rounds of release 1.1 pass with this fault at
+       1.111 ns, the new ones fail it at both periods.
+     - Run reset (fault reset_tri_ready_ungated on release 1.0's RTL and on
+       the patched copy, faults check of all three configurations).
+   * - T2
+     - vtx_ready and tri_ready low from the third low edge and at the first
+       three edges after rst_n rises, in every run after power-up.
+     - holds, stronger
+     - None needed. The locked protocol checker starts at the fourth edge.
+     - Every run of tb/runs.json at both periods.
+   * - T3
+     - ret_valid and ps_valid at the third edge. The section named them with
+       the ready outputs, low from that edge, and called a credit or plane
+       set at the first two edges a normal transfer.
+     - deviation
+     - Both are registers that the reset clears at the third edge, and a
+       plane set moved there in seed 7 at 1.000 ns (and a credit or plane
+       set in 39 of 48 probe runs, seeds 1 to 12). Gating them with the
+       synchronized reset would change the RTL of releases 1.0 and 1.1,
+       which stay as they are. The Resets section now states the RTL's
+       behaviour: they are low from the fourth edge, and a transfer at the
+       first three edges is a normal one, which the expected credits and
+       plane sets check. The timing cost of gating them was not studied.
+     - Run reset (checks from the fourth edge); locked expected-credit and
+       plane-set queues at the third edge.
+   * - T4
+     - Presentation at the first, the second and a later edge, for the
+       triangle and for the vertex write.
+     - not reached for the vertex write
+     - Six traffic rounds in place of four, so the vertex rounds present at
+       the second, the first and a later edge.
+     - Run reset: 28 rounds at each of the three in every run.
+   * - T5
+     - A dropped transfer: no credit and no plane set of its tag, counters,
+       presented again, one credit.
+     - holds, one gap
+     - The round's final check now also refuses a plane set of its tag.
+     - Run reset (every dropped round); a probe with the input queue left
+       out of the reset fails the run.
+   * - T6
+     - The port driver of the aborted case, whose gap loop does not see the
+       abort and can drive a case transfer after the reset.
+     - race
+     - A branch of the round takes any such transfer off the port while
+       the round's own transfer is not on it, and the credit is expected
+       from the moment the port takes the transfer.
+     - Probe runs with +gap=90 (seed 21 at 1.000 ns failed before the fix).
+   * - T7
+     - rst_n released after 8 periods in nanoseconds, while the simulated
+       clock rounds to 1.112 ns, so a reset could see only 7 low edges.
+     - deviation, also in release 1.1's rounds
+     - rst_n rises after the eighth low edge.
+     - Probe runs (seed 4, +gap=30, at 1.111 ns failed before the fix).
+   * - T8
+     - The release timer started from the fall of rst_n.
+     - holds, better
+     - None needed. Release 1.1's rounds stop the simulator with +gap=90,
+       from a negative delay after a long wait for the port.
+     - Probe runs with +gap=90.
+   * - T9
+     - The bound on going in after rst_n rises (8 cycles, 200 behind a
+       configuration write).
+     - holds
+     - None needed. It is now measured on the round's own transfer.
+     - Run reset: every round is taken at the fourth edge after rst_n rises.
+   * - T10
+     - Reset lengths, APB cases, counters, the case after the reset, the
+       first read after both resets.
+     - holds
+     - Unchanged.
+     - Runs reset and apbreset.
+   * - T11
+     - Ordering of the quarter-cycle drive, the edge monitor and the waits.
+     - holds
+     - None needed. The edge counters are read only in their own block and
+       by level-sensitive waits.
+     - Runs reset at both periods.
+   * - T12
+     - The traffic case after a finished case, with the reset late enough
+       to come after the case's counter reads.
+     - latent failure, outside the change
+     - The round clears the counters before its case.
+     - Probe run seed 7, +gap=90 +stall=30, at 1.000 ns.
+   * - T13
+     - The fixes of T4 to T7 together over a sweep.
+     - holds
+     - None needed.
+     - 120 probe runs of the reset test (seeds 1 to 12, five stall and gap
+       settings, both periods) pass.
