@@ -324,7 +324,9 @@ mutant runs cannot start. These four stand in ``signoff/pending`` with this
 cause, and the grade's sign-off is OPEN, not PASS. The testbench may not
 change. An RTL change that closed the ports from the first edge would need
 the raw rst_n in the port logic, outside its synchronizer, which the
-specification's crossing rules forbid, so no RTL change was made.
+specification's crossing rules forbid, so no RTL change was made. The
+bench's reset rounds were later rewritten to count clk edges, and the run
+passes at both periods (record ``r29_reset_rounds.rst``, runs R29 to R31).
 
 R26: the grade's figures against release 1.1
 --------------------------------------------
@@ -433,3 +435,121 @@ is twice that of release 1.1 was not analysed.
 What was not run: no sign-off of the grade with the bench at another seed
 or period (the locked runs stand as they are), no analysis of the larger
 clock skew at sign-off, and no leakage figure at SS.
+
+R32: the clock tree at the port registers and the leakage at SS
+---------------------------------------------------------------
+
+``make grade-clock-reading`` (``scripts/grade_clock_reading.tcl`` and
+``scripts/grade_leakage_reading.tcl``) read the grade's layout and release
+1.1's on R30's build, with the views' parasitics and one corner a session.
+Its latencies are midway between early and late, as sign-off takes them,
+and its port skew agrees with sign-off's at SS within 0.2 ps.
+
+.. list-table:: Clock arrival at the clk registers at SS (R32)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Mean latency of 12,039 registers
+     - 257.5 ps
+     - 268.5 ps
+   * - Minimum, 1st and 99th percentile, maximum
+     - 246.1, 251.3, 265.2, 268.2 ps
+     - 253.0, 259.4, 276.6, 297.1 ps
+   * - Levels per register, counting clock gates
+     - 8 to 10 (9 for 11,613)
+     - 7 to 9 (8 for 8,341)
+   * - Clock buffers and gates, leaves
+     - 1,507 and 221, 970 leaves
+     - 1,419 and 221, 1,045 leaves
+   * - Port skew, register
+     - 8.9 ps, ``u_plane_buffer.out_data_q[158]``
+     - 28.1 ps, ``u_warp_lane.u_recip.u_mul_t.y[3]``
+   * - Worst functional interface
+     - ps_data, 8.9 ps
+     - ps_ready, 7.5 ps
+   * - Scan inputs of clk
+     - 6.9 ps
+     - 28.1 ps
+
+Every functional interface of the grade lies within 7.5 ps of the mean,
+closer than in release 1.1. The whole rise is one group: the 64 output
+flops of ``u_warp_lane.u_recip.u_mul_t`` and ``u_warp_lane.u_add_wp``
+arrive at 295 to 297 ps, and scan chain 3 begins at one of them, so the
+bank counts as a port register through scan_in[3]. Its clock path:
+
+.. code-block:: text
+
+   cell                         master           at (um)        loads  out (ps)
+   clkbuf_leaf_8_clk            BUFx24           42.8 100.3       11    154.1
+   clkbuf_5_0__f_clk            BUFx3            18.3 125.7        4    206.9
+   clkbuf_leaf_61_clk           BUFx12f          19.0 125.7        3    234.5
+   u_mul_t.u_out_gate (ICG)     ICGx1_R          45.6 130.3        1    262.0
+   clkbuf_0__013119_            BUFx10           46.5 130.0       32    294.7
+
+``clkbuf_5_0__f_clk`` drives ``clkbuf_leaf_61_clk`` and the leaf buffers of
+three SRAM clock pins on the west edge (``clkbuf_leaf_208_clk``, ``_210``,
+``_212``, BUFx16f at x = 9.7 um). The SRAM clock step of the flow
+(``flow/macro_clock.tcl``) hangs each SRAM's leaf higher up its branch and
+does not resize the new driver, so a BUFx3 carries three BUFx16f inputs at
+the end of about 50 um of wire. Its stage takes 52.8 ps, some 20 ps more
+than the other stages of the path (26 to 37 ps), and the bank's clock then
+runs west to x = 19 um and back east to its gates at x = 46 um. In release
+1.1 the same gate hangs on two BUFx6f and a BUFx12f placed within 15 um of
+it. The repair after routing touched no
+clock cell: the final DEF holds the same 1,652 clock buffers and gates, by
+name and master, as the clock-tree stage's DEF. No SLVT cell is in either tree.
+
+No limit is missed (28.1 ps of 50 ps at SS), so no new layout was made. A
+fix is a resize of the new driver in the SRAM clock step, which would
+change the trees of all three layouts; for the grade alone it would be a
+new layout with its own sign-off.
+
+.. list-table:: Leakage by corner, no activity annotated (R32), and sign-off's power at its default corner (R26, R15)
+   :header-rows: 1
+
+   * - Layout, corner
+     - SLVT cells
+     - LVT and RVT cells
+     - SRAM macros
+     - Total
+   * - Release 1.2, SS 0.63 V 100 C
+     - 0.604 mW
+     - 0.637 mW
+     - 0.902 mW
+     - 2.143 mW
+   * - Release 1.2, FF 0.77 V 0 C
+     - 0.063 mW
+     - 0.035 mW
+     - 0.902 mW
+     - 1.001 mW
+   * - Release 1.2, sign-off (TT, workload)
+     -
+     -
+     -
+     - 1.10 mW
+   * - Release 1.1, SS
+     - none
+     - 0.740 mW
+     - 0.902 mW
+     - 1.642 mW
+   * - Release 1.1, FF
+     - none
+     - 0.041 mW
+     - 0.902 mW
+     - 0.943 mW
+   * - Release 1.1, sign-off (TT, workload)
+     -
+     -
+     -
+     - 0.99 mW
+
+At SS the grade leaks 2.14 mW, 0.50 mW more than release 1.1, and its
+standard cells leak 1.24 mW against 0.74 mW. The SLVT cells, a fifth of the
+placed cells, leak as much as all the others. The SRAM macros have one
+Liberty view, so their 0.90 mW is the same at every corner. The reading
+takes the libraries' default pin probabilities for state-dependent leakage;
+sign-off's power check annotates the workload's activity at its default
+corner, so the two are not on the same basis. The reading script knows SS
+and FF only, so no TT figure of its own was read.

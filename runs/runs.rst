@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15 and R19 to R26 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26 and R29 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -305,6 +305,46 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 65,214
      - 10,133
+   * - R29
+     - f589472 with the first version of the reset rounds, not committed, working build, ``--only bench,gatesim,coverage,mutants,faults`` on all three configurations
+     - all pass; the grade's coverage and mutants run for the first time
+     - not timed
+     - not timed
+     - not timed
+     - as R27
+     - as R27
+     - as R27
+     - as R27
+   * - R30
+     - 91dfc90, clean checkout, ``make signoff`` (56.3 min)
+     - release 1.0 PASS (31 checks), release 1.1 PASS (32), grade PASS (32); all three layouts byte for byte as R27
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
+   * - R31
+     - 91dfc90, R30's build, ``signoff run signoff/tsu_1ghz.toml --release``
+     - SIGNOFF PASS with the release bars: 32 passed
+     - +26.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 65,214
+     - 10,133
+   * - R32
+     - 91dfc90, R30's build, ``make grade-clock-reading``
+     - port skew 28.1 ps from one warp-lane bank behind an SRAM clock branch; leakage at SS 2.14 mW (release 1.1: 1.64 mW)
+     - not timed
+     - not timed
+     - not timed
+     - as R27
+     - as R27
+     - 65,214
+     - 10,133
 
 Records
 -------
@@ -339,4 +379,9 @@ Records
 * ``r19_1ghz.rst``: the 1 GHz grade: release 1.1's layout timed at 1,000 ps
   by path class (R19), the layout attempts and their causes and fixes (R20
   to R25), the locked bench's reset run at 1,000 ps, the grade's figures
-  against R15, and its clean-checkout sign-off (R19 to R28).
+  against R15, its clean-checkout sign-off (R19 to R28), and the clock tree
+  at the port registers and the leakage at SS (R32).
+* ``r29_reset_rounds.rst``: the testbench's core-reset rounds counted in clk
+  edges, the rounds of seed 7 at both periods, the planted fault, and
+  release 1.2 signed off from a clean checkout with its release bars (R29
+  to R31).
