@@ -423,6 +423,37 @@ which the ports open after each reset are in the interface specification
 (section Resets). In scan shift both pins are held high, and scan_mode
 selects the raw pins in place of the synchronizers.
 
+At a core reset the geometry pipeline and the rasterizer see the edges
+below, counted from the first clk edge that samples rst_n low. The block
+keeps no record of what it dropped, so upstream must send again every
+vertex write and triangle that it has no credit for, and must treat every
+slot as free and unwritten.
+
+.. list-table:: Ports at a core reset
+   :header-rows: 1
+
+   * - clk edge
+     - vtx_ready, tri_ready
+     - ret_valid, ps_valid
+   * - first and second
+     - as before the reset; a vertex write or triangle accepted here is
+       dropped without a credit
+     - as before the reset; a credit or plane set transferred here is a
+       normal one
+   * - third
+     - low
+     - can still be high; a credit or plane set transferred here is a
+       normal one
+   * - fourth to the last that samples rst_n low
+     - low
+     - low
+   * - first to third that sample rst_n high
+     - low
+     - low
+   * - fourth that samples rst_n high
+     - the first vertex write or triangle can be accepted
+     - as the new traffic gives
+
 Port budgets
 ============
 
@@ -768,6 +799,9 @@ both grades.
    * - Power on the workload
      - 49.48 mW (45.50 mW), of which leakage 1.10 mW (0.99 mW) and the SRAM
        macros 41.16 mW; the workload runs 5.0 us at 1 GHz
+   * - Leakage at SS, for the top's power budget
+     - 2.14 mW (1.64 mW), of which the SRAM macros 0.90 mW, with no
+       activity annotated (run R32)
    * - Static IR drop
      - 2.57% on VDD, 18.0 mV (2.34%)
    * - Timing models (``views/1.2/tsu_func_ss.lib``, ``tsu_func_ff.lib``)

@@ -1377,7 +1377,11 @@ the period, and the write paths have more than 150 ps of setup to give.
      - 23.7 ps
 
 The tree builder reported 19.3 ps of skew at the registers of clk after the
-tree; the skew at sign-off is larger, and its cause was not analysed.
+tree. The port skew at sign-off comes from one bank of 64 warp-lane output
+flops, one of which heads scan chain 3. The SRAM clock step hangs three SRAM
+leaf buffers on the BUFx3 branch buffer that feeds the bank, and the bank's
+clock detours through it to the west edge, so it arrives 28 ps after the
+mean. Every functional interface lies within 7.5 ps of the mean (run R32).
 
 .. list-table:: Results of the grade (run R26)
    :header-rows: 1
@@ -1395,3 +1399,5 @@ tree; the skew at sign-off is larger, and its cause was not analysed.
        warp lane's)
    * - Power on the workload, IR drop
      - 49.48 mW (leakage 1.10 mW), 2.57%
+   * - Leakage at SS and FF, no activity (run R32)
+     - 2.14 mW and 1.00 mW, of which the SRAM macros 0.90 mW

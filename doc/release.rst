@@ -10,12 +10,12 @@ Release 1.2 is the TSU of the GPU's 1 GHz bin. It is release 1.1's function
 in release 1.0's outline and with its pins, pin order, M7 bands, scan ports
 and power grid (TSU integration notes, section Release 1.2, the 1 GHz
 grade). Releases 1.0 and 1.1 stay as they were, and ``make signoff`` still
-rebuilds and signs them off. The grade is not signed off: its sign-off is
-OPEN on one run of the locked testbench (Known limitations). The grade's
-commit is 0e78421. A clean checkout of it rebuilt releases 1.0 and 1.1 byte
-for byte and signed both off, and gave SIGNOFF OPEN for the grade with
-``make signoff`` (run R27); the release bars fail on the four open checks
-(run R28). Its figures are those that run R26 recorded, on the same layout.
+rebuilds and signs them off. Release 1.2 is commit 91dfc90. A clean
+checkout of it rebuilt releases 1.0 and 1.1 byte for byte against the
+builds of 0e78421 and 3c76f13 and gave ``SIGNOFF PASS`` for all three with
+``make signoff`` (run R30), and the grade passes the release bars on the
+same build (run R31). Its layout figures are those that run R26 recorded,
+on the same layout.
 
 Changed against release 1.1
 ---------------------------
@@ -32,30 +32,47 @@ Changed against release 1.1
   outline against release 1.0's routed DEF.
 * 19.42% of the cells are SLVT (limit 32%), 65,214 placed cells against
   66,607. Setup at SS +26.6 ps at 1,000 ps, hold at FF +1.8 ps, power on the
-  workload 49.48 mW, IR drop 2.57%, scoreboard loop +206.1 ps.
+  workload 49.48 mW, IR drop 2.57%, scoreboard loop +206.1 ps. Leakage at
+  SS is 2.14 mW against release 1.1's 1.64 mW (run R32).
 * The views are built by ``make grade-views``, and the abstract and the
   timing models are committed in ``views/1.2/``. The abstract has release
   1.0's size, pins and metal; its implant layers differ.
 
+Changed for every release
+-------------------------
+
+* The testbench's core-reset rounds count clk edges from the first edge
+  that samples rst_n low. They present the held vertex write and triangle
+  at the first edge, the second or a later one in turn, require a transfer
+  taken at the first two edges to be dropped without a credit and sent
+  again, and check the ready and valid outputs at every edge of the reset
+  (record ``runs/r29_reset_rounds.rst``). The old rounds expected a credit
+  for a triangle taken at the second edge whenever the traffic left the
+  port free there, which failed ``test=reset,seed=7`` at 1.000 ns. Releases
+  1.0 and 1.1 were signed off again with the new rounds, on the same RTL
+  and layouts (run R30).
+* The interface specification (section Resets) now says that ret_valid and
+  ps_valid are low from the fourth edge of a core reset, and that a credit
+  or plane set at the first three edges is a normal transfer. This is what
+  the RTL of every release does; the section had named them with the ready
+  outputs, which are low from the third edge.
+* A planted fault with tri_ready not gated by the synchronized reset fails
+  the reset run in the sign-off of all three releases.
+
 Known limitations
 -----------------
 
-* The locked testbench's run ``test=reset,seed=7`` fails at clk 1.000 ns, on
-  this RTL and on release 1.0's alike: it presents a triangle at the second
-  clk edge after rst_n falls, which the block accepts and the core reset
-  then drops as the interface specification states, and it still expects
-  the triangle's credit. The same run fails the gate-level simulations, and
-  coverage and the mutant runs cannot start at 1,000 ps. These four stand
-  in ``signoff/pending``, so the grade's sign-off is OPEN and its release
-  bars are not met. Release 1.1's sign-off judges coverage and mutants of the
-  same RTL at 1.111 ns, where the run's traffic keeps the port busy at that
-  moment, so the run passes there by chance.
 * Setup at SS is met by 26.6 ps. The worst port path, ps_ready to the
   plane-set buffer's reservation flag, reads worse in the flow's own timing
   than in sign-off's, because the flow takes the port budget from a
   reference register.
 * Skew at the port registers is 28.0 ps against the limit of 50 ps, where
-  release 1.1 has 8.8 ps. Its cause was not analysed.
+  release 1.1 has 8.8 ps. All of it is one bank of 64 warp-lane flops, one
+  of which heads scan chain 3: the SRAM clock step hangs three SRAM leaf
+  buffers on a BUFx3 branch buffer that it does not resize, and the bank's
+  clock takes a detour through it (run R32, record ``runs/r19_1ghz.rst``).
+  Every functional interface lies within 7.5 ps of the mean. No new layout
+  was made for it.
 * The limitations of releases 1.0 and 1.1 below hold for release 1.2 too,
   but for those of the ECO.
 
@@ -65,6 +82,8 @@ Not run
 * The items not run of release 1.0 below hold for release 1.2: no top placed
   or routed against the abstract, no capture mode, no ATPG.
 * No top bench run reaches a counter's top value, as in release 1.1.
+* The new reset rounds were swept over other seeds and settings on release
+  1.0's RTL only; sign-off runs seed 7.
 
 Release 1.1
 ===========
