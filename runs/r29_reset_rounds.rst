@@ -130,6 +130,16 @@ each requiring the reset run to fail.
      - fails: tri_ready 1 at clk edge 3 of a core reset (5,275.9 ns)
      - fails: tri_ready 1 at clk edge 3 of a core reset (5,254.5 ns)
 
+A probe, not a listed fault, that leaves the input queue out of the core
+reset fails the run at both periods, at 1.000 ns on the new checks of a
+dropped transfer among others:
+
+.. code-block:: text
+
+   BENCH FAIL 34949.000 ns reset: after core reset in traffic: 2 credits of be04, expected one
+   BENCH FAIL 47937.000 ns reset: after core reset 1 cycles into a transfer: 2 credits of c001, expected one
+   BENCH FAIL 14173.261 ns reset: after core reset: counter 140 reads 00000002 pslverr 0, expected 00000001
+
 R29: the first version on the working build
 -------------------------------------------
 
