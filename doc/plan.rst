@@ -1401,3 +1401,252 @@ mean. Every functional interface lies within 7.5 ps of the mean (run R32).
      - 49.48 mW (leakage 1.10 mW), 2.57%
    * - Leakage at SS and FF, no activity (run R32)
      - 2.14 mW and 1.00 mW, of which the SRAM macros 0.90 mW
+
+The spare-cell base
+===================
+
+Release 1.3 is the next stepping of the 1 GHz grade, built so that later
+fixes can be made in metal alone. It is release 1.1's function at 1,000 ps
+(saturating counters, ID 0x54535502) in a new layout with spare cells spread
+over the core, and with the revision field of ID driven by tie cells that a
+metal change can swap. Its sign-off level is ``tsu_1ghz_spare``, whose
+limits are the grade's. It keeps release 1.0's outline, pins, pin order, M7
+bands and power grid, so it drops into the same place in the top with the
+same abstract pins. It is built by the grade's scripts and settings, with
+the spare step and a clock step of its own (sections below); releases 1.0,
+1.1 and 1.2 build as before.
+
+Metal-only changes
+------------------
+
+A metal-only stepping keeps every mask of the base and changes only the
+signal wiring above the cells. In ASAP7's layer map the layers divide as
+follows.
+
+.. list-table:: Layers of a metal-only change
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Layers
+     - GDS layer
+     - In a metal-only change
+   * - Well, fin, Gate, GCut, Active, Nselect, Pselect, SDT, SLVT, LVT
+     - 1, 2, 7, 10, 11, 12, 13, 88, 97, 98
+     - unchanged: the devices and their threshold implants
+   * - LIG, LISD, V0, M1
+     - 16, 17, 18, 19
+     - unchanged: the cells' own wiring and pins
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70
+     - may change: the router's signal layers and their vias; the supply
+       stripes and the macros' straps on M4 and M5 stay where they are
+   * - V7, M8, V8, M9
+     - 75, 80, 85, 90
+     - unchanged: the power mesh
+   * - BOUNDARY
+     - 100
+     - unchanged
+
+Every cell therefore keeps its master, place and orientation, filler and
+decap cells included, and a fix can only rewire cells that the base already
+holds. Sign-off's [frozen] check with ``base_layers`` compares exactly that
+(the same cells in the same places, fill too). A change of V1 to M7 still
+needs the M7 reservation of the top, so a fix routes in the open two thirds
+of M7 like the base.
+
+Spare cells
+-----------
+
+The spares are chosen from the changes that a stepping usually brings. A
+condition that is wrong in one polarity takes an inverter. A missing term of
+an enable or a select takes a two-input gate or an AND-OR or OR-AND gate. A
+wrong choice between two values takes a multiplexer, and a missing pipeline
+stage or state bit takes a flop. A late or weakly driven net takes a buffer,
+and a term that must be held constant takes a tie cell. A parity or compare
+fix takes an exclusive-OR. The cells are the sizes that synthesis uses for
+such logic, all in LVT, so that a fix is as fast as the logic it repairs and
+adds no SLVT cell. ASAP7 has no two-input multiplexer cell, so AO22x1 with a
+spare inverter on the select serves as one. The flop is SDFHx1, the scan flop
+that the design uses.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Cell
+     - Count
+     - For
+     - Inputs tied to
+   * - INVx2
+     - 2
+     - inversion, a multiplexer's select
+     - the cluster's first TIELOx1
+   * - BUFx2
+     - 2
+     - drive, delay
+     - the first TIELOx1
+   * - NAND2x1
+     - 2
+     - a missing term
+     - the first TIELOx1
+   * - NOR2x1
+     - 2
+     - a missing term
+     - the second TIELOx1
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a term added to an existing gate
+     - the second TIELOx1
+   * - XOR2x1
+     - 1
+     - parity, compare, a polarity by select
+     - the third TIELOx1
+   * - AO22x1
+     - 1
+     - a two-input multiplexer
+     - the third TIELOx1
+   * - SDFHx1
+     - 2
+     - a new register bit
+     - D, SI and SE to the third TIELOx1, CLK to clk
+   * - TIEHIx1
+     - 1
+     - a constant 1
+     - output open
+   * - TIELOx1
+     - 3
+     - the cluster's ties, and a constant 0 from any of them
+     -
+
+A cluster holds 18 cells in two abutting rows, 3.5 um and 4.2 um long,
+2.06 um² in all. Its three TIELOx1 cells drive 8, 10 and 12 inputs, all
+within the cluster, so no tie net leaves its 4.2 x 0.54 um box.
+
+The clusters stand on a grid of 10 columns and 7 rows over the core
+(18.98 x 19.36 um), each at the legal place nearest its grid point. A grid
+point on a macro or its halo gets no cluster, since no standard cell lies
+there: ten points on the PSB are left out, so 60 clusters stand. The reach
+of a kind is the largest Manhattan distance from the centre of any standard
+cell to the centre of the nearest spare of that kind. Within the grid it is
+half a pitch each way, 9.5 + 9.7 = 19.2 um, plus up to 2.1 um for the
+cell's place in its cluster, so the plan's reach is 25 um for every kind,
+to leave room at the macro edges. The layout's figures are read from its
+final DEF.
+
+A metal fix at that reach adds at most two wires of 25 um, one into the
+spare and one out. With the platform's signal wire of 0.0323 kΩ and
+0.173 fF per um, each is 4.3 fF and 0.81 kΩ. Driven by a BUFx2 at SS
+(2.55 ps/fF), a wire costs 11 ps of drive and 1.7 ps of its own delay,
+about 13 ps, so the two cost about 26 ps beside the spare's own delay of
+20 to 30 ps. A fix on a path with 60 ps of slack at SS therefore fits, and
+most paths of the grade have more (the worst has 26.6 ps, run R26).
+
+.. list-table:: Cost of the spares (planned; the layout's figures are in the record of the first layout)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spare cells
+     - 60 clusters of 18, 1,080 cells, of which 180 TIELOx1 ties
+   * - Area, utilization
+     - 123.3 um², 0.48 points of the core's 25,720 um²
+   * - Leakage at SS (LVT, mean of the Liberty states)
+     - 5.6 uW, 0.3% of the grade's 2.14 mW (run R32)
+   * - SLVT share
+     - none among the spares, so the share falls from 19.42% to about
+       19.1% (limit 32%)
+
+Connection and keeping
+----------------------
+
+Every spare input is tied to its cluster's TIELOx1, and every spare output
+is left open. A tie cell drives a gate input through its own resistance, so
+no input sees the rail directly. The spare flops take clk at their CLK pins
+before the tree is built, so the tree builder clocks them as sinks of their
+neighbourhood: a fix that uses one changes only its D and QN wiring, and
+gets a clock that is already balanced. Their D, SI and SE are tied low, so
+they hold a constant and take no part in scan. ASAP7's scan flops have no
+reset pin, and the design's resets are synchronous, so a fix that needs a
+reset takes it through a spare gate on D. A spare flop is clocked by clk
+only; a fix in the pclk domain needs a clock wire of its own. Spare flops are
+outside the chains, so a flop taken into use is not scan-tested until a
+full-layer stepping stitches it.
+
+The spare step runs at the end of the floorplan, after the macros, the taps
+and the power grid, and finds each cluster's place by query of the rows and
+of the fixed cells already placed. Every spare is placed FIXED, so global
+and detailed placement work around it. The gates and ties, and their tie
+nets, are marked dont-touch, so that no repair, buffering, sizing or removal
+step changes them. The spare flops are not marked, because the tree builder
+must connect their clock pins, and a dont-touch flop stops it. They are
+outside every timed path, since their inputs are constant and their outputs
+open, so no repair sees them. The scan steps skip every dont-touch cell and
+every cell named ``spare_*``, so no spare flop joins a chain and no open
+spare buffer is removed as unloaded. The project's checks then read the
+final DEF (section Checks of the spare-cell base).
+
+Revision field
+--------------
+
+ID is 0x54535502. Its upper 24 bits stay constants of the RTL, and bits 7:0,
+the revision, come from eight tie cells, one a bit, each behind the wrapper
+``tsu_tie`` as the SRAMs and clock gates are: TIEHIx1 for a 1 and TIELOx1 for
+a 0. The change is a patch to release 1.1's sources (``eco/revision.patch``),
+which make applies to a copy; ``rtl/`` and every locked file stay as they
+are. Synthesis keeps the ties as instances and their output nets as the
+inputs of the ID read path.
+
+After global placement the revision step moves each bit's tie to the legal
+place nearest the gate that it feeds, which is in the read multiplexer of
+the response register, and places beside it, abutting, a spare tie of the
+other value with its output open. Both are fixed and dont-touch. A metal
+change then takes the bit's wire off its tie's M1 pin at V1 and puts it on
+the neighbouring tie's pin, a move of at most 0.5 um in M2, and the old tie's
+output is left open. Each bit thus has both values within 3 um of its load,
+and each can be changed alone. A new revision then reads, for example,
+0x54535503, without any base layer changing.
+
+Clock tree
+----------
+
+The clock tree is the grade's, with one step changed at the cause of the
+grade's port skew (run R32). The SRAM clock step hangs each SRAM leaf buffer
+higher up its branch, about 40 ps earlier at FF. Where the new driver is a
+branch buffer of the register tree, it gains the SRAM leaves' load without
+being resized: in the grade a BUFx3 took three BUFx16f inputs at the end of
+50 um of wire, and its stage grew by 20 ps for the 64 warp-lane registers
+below it. In this level the SRAM leaves that land beside register branches
+get a driver of their own, a copy of the branch buffer, fed from the same
+net and placed at the leaves, so the register branch keeps the load that the
+tree builder sized its driver for, and the SRAM leaves get the same arrival.
+
+The bank's clock also ran west to x = 19 um and back east to its gate at
+x = 46 um. A clock gate whose tree driver lies more than 20 um away is
+moved, in the same step, to the tree net within 20 um whose arrival brings
+its registers nearest the mean, where that gains at least 5 ps. Both changes
+are in the level's own clock step (``flow/spare_clock.tcl``), which the
+shared clock step sources only when the level's settings name it, so the
+trees of releases 1.0 to 1.2 stay as they are.
+
+Moving a late bank earlier shortens the hold margin of paths that it
+launches at FF, where the grade had 1.8 ps (run R26), so hold repair runs
+after the step as in every layout, and the FF hold slack is read at sign-off.
+
+Checks of the spare-cell base
+-----------------------------
+
+The project's own checks on the final layout, beside the grade's (floorplan
+and scan, scan shift through every chain, the four-state check on the
+netlist, the scoreboard loop at SS at 1,000 ps and the M7 bands of the LEF):
+
+* spares by kind on the final DEF: 120 each of INVx2, BUFx2, NAND2x1 and
+  NOR2x1, 60 each of AOI21x1, OAI21x1, XOR2x1 and AO22x1, 120 SDFHx1, 60
+  TIEHIx1 and 180 TIELOx1, and the reach of every kind at most 25 um;
+* every spare input on a tie net (clk for the flops' CLK), every spare output
+  unloaded, and no net with a load driven by a spare;
+* at most 12 inputs on each tie net, and each tie net inside its cluster;
+* every spare fixed, and in the final DEF at the place where the spare step
+  put it;
+* the eight revision ties by value (0x02), each fixed beside a spare tie of
+  the other value, and both within 3 um of the bit's load;
+* the SLVT share at most 32% with the spares counted.
