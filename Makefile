@@ -27,6 +27,8 @@ include tools/eco.mk
 include scripts/eco.mk
 include tools/grade.mk
 include scripts/grade.mk
+include tools/spare.mk
+include scripts/spare.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 

@@ -71,6 +71,12 @@ foreach flavour {L R SL} {
 # cells kept from logic, setup repair and the tree: lvt alone, with rvt only for the wrapper's clock gate
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
+# steps of a level's own, sourced from flow/ at the end of the floorplan, after global placement and
+# after the sram clock step; none in release 1.0
+set floorplan_steps {}
+set place_steps {}
+set cts_steps {}
+
 # another grade's settings, from a file of its own, replace those above
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)

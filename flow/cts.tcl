@@ -16,6 +16,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/macro_clock.tcl
+foreach step $cts_steps {
+  source $::env(FLOW_DIR)/$step
+}
 
 # scan chains ordered by clock leaf, so that shift steps need no hold buffers
 source $::env(FLOW_DIR)/scan_restitch.tcl

@@ -64,6 +64,9 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $::env(FLOW_DIR)/pdn.tcl
+foreach step $floorplan_steps {
+  source $::env(FLOW_DIR)/$step
+}
 
 # checks run before the scan swap, because open scan inputs stay unconstrained until the chains are stitched
 source $::env(FLOW_DIR)/checks.tcl

@@ -10,6 +10,9 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach step $place_steps {
+  source $::env(FLOW_DIR)/$step
+}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -132,7 +132,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || [$inst isDoNotTouch]} continue
     set out [$inst findITerm Y]
     set net [$out getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scan_lib.tcl
 set clk_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set root [clock_root $inst]
   switch $root {

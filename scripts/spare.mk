@@ -1,0 +1,139 @@
+# release 1.3, the spare-cell base of the 1 GHz grade: release 1.1's function with the revision field on tie
+# cells, laid out by the grade's scripts with spare cells, the revision ties and the level's clock step
+
+SPARE_BUILD := $(CURDIR)/$(BUILD)/spare
+SPARE_SRC := $(SPARE_BUILD)/src
+SPARE_FLOW := $(SPARE_BUILD)/flow
+SPARE_SETTINGS := $(CURDIR)/flow/spare_1ghz.tcl
+SPARE_RUN = FLOW_BUILD=$(SPARE_FLOW) SDC_FUNC=$(GRADE_SDC) NETLIST=$(SPARE_BUILD)/synth/tsu.v FLOW_SETTINGS=$(SPARE_SETTINGS)
+SPARE_STEPS := flow/spare_1ghz.tcl flow/grade_1ghz.tcl flow/spare_lib.tcl
+
+.PHONY: spare-source spare-synth spare-floorplan spare-place spare-cts spare-route spare-route-setup spare-final
+
+# release 1.1's patched copy, with the revision patch on top; a patch that no longer applies stops the build
+spare-source: $(SPARE_SRC)/applied
+$(STAMPS)/spare_source.sum: eco/revision.patch $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+$(SPARE_SRC)/applied: $(STAMPS)/spare_source.sum $(ECO_SRC)/applied
+	@rm -rf $(SPARE_SRC) && mkdir -p $(SPARE_SRC)
+	@cp -r $(ECO_SRC)/. $(SPARE_SRC)/
+	@rm -f $(SPARE_SRC)/applied $(SPARE_SRC)/*.log
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(SPARE_SRC) < eco/revision.patch > $(SPARE_BUILD)/revision.patch.log 2>&1 \
+	  || { cat $(SPARE_BUILD)/revision.patch.log; echo "FAIL eco/revision.patch does not apply"; exit 1; }
+	@touch $@
+	@echo "spare-base sources in $(SPARE_SRC)"
+
+# stamps of the level's stages, by the content of their inputs
+$(STAMPS)/spare_synth.sum: eco/rtl.patch eco/revision.patch rtl/files.f $(RTL) constraints/tsu_1ghz_func.sdc tools/synth.tcl tools/tools.mk tools/spare.mk
+$(STAMPS)/spare_floorplan.sum: $(STAMPS)/spare_synth.sum $(SPARE_STEPS) flow/spares.tcl flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl tools/pnr_hooks.tcl
+$(STAMPS)/spare_place.sum: $(STAMPS)/spare_floorplan.sum flow/spare_revision.tcl flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl
+$(STAMPS)/spare_cts.sum: $(STAMPS)/spare_place.sum flow/spare_clock.tcl flow/cts.tcl flow/macro_clock.tcl flow/scan_restitch.tcl constraints/tsu_shift.sdc
+$(STAMPS)/spare_route.sum: $(STAMPS)/spare_cts.sum flow/route.tcl
+$(STAMPS)/spare_route_setup.sum: $(STAMPS)/spare_route.sum flow/setup_repair.tcl
+$(STAMPS)/spare_final.sum: $(STAMPS)/spare_route_setup.sum flow/eco.tcl
+
+spare-synth: $(SPARE_BUILD)/synth/tsu.v
+$(SPARE_BUILD)/synth/tsu.v: $(STAMPS)/spare_synth.sum | $(SPARE_SRC)/applied
+	@mkdir -p $(SPARE_BUILD)/synth
+	cd $(SPARE_SRC) && SYNTH_VTS="$(GRADE_SYNTH_VTS)" $(SPARE_SYNTH_CMD) rtl/files.f $(GRADE_SDC) $(SPARE_BUILD)/synth > $(SPARE_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -30 $(SPARE_BUILD)/synth/synth.log; exit 1)
+	@cat $(SPARE_BUILD)/synth/results.txt
+
+# floorplan with the spare clusters, placement with the revision ties, the clock tree with the level's step,
+# routing, the slow-corner setup repair and the routed repair, as the grade's stages
+spare-floorplan: $(SPARE_FLOW)/floorplan.odb
+$(SPARE_FLOW)/floorplan.odb: $(STAMPS)/spare_floorplan.sum $(SPARE_BUILD)/synth/tsu.v
+	@mkdir -p $(SPARE_FLOW)
+	$(SPARE_RUN) $(PNR_CMD) flow/floorplan.tcl > $(SPARE_FLOW)/floorplan.log 2>&1 || (tail -30 $(SPARE_FLOW)/floorplan.log; exit 1)
+	@scripts/constraint_warnings.sh $(SPARE_FLOW)/floorplan.log
+	@grep "^spares:" $(SPARE_FLOW)/floorplan.log
+	@cat $(SPARE_FLOW)/floorplan.txt
+
+spare-place: $(SPARE_FLOW)/place.odb
+$(SPARE_FLOW)/place.odb: $(STAMPS)/spare_place.sum $(SPARE_FLOW)/floorplan.odb
+	$(SPARE_RUN) $(PNR_CMD) flow/place.tcl > $(SPARE_FLOW)/place.log 2>&1 || (tail -30 $(SPARE_FLOW)/place.log; exit 1)
+	@scripts/constraint_warnings.sh $(SPARE_FLOW)/place.log
+	@cat $(SPARE_FLOW)/place_wns.rpt $(SPARE_FLOW)/place_tns.rpt
+
+spare-cts: $(SPARE_FLOW)/cts.odb
+$(SPARE_FLOW)/cts.odb: $(STAMPS)/spare_cts.sum $(SPARE_FLOW)/place.odb
+	$(SPARE_RUN) FLOW_CORNERS="slow fast" $(PNR_CMD) flow/cts.tcl > $(SPARE_FLOW)/cts.log 2>&1 || (tail -30 $(SPARE_FLOW)/cts.log; exit 1)
+	@scripts/constraint_warnings.sh $(SPARE_FLOW)/cts.log
+	@grep "^level clock:" $(SPARE_FLOW)/cts.log | tail -1
+	@cat $(SPARE_FLOW)/cts_wns.rpt $(SPARE_FLOW)/cts_hold.rpt
+
+spare-route: $(SPARE_FLOW)/route.odb
+$(SPARE_FLOW)/route.odb: $(STAMPS)/spare_route.sum $(SPARE_FLOW)/cts.odb
+	$(SPARE_RUN) FLOW_CORNERS="slow fast" $(PNR_CMD) flow/route.tcl > $(SPARE_FLOW)/route.log 2>&1 || (tail -30 $(SPARE_FLOW)/route.log; exit 1)
+	@cat $(SPARE_FLOW)/route_wns.rpt $(SPARE_FLOW)/route_hold.rpt
+
+spare-route-setup: $(SPARE_FLOW)/route_setup.odb
+$(SPARE_FLOW)/route_setup.odb: $(STAMPS)/spare_route_setup.sum $(SPARE_FLOW)/route.odb
+	$(SPARE_RUN) FLOW_CORNERS=slow $(PNR_CMD) flow/setup_repair.tcl > $(SPARE_FLOW)/route_setup.log 2>&1 || (tail -30 $(SPARE_FLOW)/route_setup.log; exit 1)
+	@cat $(SPARE_FLOW)/route_setup_start_wns.rpt $(SPARE_FLOW)/route_setup_wns.rpt
+
+spare-final: $(SPARE_FLOW)/final.gds
+$(SPARE_FLOW)/final.odb: $(STAMPS)/spare_final.sum $(SPARE_FLOW)/route_setup.odb
+	$(SPARE_RUN) FLOW_CORNERS="slow fast" $(PNR_CMD) flow/eco.tcl > $(SPARE_FLOW)/eco.log 2>&1 || (tail -30 $(SPARE_FLOW)/eco.log; exit 1)
+	@cat $(SPARE_FLOW)/eco_wns.rpt $(SPARE_FLOW)/eco_hold.rpt
+
+$(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb tools/gds.tcl
+	GDS_DB=$(SPARE_FLOW)/final.odb GDS_OUT=$@ $(GDS_CMD) > $(SPARE_FLOW)/gds.log 2>&1 || (tail -20 $(SPARE_FLOW)/gds.log; exit 1)
+
+# the project's make run again on the level's build folder, with the grade's constraints and the level's
+# settings, and its synthesis and layout taken as they are
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/spare SDC_FUNC=$(GRADE_SDC) FLOW_SETTINGS=$(SPARE_SETTINGS) \
+  -o $(BUILD)/spare/synth/tsu.v -o $(SPARE_FLOW)/final.odb -o $(SPARE_FLOW)/final.gds
+SPARE_VIEWS := $(SPARE_BUILD)/views
+
+.PHONY: spare-views spare-release-views spare-scripts spare-signoff spare-check spare-check-bad spare-function spare-early
+spare-views: $(SPARE_VIEWS)/tsu.gds
+$(SPARE_VIEWS)/tsu.gds: $(SPARE_FLOW)/final.gds flow/views.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+	rm -rf $(SPARE_VIEWS)
+	$(SPARE_MAKE) views
+
+# the abstract and the timing models of release 1.3 for the top, in views/1.3/
+SPARE_RELEASED := views/1.3
+spare-release-views: $(SPARE_VIEWS)/tsu.gds
+	@mkdir -p $(SPARE_RELEASED)
+	@for file in $(RELEASED_VIEWS); do \
+	  head -1 $(SPARE_VIEWS)/$$file | grep -q "generated by make views" || { echo "FAIL $$file has no generated first line"; exit 1; }; \
+	  cp $(SPARE_VIEWS)/$$file $(SPARE_RELEASED)/$$file; \
+	done
+	@ls $(SPARE_RELEASED)
+
+# the spares and the revision ties on the final layout, against the plan's figures
+# the plan's figures: the count of each kind, its reach in um, inputs on one tie, the revision and its reach
+SPARE_PLAN := --counts INVx2=120,BUFx2=120,NAND2x1=120,NOR2x1=120,AOI21x1=60,OAI21x1=60,XOR2x1=60,AO22x1=60,SDFHx1=120,TIEHIx1=60,TIELOx1=180 \
+  --reach 25 --tie-fanout 12 --revision 0x02 --revision-reach 3
+SPARE_CHECK = python3 scripts/spare_check.py --lef-dir $(PLATFORM_DIR)/lef $(SPARE_PLAN)
+SPARE_STARTS = --floorplan-def $(SPARE_FLOW)/floorplan.def --place-def $(SPARE_FLOW)/place.def
+spare-check: $(SPARE_FLOW)/final.odb
+	$(SPARE_CHECK) $(SPARE_STARTS) --def $(SPARE_FLOW)/final.def
+
+# the same check on copies of the final DEF with one fault each (a spare moved, a spare output loaded, a
+# kind miscounted, a spare input open, a revision tie flipped, a kind out of reach): each must fail
+spare-check-bad: $(SPARE_FLOW)/final.odb
+	python3 scripts/spare_check_bad.py $(SPARE_FLOW)/final.def $(SPARE_BUILD)/spare_check_bad $(SPARE_CHECK) $(SPARE_STARTS)
+
+# the project's own checks on the level's layout: the grade's, then the spares and the revision ties
+spare-scripts: $(SPARE_VIEWS)/tsu.gds
+	$(SPARE_MAKE) -o $(BUILD)/spare/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(SPARE_FLOW)/final.def --floorplan $(SPARE_FLOW)/floorplan.txt
+	python3 scripts/vt_share.py $(SPARE_FLOW)/final.def 0.32
+	python3 scripts/lef_m7_open.py $(SPARE_VIEWS)/tsu.lef flow/config.tcl
+	$(MAKE) spare-check spare-check-bad
+
+# the sign-off of the level; SPARE_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
+SPARE_SIGNOFF_FLAGS ?=
+spare-signoff: $(SPARE_VIEWS)/tsu.gds
+	signoff run signoff/tsu_1ghz_spare.toml -j $(THREADS) $(SPARE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz_spare || true
+	$(MAKE) spare-scripts
+	python3 scripts/verdict.py $(BUILD)/signoff/tsu_1ghz_spare/report.json
+
+# the level's lock, design and bench checks at 1,000 ps, and sign-off's early checks on its placed design
+spare-function: spare-source
+	signoff run signoff/tsu_1ghz_spare.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/spare_function
+
+spare-early: $(SPARE_FLOW)/place.odb
+	signoff run signoff/tsu_1ghz_spare.toml --early $(SPARE_FLOW)/place.def -j $(THREADS) --out $(BUILD)/signoff/spare_early
