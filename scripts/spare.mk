@@ -137,3 +137,11 @@ spare-function: spare-source
 
 spare-early: $(SPARE_FLOW)/place.odb
 	signoff run signoff/tsu_1ghz_spare.toml --early $(SPARE_FLOW)/place.def -j $(THREADS) --out $(BUILD)/signoff/spare_early
+
+# the spare check and its faults on the placed design, for continuous integration
+.PHONY: spare-check-placed spare-ci
+spare-check-placed: $(SPARE_FLOW)/place.odb
+	$(SPARE_CHECK) $(SPARE_STARTS) --def $(SPARE_FLOW)/place.def
+	python3 scripts/spare_check_bad.py $(SPARE_FLOW)/place.def $(SPARE_BUILD)/spare_check_bad_placed $(SPARE_CHECK) $(SPARE_STARTS)
+
+spare-ci: spare-function spare-early spare-check-placed
