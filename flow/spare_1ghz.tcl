@@ -11,12 +11,12 @@ set spare_rows 7
 set spare_cluster {
   {
     {tie_0 TIELOx1 {}} {inv_0 INVx2 tie_0} {inv_1 INVx2 tie_0} {buf_0 BUFx2 tie_0} {buf_1 BUFx2 tie_0}
-    {nand2_0 NAND2x1 tie_0} {nand2_1 NAND2x1 tie_0} {nor2_0 NOR2x1 tie_1} {nor2_1 NOR2x1 tie_1}
-    {aoi21_0 AOI21x1 tie_1} {oai21_0 OAI21x1 tie_1} {tie_1 TIELOx1 {}}
+    {nand2_0 NAND2x1 tie_0} {nand2_1 NAND2x1 tie_0} {tie_1 TIELOx1 {}} {nor2_0 NOR2x1 tie_1} {nor2_1 NOR2x1 tie_1}
+    {aoi21_0 AOI21x1 tie_1}
   }
   {
-    {tie_2 TIELOx1 {}} {xor2_0 XOR2x1 tie_2} {mux_0 AO22x1 tie_2} {flop_0 SDFHx1 tie_2} {flop_1 SDFHx1 tie_2}
-    {tiehi_0 TIEHIx1 {}}
+    {tie_2 TIELOx1 {}} {oai21_0 OAI21x1 tie_2} {mux_0 AO22x1 tie_2} {tie_3 TIELOx1 {}} {xor2_0 XOR2x1 tie_3}
+    {flop_0 SDFHx1 tie_3} {flop_1 SDFHx1 tie_3} {tiehi_0 TIEHIx1 {}}
   }
 }
 set spare_vt L
@@ -25,7 +25,9 @@ set spare_vt L
 set place_steps {spare_revision.tcl}
 set revision_ties {u_config.g_revision*u_tie*u_cell}
 
-# clock tree: sram leaves beside register branches get a driver of their own, and far clock gates move
+# clock tree: sram leaves that slow a register branch's driver get a driver of their own, and far clock
+# gates move; times in ps, distances in um
 set cts_steps {spare_clock.tcl}
+set branch_slowdown 10
 set gate_reach 20
 set gate_gain 5

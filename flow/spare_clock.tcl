@@ -1,8 +1,9 @@
 # the level's clock step, after the sram clock step
 #
 # The sram clock step hangs sram leaf buffers on the tree nets that clock them about 40 ps earlier. Where
-# such a net also drives register branches, its driver was sized by the tree builder for those alone, so
-# the sram leaves move to a copy of that driver, fed from the same net and placed at the leaves. Then a clock
+# such a net also drives register branches, its driver was sized by the tree builder for those alone; where
+# the sram leaves slow it by more than $branch_slowdown ps, they move to a copy of that driver, fed from the
+# same net and placed at the leaves. Then a clock
 # gate fed from a tree driver more than $gate_reach um away moves to the tree net within that reach whose
 # arrival brings its registers nearest the mean, where that gains at least $gate_gain ps.
 
@@ -59,7 +60,23 @@ foreach leaf $leaves {
   }
   if {$others == 0} continue
 
+  # the driver's own slowdown by the sram leaves, at the slow corner
   set branch [$driver getInst]
+  set with [late_arrival $branch Y]
+  foreach iterm $sram_inputs {
+    $iterm disconnect
+  }
+  estimate_parasitics -placement
+  set without [late_arrival $branch Y]
+  foreach iterm $sram_inputs {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  if {$with - $without <= $branch_slowdown} {
+    puts [format "level clock: %s keeps %d sram leaves, %.1f ps slower with them" [$branch getName] [llength $sram_inputs] [expr {$with - $without}]]
+    continue
+  }
+
   set x 0
   set y 0
   foreach iterm $sram_inputs {
@@ -79,7 +96,8 @@ foreach leaf $leaves {
   }
   $copy setLocation [expr {$x / [llength $sram_inputs]}] [expr {$y / [llength $sram_inputs]}]
   $copy setPlacementStatus PLACED
-  puts "level clock: [llength $sram_inputs] sram leaves of [$branch getName] ([[$branch getMaster] getName], $others other loads) moved to $name"
+  puts [format "level clock: %d sram leaves of %s (%s, %d other loads, %.1f ps slower with them) moved to %s" \
+    [llength $sram_inputs] [$branch getName] [[$branch getMaster] getName] $others [expr {$with - $without}] $name]
   incr copies
 }
 global_connect
