@@ -39,6 +39,9 @@ VIA_KEYWORDS = ("DO", "BY", "STEP", "N", "S", "E", "W", "FN", "FS", "FE", "FW")
 SECTIONS = ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")
 
 
+SPARE_FLOP = re.compile(r"^spare_\d+_\d+_flop_\d+$")
+
+
 class ReadError(Exception):
     pass
 
@@ -985,6 +988,17 @@ def check_scan(context, lines):
     loads = defaultdict(list)
     for net, connections in design.nets.items():
         loads[net] = connections
+
+    # spare flops stand outside the chains: only those named so, with D, SI and SE on a spare tie
+    def spare_tied(net):
+        return net is not None and any(instance.startswith("spare_") and masters.get(instance, "").startswith("TIELO")
+                                       for instance, pin in loads.get(net, []))
+
+    spares = {name for name in scan_flops if SPARE_FLOP.match(name)
+              and all(spare_tied(context.net_of.get((name, pin))) for pin in ("D", "SI", "SE"))}
+    scan_flops -= spares
+    if spares:
+        result(lines, "PASS", "scan.spares", f"{len(spares)}")
 
     if not scan_flops:
         raise ReadError("no scan flops (SDF*) in the DEF")

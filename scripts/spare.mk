@@ -103,8 +103,8 @@ spare-release-views: $(SPARE_VIEWS)/tsu.gds
 
 # the spares and the revision ties on the final layout, against the plan's figures
 # the plan's figures: the count of each kind, its reach in um, inputs on one tie, the revision and its reach
-SPARE_PLAN := --counts INVx2=120,BUFx2=120,NAND2x1=120,NOR2x1=120,AOI21x1=60,OAI21x1=60,XOR2x1=60,AO22x1=60,SDFHx1=120,TIEHIx1=60,TIELOx1=180 \
-  --reach 25 --tie-fanout 12 --revision 0x02 --revision-reach 3
+SPARE_PLAN := --counts INVx2=120,BUFx2=120,NAND2x1=120,NOR2x1=120,AOI21x1=60,OAI21x1=60,XOR2x1=60,AO22x1=60,SDFHx1=120,TIEHIx1=60,TIELOx1=240 \
+  --reach 25 --tie-fanout 8 --revision 0x02 --revision-reach 3
 SPARE_CHECK = python3 scripts/spare_check.py --lef-dir $(PLATFORM_DIR)/lef $(SPARE_PLAN)
 SPARE_STARTS = --floorplan-def $(SPARE_FLOW)/floorplan.def --place-def $(SPARE_FLOW)/place.def
 spare-check: $(SPARE_FLOW)/final.odb
@@ -120,6 +120,8 @@ spare-scripts: $(SPARE_VIEWS)/tsu.gds
 	$(SPARE_MAKE) -o $(BUILD)/spare/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
 	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(SPARE_FLOW)/final.def --floorplan $(SPARE_FLOW)/floorplan.txt
+	python3 scripts/spare_floorplan_bad.py $(SPARE_FLOW)/final.def $(SPARE_BUILD)/floorplan_bad $(FLOORPLAN_CHECK) --config flow/config.tcl \
+	  --floorplan $(SPARE_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(SPARE_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(SPARE_VIEWS)/tsu.lef flow/config.tcl
 	$(MAKE) spare-check spare-check-bad
