@@ -308,3 +308,112 @@ tb/run.sh at both periods and of sign-off (runs R29 and R30).
      - None needed.
      - 120 probe runs of the reset test (seeds 1 to 12, five stall and gap
        settings, both periods) pass.
+
+Review of the spare-cell base
+=============================
+
+The plan of release 1.3 (specification, section The spare-cell base) was
+read by a reader who had not written it, against the requirements and the
+grade's layout. The reader ran the grade's scripts from its floorplan with
+spares and revision ties added as the plan describes, so its figures are at
+placement and are estimates. S1 to S11 are its cases. The runs named are R34
+(the layout after the fixes, working checkout), R35 (``make signoff`` from a
+clean checkout) and R36 (the release bars).
+
+.. list-table:: Spare-cell base
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Spares taken by the repair and scan steps: without the skips, the
+       scan stitch takes every SDFH flop and the restitch removes the 120
+       open spare buffers as unloaded.
+     - none
+     - With the skips (names ``spare_*`` in the stitch, dont-touch cells in
+       the restitch) and the fixed places, no spare was moved, sized,
+       removed, buffered or stitched at any step.
+     - Spare check (counts, connections, places) on the final DEF of R34
+       and R35.
+   * - S2
+     - Spare flops clocked from clk: the cost was missing. In the reader's
+       run six leaf buffers served spare flops alone, clock buffers rose
+       from 1,423 to 1,580 and clock power by about 0.7 mW at SS.
+     - medium
+     - The cost is stated in the plan and measured on the layout; the flops
+       stay on clk, because a tied clock would have a metal fix wire an
+       unbalanced clock at 1,000 ps.
+     - Clock reading and the power check of R34 (record, release 1.3).
+   * - S3
+     - Tie fanout: three ties with 8, 10 and 12 loads; repair warned on
+       every tie above 8.
+     - low
+     - Four ties a cluster with 8, 7, 7 and 8 loads; the spare check holds
+       each tie to 8.
+     - Spare check (ties), its fault ``spread``.
+   * - S4
+     - SLVT share: the plan predicted a fall to 19.1%; repair in the
+       reader's run took 669 more SLVT cells (20.05%). IR drop about 2.61%.
+     - low
+     - The plan quotes the share read from the layout, not a prediction.
+     - SLVT share check and sign-off's ir check of R35.
+   * - S5
+     - A revision bit's gate was moved 7.7 um by repair after the tree, so
+       its ties ended beyond the 3 um of the plan's check.
+     - medium
+     - The revision step fixes the bit's gate beside its two ties, and all
+       three are dont-touch.
+     - Spare check (revision, places), its fault ``flipped``; fault
+       revision_bit_flipped in the bench.
+   * - S6
+     - The clock change copied all seven drivers that carry SRAM leaves:
+       register spread 26.9 ps, over the tree's 25 ps bound, and SRAM leads
+       moved by up to 30 ps. Copying only the slowed BUFx3 took the bank
+       from +36.4 to +12.6 ps.
+     - medium
+     - Only drivers that the SRAM leaves slow by more than 10 ps at SS are
+       copied; the copy has less load, so SRAM leads do not shrink.
+     - Port skew and clocks of R35 and the clock reading of R34.
+   * - S7
+     - The wire cost was taken with a BUFx2 driving the wire out of the
+       spare; the x1 gates drive 4.7 to 5.3 ps/fF, so a multiplexer fix at
+       full reach costs about 70 ps, not 60.
+     - medium
+     - The plan gives the cost by kind (45 ps through a buffer, 60 to 70 ps
+       through an x1 gate).
+     - Reading of the plan only; no fix was routed.
+   * - S8
+     - The layers that may change also hold the supply rails on M2, the
+       stripes, the via stacks and the block pins, and base_layers compares
+       cells only.
+     - low
+     - The plan's table names what stays on those layers; a stepping's
+       [frozen] table keeps pins and outline, and its own check compares
+       the supply shapes.
+     - The first metal stepping's sign-off (not yet made).
+   * - S9
+     - The floorplan and scan check fails the spare flops as off the chains
+       and off scan_en.
+     - high
+     - The check counts apart only flops named by the spare step with D,
+       SI and SE on a spare tie; any other flop off the chains fails.
+     - Floorplan check on R34 and R35, and its bad case (a spare flop on
+       scan_en is refused).
+   * - S10
+     - Counting by cell type fails, since the layout holds the router's
+       own tie cells and the revision ties.
+     - low
+     - The check counts the spare step's names and lists the revision
+       ties apart.
+     - Spare check (counts), its fault ``counted``.
+   * - S11
+     - The router refuses to connect to a dont-touch net or cell, and the
+       plan's metal change did not say so.
+     - low
+     - The plan states that the stepping's script clears dont-touch on what
+       it rewires and sets it again.
+     - The first metal stepping (not yet made).

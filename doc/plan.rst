@@ -1438,8 +1438,9 @@ follows.
      - unchanged: the cells' own wiring and pins
    * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
      - 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70
-     - may change: the router's signal layers and their vias; the supply
-       stripes and the macros' straps on M4 and M5 stay where they are
+     - signal wiring may change; the supply rails on M2 with their V1
+       vias, the M5 stripes, the via stacks and their pads, the macros'
+       straps and the block pins on M4, M5 and M6 stay as they are
    * - V7, M8, V8, M9
      - 75, 80, 85, 90
      - unchanged: the power mesh
@@ -1450,9 +1451,11 @@ follows.
 Every cell therefore keeps its master, place and orientation, filler and
 decap cells included, and a fix can only rewire cells that the base already
 holds. Sign-off's [frozen] check with ``base_layers`` compares exactly that
-(the same cells in the same places, fill too). A change of V1 to M7 still
-needs the M7 reservation of the top, so a fix routes in the open two thirds
-of M7 like the base.
+(the same cells in the same places, fill too). It does not compare wires, so
+a stepping's own [frozen] table also keeps the pins and the outline, and the
+supply shapes are compared by a check of the stepping. A change of V1 to M7
+still needs the M7 reservation of the top, so a fix routes in the open two
+thirds of M7 like the base.
 
 Spare cells
 -----------
@@ -1493,34 +1496,39 @@ that the design uses.
      - 2
      - a missing term
      - the second TIELOx1
-   * - AOI21x1, OAI21x1
-     - 1 each
+   * - AOI21x1
+     - 1
      - a term added to an existing gate
      - the second TIELOx1
-   * - XOR2x1
+   * - OAI21x1
      - 1
-     - parity, compare, a polarity by select
+     - a term added to an existing gate
      - the third TIELOx1
    * - AO22x1
      - 1
      - a two-input multiplexer
      - the third TIELOx1
+   * - XOR2x1
+     - 1
+     - parity, compare, a polarity by select
+     - the fourth TIELOx1
    * - SDFHx1
      - 2
      - a new register bit
-     - D, SI and SE to the third TIELOx1, CLK to clk
+     - D, SI and SE to the fourth TIELOx1, CLK to clk
    * - TIEHIx1
      - 1
      - a constant 1
      - output open
    * - TIELOx1
-     - 3
+     - 4
      - the cluster's ties, and a constant 0 from any of them
      -
 
-A cluster holds 18 cells in two abutting rows, 3.5 um and 4.2 um long,
-2.06 um² in all. Its three TIELOx1 cells drive 8, 10 and 12 inputs, all
-within the cluster, so no tie net leaves its 4.2 x 0.54 um box.
+A cluster holds 19 cells in two abutting rows, 3.0 um and 4.8 um long,
+2.10 um² in all. Its four TIELOx1 cells drive 8, 7, 7 and 8 inputs, all
+within the cluster, so no tie net leaves its 4.8 x 0.54 um box and repair
+sees no tie above its fanout of 8.
 
 The clusters stand on a grid of 10 columns and 7 rows over the core
 (18.98 x 19.36 um), each at the legal place nearest its grid point. A grid
@@ -1528,18 +1536,23 @@ point on a macro or its halo gets no cluster, since no standard cell lies
 there: ten points on the PSB are left out, so 60 clusters stand. The reach
 of a kind is the largest Manhattan distance from the centre of any standard
 cell to the centre of the nearest spare of that kind. Within the grid it is
-half a pitch each way, 9.5 + 9.7 = 19.2 um, plus up to 2.1 um for the
+half a pitch each way, 9.5 + 9.7 = 19.2 um, plus up to 2.4 um for the
 cell's place in its cluster, so the plan's reach is 25 um for every kind,
 to leave room at the macro edges. The layout's figures are read from its
 final DEF.
 
 A metal fix at that reach adds at most two wires of 25 um, one into the
 spare and one out. With the platform's signal wire of 0.0323 kΩ and
-0.173 fF per um, each is 4.3 fF and 0.81 kΩ. Driven by a BUFx2 at SS
-(2.55 ps/fF), a wire costs 11 ps of drive and 1.7 ps of its own delay,
-about 13 ps, so the two cost about 26 ps beside the spare's own delay of
-20 to 30 ps. A fix on a path with 60 ps of slack at SS therefore fits, and
-most paths of the grade have more (the worst has 26.6 ps, run R26).
+0.173 fF per um, each is 4.3 fF and 0.81 kΩ. The wire in is driven by the
+net's own driver, about a BUFx2 at SS (2.55 ps/fF), which costs 11 ps of
+drive and 1.7 ps of wire delay. The wire out is driven by the spare. A
+BUFx2 or INVx2 adds about 13 ps there, and the x1 gates (4.7 to 5.3 ps/fF)
+20 to 23 ps, beside their own delay of 20 to 30 ps. A fix at full reach
+therefore costs about 45 ps through a buffer or inverter and 60 to 70 ps
+through an x1 gate, the most through AO22x1; a spare at half the reach
+costs about half as much wire. Such a fix suits a path with that much
+slack at SS, and a late path takes the nearest spare or a stronger spare
+from a nearer cluster.
 
 .. list-table:: Cost of the spares (planned; the layout's figures are in the record of the first layout)
    :header-rows: 1
@@ -1547,14 +1560,18 @@ most paths of the grade have more (the worst has 26.6 ps, run R26).
    * - Figure
      - Value
    * - Spare cells
-     - 60 clusters of 18, 1,080 cells, of which 180 TIELOx1 ties
+     - 60 clusters of 19, 1,140 cells, of which 240 TIELOx1 ties
    * - Area, utilization
-     - 123.3 um², 0.48 points of the core's 25,720 um²
+     - 126.0 um², 0.49 points of the core's 25,720 um²
    * - Leakage at SS (LVT, mean of the Liberty states)
      - 5.6 uW, 0.3% of the grade's 2.14 mW (run R32)
    * - SLVT share
-     - none among the spares, so the share falls from 19.42% to about
-       19.1% (limit 32%)
+     - none among the spares; the layout's share is read from its final
+       DEF, since repair picks its own SLVT cells in each layout
+   * - Clock tree
+     - the 120 spare flops are sinks of clk, so the tree gains leaves
+       where they stand apart from other registers; its buffers, latency
+       and clock power are read from the layout
 
 Connection and keeping
 ----------------------
@@ -1564,7 +1581,11 @@ is left open. A tie cell drives a gate input through its own resistance, so
 no input sees the rail directly. The spare flops take clk at their CLK pins
 before the tree is built, so the tree builder clocks them as sinks of their
 neighbourhood: a fix that uses one changes only its D and QN wiring, and
-gets a clock that is already balanced. Their D, SI and SE are tied low, so
+gets a clock that is already balanced. The price is clock power and tree
+buffers for flops that hold a constant. A spare flop with its clock tied
+instead would cost nothing until used, but a metal fix would then wire a
+clock from the nearest leaf, which adds a load and skew to that leaf that
+no tree step has balanced, at 1,000 ps where the port skew limit is 50 ps. Their D, SI and SE are tied low, so
 they hold a constant and take no part in scan. ASAP7's scan flops have no
 reset pin, and the design's resets are synchronous, so a fix that needs a
 reset takes it through a spare gate on D. A spare flop is clocked by clk
@@ -1596,15 +1617,18 @@ which make applies to a copy; ``rtl/`` and every locked file stay as they
 are. Synthesis keeps the ties as instances and their output nets as the
 inputs of the ID read path.
 
-After global placement the revision step moves each bit's tie to the legal
-place nearest the gate that it feeds, which is in the read multiplexer of
-the response register, and places beside it, abutting, a spare tie of the
-other value with its output open. Both are fixed and dont-touch. A metal
-change then takes the bit's wire off its tie's M1 pin at V1 and puts it on
-the neighbouring tie's pin, a move of at most 0.5 um in M2, and the old tie's
-output is left open. Each bit thus has both values within 3 um of its load,
-and each can be changed alone. A new revision then reads, for example,
-0x54535503, without any base layer changing.
+After global placement the revision step takes each bit's tie and the gate
+that it feeds, in the read multiplexer of the response register, to the
+legal place nearest that gate, and stands the gate, the tie and a spare tie
+of the other value (output open) abutting in one row. All three and the
+bit's net are fixed and dont-touch, so no repair moves the gate away from
+its ties. A metal change then takes the bit's wire off its tie's M1 pin at
+V1 and puts it on the neighbouring tie's pin, a move of at most 0.5 um in
+M2, and the old tie's output is left open. Each bit thus has both values
+within 3 um of its load, and each can be changed alone. A new revision then
+reads, for example, 0x54535503, without any base layer changing. The
+stepping's script clears dont-touch on the nets and cells that it rewires,
+since the router refuses to connect to them, and sets it again after.
 
 Clock tree
 ----------
@@ -1616,9 +1640,13 @@ branch buffer of the register tree, it gains the SRAM leaves' load without
 being resized: in the grade a BUFx3 took three BUFx16f inputs at the end of
 50 um of wire, and its stage grew by 20 ps for the 64 warp-lane registers
 below it. In this level the SRAM leaves that land beside register branches
-get a driver of their own, a copy of the branch buffer, fed from the same
-net and placed at the leaves, so the register branch keeps the load that the
-tree builder sized its driver for, and the SRAM leaves get the same arrival.
+get a driver of their own where they slow the branch buffer by more than
+10 ps at SS: a copy of the branch buffer, fed from the same net and placed
+at the leaves, so the register branch keeps the load that the tree builder
+sized its driver for. The copy carries less load than the shared driver
+did, so the SRAM leaves arrive no later, and their lead at FF does not
+shrink. Drivers that the SRAM leaves slow less stay as they are, so the
+tree's spread is not moved for small gains.
 
 The bank's clock also ran west to x = 19 um and back east to its gate at
 x = 46 um. A clock gate whose tree driver lies more than 20 um away is
@@ -1639,14 +1667,19 @@ The project's own checks on the final layout, beside the grade's (floorplan
 and scan, scan shift through every chain, the four-state check on the
 netlist, the scoreboard loop at SS at 1,000 ps and the M7 bands of the LEF):
 
-* spares by kind on the final DEF: 120 each of INVx2, BUFx2, NAND2x1 and
-  NOR2x1, 60 each of AOI21x1, OAI21x1, XOR2x1 and AO22x1, 120 SDFHx1, 60
-  TIEHIx1 and 180 TIELOx1, and the reach of every kind at most 25 um;
+* spares by kind on the final DEF, counted by the spare step's names (the
+  router's own tie cells and the revision ties apart): 120 each of INVx2,
+  BUFx2, NAND2x1 and NOR2x1, 60 each of AOI21x1, OAI21x1, XOR2x1 and AO22x1,
+  120 SDFHx1, 60 TIEHIx1 and 240 TIELOx1, and the reach of every kind at
+  most 25 um;
 * every spare input on a tie net (clk for the flops' CLK), every spare output
   unloaded, and no net with a load driven by a spare;
-* at most 12 inputs on each tie net, and each tie net inside its cluster;
+* at most 8 inputs on each tie net, and each tie net inside its cluster;
 * every spare fixed, and in the final DEF at the place where the spare step
   put it;
 * the eight revision ties by value (0x02), each fixed beside a spare tie of
   the other value, and both within 3 um of the bit's load;
-* the SLVT share at most 32% with the spares counted.
+* the SLVT share at most 32% with the spares counted;
+* the floorplan and scan check counts the spare flops apart, only those
+  named by the spare step with D, SI and SE on a spare tie; any other flop
+  off the chains still fails it.
