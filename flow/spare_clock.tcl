@@ -3,9 +3,9 @@
 # The sram clock step hangs sram leaf buffers on the tree nets that clock them about 40 ps earlier. Where
 # such a net also drives register branches, its driver was sized by the tree builder for those alone; where
 # the sram leaves slow it by more than $branch_slowdown ps, they move to a copy of that driver, fed from the
-# same net and placed at the leaves. Then a clock
-# gate fed from a tree driver more than $gate_reach um away moves to the tree net within that reach whose
-# arrival brings its registers nearest the mean, where that gains at least $gate_gain ps.
+# same net and placed at the leaves. Then a clock gate fed from a tree driver more than $gate_reach um away
+# moves to the tree net within that reach, behind the same clock gates, whose arrival brings its registers
+# nearest the mean, where that gains at least $gate_gain ps.
 
 set micron [$block getDbUnitsPerMicron]
 
@@ -104,7 +104,31 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# far clock gates
+# far clock gates; a gate moves only to a net behind the same clock gates as its own, so its clock keeps
+# its enables
+proc gates_above {net} {
+  set gates {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $gates
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [concat $gates [list [$inst getName]]]
+    }
+    if {$net eq "NULL"} {
+      return $gates
+    }
+  }
+  error "level clock: no clock root above [$net getName]"
+}
+
 set total 0.0
 set count 0
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -118,7 +142,7 @@ foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [only_macro_loads $net]} continue
-  lappend tree_nets [list $net {*}[centre_of $inst] [late_arrival $inst Y]]
+  lappend tree_nets [list $net {*}[centre_of $inst] [late_arrival $inst Y] [gates_above $net]]
 }
 
 set reach [expr {$gate_reach * $micron}]
@@ -139,11 +163,12 @@ foreach inst [$block getInsts] {
   }
   set late [expr {$sum / [llength $registers] - $mean}]
   set now [late_arrival $inst CLK]
+  set gates [gates_above $net]
   set best ""
   set best_late $late
   foreach entry $tree_nets {
-    lassign $entry candidate cx cy arrival
-    if {abs($gx - $cx) + abs($gy - $cy) > $reach} continue
+    lassign $entry candidate cx cy arrival above
+    if {abs($gx - $cx) + abs($gy - $cy) > $reach || $above ne $gates} continue
     set predicted [expr {$late + $arrival - $now}]
     if {abs($predicted) < abs($best_late) - $gate_gain} {
       set best $candidate
