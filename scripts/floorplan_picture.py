@@ -29,7 +29,11 @@ UNITS = {
 }
 BUFFERS = ("clock-tree, hold, repair and port buffers", 0xB4B4B4)
 NO_UNIT = ("gates that reach no unit", 0x000000)
-BUFFER_NAME = re.compile(r"(clkbuf_(leaf_)?|hold|rebuffer|input|output|load_slew)\d")
+BUFFER_NAME = re.compile(r"(clkbuf_(leaf_)?|hold|rebuffer|input|output|load_slew)\d|sram_branch_")
+# spare cells are drawn grown by this much on every side, so a cluster shows at the picture's scale
+SPARES = ("spare cells (drawn enlarged)", 0xFF0000)
+SPARE_NAME = re.compile(r"spare_")
+SPARE_GROW_UM = 0.6
 GATE_NAME = re.compile(r"(_\d+_|remap\d+)$")
 PHYSICAL_NAME = re.compile(r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_")
 
@@ -89,6 +93,8 @@ def classify(design, lef):
             cells[name] = None
         elif BUFFER_NAME.match(name):
             cells[name] = "buffer"
+        elif SPARE_NAME.match(name):
+            cells[name] = "spare"
         else:
             fail(f"{name}: no unit prefix and no buffer name")
     return cells, macros
@@ -143,7 +149,7 @@ def attribute_gates(design, lef, cells, macros):
             drives[driver].extend(sinks)
             for sink in sinks:
                 driven_by[sink].append(driver)
-    label = {name: unit for name, unit in cells.items() if unit not in (None, "buffer")}
+    label = {name: unit for name, unit in cells.items() if unit not in (None, "buffer", "spare")}
     label.update((name, unit_of(name)) for name in macros)
     vote(sorted(label), driven_by, label, cells)
     vote(sorted(label), drives, label, cells)
@@ -327,8 +333,17 @@ def main():
     if no_unit:
         unit_shapes[NO_UNIT[0]] = picture.layer(NO_UNIT[1])
         legend.append(NO_UNIT)
+    if "spare" in units_of.values():
+        unit_shapes[SPARES[0]] = picture.layer(SPARES[1])
+        legend.append(SPARES)
     counts = Counter()
+    grow = round(SPARE_GROW_UM * 1000)
     for name, unit in sorted(units_of.items()):
+        if unit == "spare":
+            x1, y1, x2, y2 = box_of(design.components[name], lef)
+            unit_shapes[SPARES[0]].insert(db.Box(x1 - grow, y1 - grow, x2 + grow, y2 + grow))
+            counts[unit] += 1
+            continue
         group = BUFFERS[0] if unit == "buffer" else NO_UNIT[0] if unit is None else UNITS[unit][0]
         unit_shapes[group].insert(db.Box(*box_of(design.components[name], lef)))
         counts[unit] += 1
@@ -400,6 +415,8 @@ def main():
     for unit in UNITS:
         print(f"{unit:18s} {named[unit]:7d} {counts[unit] - named[unit]:7d}")
     print(f"{'buffers':18s} {counts['buffer']:7d}")
+    if counts["spare"]:
+        print(f"{'spares':18s} {counts['spare']:7d}")
     print(f"{'no unit':18s} {no_unit:7d}")
     print(f"wrote {args.out}")
     return 0

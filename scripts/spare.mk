@@ -147,3 +147,10 @@ spare-check-placed: $(SPARE_FLOW)/place.odb
 	python3 scripts/spare_check_bad.py $(SPARE_FLOW)/place.def $(SPARE_BUILD)/spare_check_bad_placed $(SPARE_CHECK) $(SPARE_STARTS)
 
 spare-ci: spare-function spare-early spare-check-placed
+
+# the floorplan of the level's final layout, cells coloured by unit and the spares drawn enlarged
+.PHONY: spare-floorplan-picture
+spare-floorplan-picture: $(SPARE_FLOW)/floorplan.png
+$(SPARE_FLOW)/floorplan.png: $(SPARE_FLOW)/final.odb scripts/floorplan_picture.py scripts/check_floorplan.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(SPARE_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --rtl $(SPARE_SRC)/rtl/tsu.sv \
+	  --out $@ > $(SPARE_FLOW)/floorplan_picture.log 2>&1 || (cat $(SPARE_FLOW)/floorplan_picture.log; exit 1)
