@@ -154,3 +154,21 @@ spare-floorplan-picture: $(SPARE_FLOW)/floorplan.png
 $(SPARE_FLOW)/floorplan.png: $(SPARE_FLOW)/final.odb scripts/floorplan_picture.py scripts/check_floorplan.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(SPARE_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --rtl $(SPARE_SRC)/rtl/tsu.sv \
 	  --out $@ > $(SPARE_FLOW)/floorplan_picture.log 2>&1 || (cat $(SPARE_FLOW)/floorplan_picture.log; exit 1)
+
+# the clock tree at the port registers and the leakage at both corners of the level's layout, one corner a
+# session, as the grade's reading
+SPARE_CLOCK_READING := $(SPARE_BUILD)/clock_reading
+.PHONY: spare-clock-reading
+spare-clock-reading: $(SPARE_VIEWS)/tsu.gds
+	@mkdir -p $(SPARE_CLOCK_READING)
+	@rm -f $(SPARE_CLOCK_READING)/*.txt*
+	FLOW_CORNERS=slow FLOW_BUILD=$(SPARE_CLOCK_READING) READING_DB=$(SPARE_FLOW)/final.odb READING_SPEF=$(SPARE_VIEWS)/tsu.spef SDC_FUNC=$(GRADE_SDC) \
+	  READING_REPORT=$(SPARE_CLOCK_READING)/clock.txt $(PNR_CMD) scripts/grade_clock_reading.tcl > $(SPARE_CLOCK_READING)/clock.log 2>&1 \
+	  || { tail -20 $(SPARE_CLOCK_READING)/clock.log; exit 1; }
+	for corner in slow fast; do \
+	  FLOW_CORNERS=$$corner FLOW_BUILD=$(SPARE_CLOCK_READING) READING_DB=$(SPARE_FLOW)/final.odb READING_SPEF=$(SPARE_VIEWS)/tsu.spef SDC_FUNC=$(GRADE_SDC) \
+	    READING_REPORT=$(SPARE_CLOCK_READING)/leakage_$$corner.txt $(PNR_CMD) scripts/grade_leakage_reading.tcl \
+	    > $(SPARE_CLOCK_READING)/leakage_$$corner.log 2>&1 || { tail -20 $(SPARE_CLOCK_READING)/leakage_$$corner.log; exit 1; }; \
+	done
+	@grep -h "port_skew_ps\|^clk registers" $(SPARE_CLOCK_READING)/clock.txt
+	@grep -H "^total\|^SLVT\|^LVT\|^macro" $(SPARE_CLOCK_READING)/leakage_*.txt
