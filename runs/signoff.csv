@@ -39,6 +39,26 @@ tsu_1ghz,strip_rate_share,0.9792
 tsu_1ghz,synth_cells,59678
 tsu_1ghz,timed_endpoints,51292
 tsu_1ghz,wire_length_um,409740
+tsu_1ghz_spare,bench_credit_latency_max,163
+tsu_1ghz_spare,bench_credit_latency_mean,145
+tsu_1ghz_spare,bench_inflight_max,25
+tsu_1ghz_spare,bench_setup_cycles,6
+tsu_1ghz_spare,bench_strip_cycles,2463
+tsu_1ghz_spare,bench_strip_rate,0.1632
+tsu_1ghz_spare,cell_area_um2,10236
+tsu_1ghz_spare,core_area_um2,25719.5
+tsu_1ghz_spare,die_area_um2,26426.8
+tsu_1ghz_spare,excepted_endpoints,340
+tsu_1ghz_spare,exceptions,16
+tsu_1ghz_spare,hold_slack_ns,0.001362
+tsu_1ghz_spare,max_delays_ns,2.111
+tsu_1ghz_spare,period_ns,1
+tsu_1ghz_spare,power_mw,49.9458
+tsu_1ghz_spare,setup_slack_ns,0.029817
+tsu_1ghz_spare,strip_rate_share,0.9792
+tsu_1ghz_spare,synth_cells,59404
+tsu_1ghz_spare,timed_endpoints,51292
+tsu_1ghz_spare,wire_length_um,414236
 tsu_eco,bench_credit_latency_max,163
 tsu_eco,bench_credit_latency_mean,145
 tsu_eco,bench_inflight_max,25
