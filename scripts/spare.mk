@@ -156,10 +156,10 @@ $(SPARE_FLOW)/floorplan.png: $(SPARE_FLOW)/final.odb scripts/floorplan_picture.p
 	  --out $@ > $(SPARE_FLOW)/floorplan_picture.log 2>&1 || (cat $(SPARE_FLOW)/floorplan_picture.log; exit 1)
 
 # the clock tree at the port registers and the leakage at both corners of the level's layout, one corner a
-# session, as the grade's reading
+# session, as the grade's reading, and the sram clock lead of the level and of the grade at both corners
 SPARE_CLOCK_READING := $(SPARE_BUILD)/clock_reading
 .PHONY: spare-clock-reading
-spare-clock-reading: $(SPARE_VIEWS)/tsu.gds
+spare-clock-reading: $(SPARE_VIEWS)/tsu.gds $(GRADE_VIEWS)/tsu.gds
 	@mkdir -p $(SPARE_CLOCK_READING)
 	@rm -f $(SPARE_CLOCK_READING)/*.txt*
 	FLOW_CORNERS=slow FLOW_BUILD=$(SPARE_CLOCK_READING) READING_DB=$(SPARE_FLOW)/final.odb READING_SPEF=$(SPARE_VIEWS)/tsu.spef SDC_FUNC=$(GRADE_SDC) \
@@ -170,5 +170,14 @@ spare-clock-reading: $(SPARE_VIEWS)/tsu.gds
 	    READING_REPORT=$(SPARE_CLOCK_READING)/leakage_$$corner.txt $(PNR_CMD) scripts/grade_leakage_reading.tcl \
 	    > $(SPARE_CLOCK_READING)/leakage_$$corner.log 2>&1 || { tail -20 $(SPARE_CLOCK_READING)/leakage_$$corner.log; exit 1; }; \
 	done
+	for layout in spare:$(SPARE_BUILD) grade:$(GRADE_BUILD); do \
+	  name=$${layout%%:*}; folder=$${layout#*:}; \
+	  for corner in slow fast; do \
+	    FLOW_CORNERS=$$corner FLOW_BUILD=$(SPARE_CLOCK_READING) READING_DB=$$folder/flow/final.odb READING_SPEF=$$folder/views/tsu.spef SDC_FUNC=$(GRADE_SDC) \
+	      READING_REPORT=$(SPARE_CLOCK_READING)/sram_lead_$${name}_$$corner.txt $(PNR_CMD) scripts/sram_lead_reading.tcl \
+	      > $(SPARE_CLOCK_READING)/sram_lead_$${name}_$$corner.log 2>&1 || { tail -20 $(SPARE_CLOCK_READING)/sram_lead_$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	done
 	@grep -h "port_skew_ps\|^clk registers" $(SPARE_CLOCK_READING)/clock.txt
 	@grep -H "^total\|^SLVT\|^LVT\|^macro" $(SPARE_CLOCK_READING)/leakage_*.txt
+	@grep -H "sram_lead_ps" $(SPARE_CLOCK_READING)/sram_lead_*.txt
