@@ -316,9 +316,9 @@ The plan of release 1.3 (specification, section The spare-cell base) was
 read by a reader who had not written it, against the requirements and the
 grade's layout. The reader ran the grade's scripts from its floorplan with
 spares and revision ties added as the plan describes, so its figures are at
-placement and are estimates. S1 to S11 are its cases. The runs named are R34
-(the layout after the fixes, working checkout), R35 (``make signoff`` from a
-clean checkout) and R36 (the release bars).
+placement and are estimates. S1 to S11 are its cases. The runs named are R35
+(the layout after the fixes, working checkout), R36 (``make signoff`` from a
+clean checkout) and R37 (the release bars).
 
 .. list-table:: Spare-cell base
    :header-rows: 1
@@ -337,8 +337,8 @@ clean checkout) and R36 (the release bars).
      - With the skips (names ``spare_*`` in the stitch, dont-touch cells in
        the restitch) and the fixed places, no spare was moved, sized,
        removed, buffered or stitched at any step.
-     - Spare check (counts, connections, places) on the final DEF of R34
-       and R35.
+     - Spare check (counts, connections, places) on the final DEF of R35
+       and R36.
    * - S2
      - Spare flops clocked from clk: the cost was missing. In the reader's
        run six leaf buffers served spare flops alone, clock buffers rose
@@ -347,7 +347,7 @@ clean checkout) and R36 (the release bars).
      - The cost is stated in the plan and measured on the layout; the flops
        stay on clk, because a tied clock would have a metal fix wire an
        unbalanced clock at 1,000 ps.
-     - Clock reading and the power check of R34 (record, release 1.3).
+     - Clock reading and the power check of R35 (record, release 1.3).
    * - S3
      - Tie fanout: three ties with 8, 10 and 12 loads; repair warned on
        every tie above 8.
@@ -360,7 +360,7 @@ clean checkout) and R36 (the release bars).
        reader's run took 669 more SLVT cells (20.05%). IR drop about 2.61%.
      - low
      - The plan quotes the share read from the layout, not a prediction.
-     - SLVT share check and sign-off's ir check of R35.
+     - SLVT share check and sign-off's ir check of R36.
    * - S5
      - A revision bit's gate was moved 7.7 um by repair after the tree, so
        its ties ended beyond the 3 um of the plan's check.
@@ -377,7 +377,7 @@ clean checkout) and R36 (the release bars).
      - medium
      - Only drivers that the SRAM leaves slow by more than 10 ps at SS are
        copied; the copy has less load, so SRAM leads do not shrink.
-     - Port skew and clocks of R35 and the clock reading of R34.
+     - Port skew and clocks of R36 and the clock reading of R35.
    * - S7
      - The wire cost was taken with a BUFx2 driving the wire out of the
        spare; the x1 gates drive 4.7 to 5.3 ps/fF, so a multiplexer fix at
@@ -401,7 +401,7 @@ clean checkout) and R36 (the release bars).
      - high
      - The check counts apart only flops named by the spare step with D,
        SI and SE on a spare tie; any other flop off the chains fails.
-     - Floorplan check on R34 and R35, and its bad case (a spare flop on
+     - Floorplan check on R35 and R36, and its bad case (a spare flop on
        scan_en is refused).
    * - S10
      - Counting by cell type fails, since the layout holds the router's

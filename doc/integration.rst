@@ -825,3 +825,114 @@ against the grade's own mean clock arrival. The views of release 1.2 are
 built by ``make grade-views`` into ``build/1ghz/views/``, and the abstract
 and the timing models are committed in ``views/1.2/``. The figures in this
 section are those of run R25.
+
+Release 1.3, the spare-cell base
+================================
+
+Release 1.3 is the next stepping of the 1 GHz grade (TSU specification,
+section The spare-cell base). Its function is release 1.2's, and it has
+release 1.0's footprint: the same outline, pins, pin order, M7 bands, supply
+pins and scan ports, so it replaces release 1.2 in the same place of the top
+with the same abstract pins. Its views are in ``views/1.3/`` and in
+``build/spare/views/`` after ``make spare-views``.
+
+The layout holds 60 clusters of spare cells on a grid of about 19 um over
+the core and a pair of tie cells beside each bit of the revision field, so
+that the next steppings can be made in metal alone. A metal-only stepping
+keeps every base layer and cell (TSU specification, section Metal-only
+changes) and changes wiring on V1 to M7 only, within the open two thirds of
+M7. For the top this means:
+
+* the GDS of a stepping differs only on V1 to M7, outside the supply shapes
+  and the pins, so the top's DRC of the boundary and its LVS against the
+  block's pins stay valid in every base layer;
+* the LEF abstract of a stepping keeps its size, pins and obstructions, and
+  the timing models are written again from the changed wiring, so the top
+  reads new Liberty files but no new abstract;
+* the netlist gains no cell: a fix connects spares that the netlist of the
+  base already holds.
+
+.. list-table:: Revision field of ID
+   :header-rows: 1
+
+   * - Field
+     - Value in release 1.3
+     - Set by
+   * - ID[31:8]
+     - 0x545355
+     - constants of the RTL
+   * - ID[7:0], the revision
+     - 0x02
+     - eight tie cells, ``u_config.g_revision[k].u_tie``, TIEHIx1 for a 1
+       and TIELOx1 for a 0, each beside a fixed spare tie of the other value
+       (``spare_revision_k_hi`` or ``_lo``) and the gate that reads the bit
+
+A stepping that changes the function also changes the revision: each bit
+whose value changes has its wire moved from its own tie's pin to the pin of
+the neighbouring spare tie, a change on V1 and M2 within a few tracks. A
+first metal stepping, for example, reads 0x54535503 by moving bit 0 from its
+low tie to the high one. Software tells the steppings apart by ID[7:0]
+alone; the counters and every register other than ID read as in release
+1.2.
+
+.. list-table:: Spare cells (run R35)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Largest distance from a standard cell
+   * - INVx2, BUFx2, NAND2x1, NOR2x1
+     - 120 each
+     - 21.4 to 23.4 um
+   * - AOI21x1, OAI21x1, XOR2x1, AO22x1 (multiplexer)
+     - 60 each
+     - 21.0 to 23.5 um
+   * - SDFHx1, clocked by clk as sinks of the tree, D, SI and SE tied low,
+       not on a scan chain
+     - 120
+     - 19.9 um
+   * - TIEHIx1, output open; TIELOx1, tying the cluster's inputs
+     - 60 and 240
+     - 21.8 and 22.0 um
+
+The spare flops stand outside the scan chains, so the chains, their lengths
+and the shift procedure are those of release 1.2, and a spare flop taken
+into use by a stepping is not scan-tested until a full-layer stepping
+stitches it. The spare flops' clock pins load the tree, which the timing
+models and the clock figures below include.
+
+.. list-table:: Release 1.3 against release 1.2 (runs R35 and R26)
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.3
+   * - Outline, pins, pin order
+     - release 1.0's ([frozen] ports, pins, pin_order and outline pass
+       against release 1.0's routed DEF)
+   * - LEF abstract (``views/1.3/tsu.lef``)
+     - size, pins, supply pins and obstructions as in release 1.0, the 40 M7
+       bands open; the implant layers differ, as in release 1.2
+   * - Clock tree (SS)
+     - mean latency at the registers 264 ps (269 ps), skew 33.8 ps
+       (42.4 ps), skew at the port registers 11.4 ps (28.0 ps)
+   * - Power on the workload
+     - 49.95 mW (49.48 mW), of which clock 2.81 mW (2.48 mW) and leakage
+       1.10 mW
+   * - Leakage at SS, for the top's power budget
+     - 2.16 mW (2.14 mW), with no activity annotated (run R38)
+   * - Static IR drop
+     - 2.57% on VDD, 18.0 mV, as release 1.2
+   * - Timing models (``views/1.3/tsu_func_ss.lib``, ``tsu_func_ff.lib``)
+     - written from this layout; SS setup slack +29.8 ps, FF hold +1.4 ps
+       inside the block
+   * - Cells
+     - 66,069 placed cells, of which 1,148 spares, 19.81% SLVT
+   * - Software
+     - as release 1.2; ID[7:0] is the revision, 0x02 in release 1.3
+
+The top tells the views of release 1.3 from release 1.2's by their folder
+(``views/1.3/``) alone: both are written from the same constraints, so the
+comments of their timing models read alike. The libraries and the cell keep
+the names ``tsu_func_ss``, ``tsu_func_ff`` and ``tsu``, so a top run reads
+one release's views, never two. The figures in this section are those of
+run R35.

@@ -2,6 +2,75 @@
 TSU releases
 ============
 
+Release 1.3, the spare-cell base
+================================
+
+Release 1.3 is the next stepping of the 1 GHz grade. Its function is
+release 1.2's (saturating counters, ID 0x54535502), in a new layout with 60
+clusters of spare cells over the core and the revision field of ID on tie
+cells, so that later steppings can be made in metal alone (TSU
+specification, section The spare-cell base). It keeps release 1.0's
+outline, pins, pin order, M7 bands and power grid (TSU integration notes,
+section Release 1.3, the spare-cell base). Releases 1.0, 1.1 and 1.2 stay
+as they were. Release 1.3 is commit 169ee34. A clean checkout of it
+rebuilt releases 1.0, 1.1 and 1.2 byte for byte as run R30 built them and
+gave ``SIGNOFF PASS`` for all four levels with ``make signoff`` (run R36),
+and release 1.3 passes the release bars on the same build (run R37). Its
+figures are those that run R35 recorded, on the same layout.
+
+Changed against release 1.2
+---------------------------
+
+* The revision field ID[7:0] comes from eight tie cells behind the wrapper
+  ``tsu_tie``, added by ``eco/revision.patch`` to a copy of release 1.1's
+  sources. ID still reads 0x54535502. Each tie stands fixed beside the gate
+  that reads its bit and beside a spare tie of the other value.
+* 60 spare clusters on a 10 x 7 grid, 1,140 cells: 120 each of INVx2,
+  BUFx2, NAND2x1, NOR2x1 and SDFHx1, 60 each of AOI21x1, OAI21x1, XOR2x1,
+  AO22x1 and TIEHIx1, and 240 TIELOx1 that tie the inputs, all LVT. Every
+  standard cell has a spare of each kind within 23.5 um (plan 25 um). The
+  spares are fixed, their inputs tied, their outputs open, and the spare
+  flops are clocked by clk outside the scan chains.
+* The clock step of this level gives SRAM leaves that slow a register
+  branch's driver by more than 10 ps a driver of their own, which removes
+  the cause of release 1.2's port skew: 11.4 ps against 28.0 ps.
+* Setup at SS +29.8 ps at 1,000 ps, hold at FF +1.4 ps, power on the
+  workload 49.95 mW (clock 2.81 mW against 2.48 mW), IR drop 2.57%,
+  scoreboard loop +193.1 ps, 19.81% SLVT, 66,069 placed cells, leakage at
+  SS 2.16 mW (run R38).
+* The views are built by ``make spare-views``, and the abstract and the
+  timing models are committed in ``views/1.3/``.
+* ``signoff/tsu_1ghz_spare.toml`` includes the specification's limits of
+  the level unchanged. Its faults are release 1.2's reset fault and a
+  revision tie flipped on bit 0, which fails the registers run.
+
+Changed for every release
+-------------------------
+
+* The shared flow scripts gained lists of a level's own steps, empty for
+  releases 1.0 to 1.2, and the scan steps skip spares. The other levels
+  built byte for byte as before (run R36).
+* The floorplan and scan check counts spare flops apart, only those named
+  by the spare step with D, SI and SE on a spare tie.
+
+Known limitations
+-----------------
+
+* Hold at FF is met by 1.4 ps, with the 10 ps hold uncertainty of the
+  specification on top, 0.4 ps less than in release 1.2.
+* A spare flop taken into use by a metal stepping is not on a scan chain,
+  and a fix in the pclk domain has no spare flop on its clock.
+* The spare flops cost 0.34 mW of clock power on the workload.
+* The limitations of release 1.2 hold, but for the port skew.
+
+Not run
+-------
+
+* No metal-only stepping has been made on this base, so the cost of a fix
+  at full reach and the swap of a revision tie rest on the plan's figures.
+* As release 1.2: no top placed or routed against the abstract, no capture
+  mode, no ATPG.
+
 Release 1.2, the 1 GHz grade
 ============================
 

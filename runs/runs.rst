@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26 and R29 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29 and R33 to R35 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -345,6 +345,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - as R27
      - 65,214
      - 10,133
+   * - R33
+     - 8e07836, working checkout, the spare-cell base's first layout (18-cell clusters)
+     - sign-off FAIL: rebuilt (no views/1.3 yet) and record (no row yet); 30 checks pass
+     - +17.3
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 66,352
+     - 10,280
+   * - R34
+     - c516d7a, working checkout, the layout after the review
+     - project's equivalence of the routed netlist NOT-EQUIVALENT: a clock gate moved behind another bank's gate
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not counted
+     - not counted
+   * - R35
+     - 9bf053d, working checkout, ``--record`` at 169ee34
+     - SIGNOFF PASS tsu_1ghz_spare (31 checks); the project's checks pass
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
 
 Records
 -------
@@ -385,3 +415,8 @@ Records
   edges, the rounds of seed 7 at both periods, the planted fault, and
   release 1.2 signed off from a clean checkout with its release bars (R29
   to R31).
+* ``r33_spare_base.rst``: release 1.3, the spare-cell base: the first
+  layout (R33), the clock gate that equivalence refused (R34), the
+  signed-off layout with the spare check and its figures against release
+  1.2 (R35), and its clean-checkout sign-off with the release bars and the
+  clock readings (R36 to R38).

@@ -7,7 +7,7 @@ covers, warps its vertices per quadrant (w' = w + A·x + B·y), projects them
 to signed 16.8 screen coordinates, culls, and sends one FP32 plane set per
 covered quadrant to the rasterizer. It is a flat ASAP7 hard macro at 900 MHz
 with seven SRAM macros, configured over APB, with a 1 GHz grade in the same
-footprint.
+footprint and a spare-cell base of that grade for metal-only steppings.
 
 ![Floorplan of the signed-off layout, runs R10 to R12](runs/images/floorplan.png)
 
@@ -19,74 +19,78 @@ plane-set buffer (PSB0, PSB1) in the north-east corner in front of the
 plane-set pins on the east edge, and the standard cells coloured by unit,
 with the warp lane filling the north-west. The routed picture is kept in
 `runs/images/r10_final.png`. The 1 GHz grade's floorplan, the same macros and pins with the cells
-placed anew, is `runs/images/r25_grade_floorplan.png`.
+placed anew, is `runs/images/r25_grade_floorplan.png`, and the spare-cell
+base's, with its 60 spare clusters drawn in red, is
+`runs/images/r35_spare_floorplan.png`.
 
 ## Status
 
-Three releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
+Four releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
 the layout that the GPU top integrates. Release 1.1 is an ECO on its routed
 layout: the eight event counters saturate at 0xFFFFFFFF, and ID reads
 0x54535502. Release 1.2 is the 1 GHz grade: release 1.1's function in a new
 layout with clk at 1,000 ps, in release 1.0's outline, pins, pin order and
-M7 bands. `make signoff` from a clean checkout rebuilds release 1.0 to GDS
-and signs it off with `signoff/tsu.toml`, applies the patches of `eco/` to a
-copy of the sources and signs release 1.1's ECO off with
-`signoff/tsu_eco.toml`, then synthesizes and lays out the grade in
-`build/1ghz/` and judges it with `signoff/tsu_1ghz.toml`, running the
-project's own checks on each layout.
+M7 bands. Release 1.3 is the grade's spare-cell base: the same function and
+footprint, with 1,140 spare cells in 60 clusters over the core and the
+revision field of ID (bits 7:0) on tie cells, so that the next steppings
+can be made in metal alone, and with the cause of release 1.2's port skew
+removed in its own clock step. `make signoff` from a clean checkout
+rebuilds release 1.0 to GDS and signs it off with `signoff/tsu.toml`,
+applies the patches of `eco/` to a copy of the sources and signs release
+1.1's ECO off with `signoff/tsu_eco.toml`, synthesizes and lays out the
+grade in `build/1ghz/` and judges it with `signoff/tsu_1ghz.toml`, then the
+spare-cell base in `build/spare/` with `signoff/tsu_1ghz_spare.toml`,
+running the project's own checks on each layout.
 
-All three releases are signed off. Release 1.2 is commit 91dfc90: `make
-signoff` from a clean checkout of it (run R30, 56.3 minutes) rebuilt
-releases 1.0 and 1.1 byte for byte as run R27 had built them and gave
-`SIGNOFF PASS` for release 1.0 (31 checks), release 1.1 (32 checks) and the
-grade (32 checks), with the project's own checks passing on all three
-layouts, and `signoff run signoff/tsu_1ghz.toml --release` passed on the
-same build (run R31). Release 1.1 was first signed off at commit 3c76f13
-(runs R17 and R18) and release 1.0 at commit dbbcb4c (run R12). The
-testbench's core-reset rounds now count clk edges from the first edge that
-samples rst_n low and expect a transfer taken at the first two edges to be
-dropped, as the interface specification states. The old rounds expected its
-credit, which failed one run at 1.000 ns (record
-`runs/r29_reset_rounds.rst`). The interface specification's section Resets
-now says that ret_valid and ps_valid are low from the fourth edge of a core
-reset, one edge after the ready outputs, which is what the RTL of every
-release does. The grade's layout came out byte for byte as in R25 to R27, so
-its figures below are those that run R26 recorded. Later commits change
-documents, records and the grade's checks in `make ci` only. The cell count
-stays open as before: the placed count is above the 50,000 of the original
-plan, though within the specification's derived size.
+All four releases are signed off. Release 1.3 is commit 169ee34: `make
+signoff` from a clean checkout of it (run R36) rebuilt releases 1.0, 1.1
+and 1.2 byte for byte as run R30 had built them and gave `SIGNOFF PASS` for
+all four levels, with the project's own checks passing on every layout, and
+`signoff run signoff/tsu_1ghz_spare.toml --release` passed on the same
+build (run R37). Release 1.2 was first signed off at commit 91dfc90 (runs
+R30 and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
+dbbcb4c (run R12). The spare-cell base's figures are those that run R35
+recorded (record `runs/r33_spare_base.rst`), and its plan was reviewed
+before its layout (design review, section Review of the spare-cell base).
+No metal-only stepping has been made on it yet. The cell count stays open
+as before: the placed count is above the 50,000 of the original plan,
+though within the specification's derived size.
 
 Release 1.0 builds with `make final views` into `build/` from `rtl/`, which
 the lock holds, and its abstract and timing models are in `views/`. Release
 1.1 builds with `make eco-final eco-views` into `build/eco/`, with its views
 in `views/1.1/`. The grade builds with `make grade-final grade-views` into
-`build/1ghz/`, with its views in `views/1.2/`. The release note
+`build/1ghz/`, with its views in `views/1.2/`, and the spare-cell base with
+`make spare-final spare-views` into `build/spare/`, with its views in
+`views/1.3/`. The release note
 (`doc/release.rst`) lists for each release what changed, the known
 limitations and what was not run.
 
-| Target | Specification | Release 1.1 (900 MHz, ECO) | Release 1.2 (1 GHz grade) |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps; 1,000 ps for the grade | +32.3 ps setup slack (R15) | +26.6 ps setup slack at 1,000 ps (R26) |
-| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) (R15) | +1.8 ps (FF), +8.6 ps (SS) (R26) |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps (R15) | +206.1 ps at 1,000 ps (R26) |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 (R15) | 0.1632 x 6 = 0.98 (R26) |
-| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized) (R15) | 65,214 (59,678 synthesized) (R26) |
-| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% (R15) | SLVT 19.42%, largest in plane setup (33.1% of its cells) (R25) |
-| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) (R15) | 2.57% (VDD, 18.0 mV) (R26) |
-| Power on the workload | not limited | 45.50 mW, leakage 0.99 mW (R15) | 49.48 mW, leakage 1.10 mW (R26); leakage at SS 2.14 mW against 1.64 mW for release 1.1 (R32) |
-| Skew at the port registers | ≤ 5% of the period | 8.8 ps (R15) | 28.0 ps of 50 ps, from one warp-lane flop bank behind an SRAM clock branch; functional ports within 7.5 ps (R26, R32) |
-| Starting utilization, outline 1.4:1 | 53% | 52.92%, die 191.916 x 137.700 um (R15) | release 1.0's outline ([frozen] passes) (R26) |
-| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 | 973, 904, 0, 0 (R15) | not an ECO |
-| ECO size: nets rerouted | at most 2,500 | 2,443 (R15) | not an ECO |
-| Frozen against release 1.0 | 1.1: ports, pins, pin order, outline, placement, clock tree; 1.2: ports, pins, pin order, outline | unchanged but the 904 swept gates (R15) | unchanged (R26) |
-| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF (R15) | the same 40 bands open in the LEF (R25) |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (R15) | 0 router violations, DRC and LVS pass (R26) |
-| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) |
-| Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) |
-| Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) |
-| Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) |
+| Target | Specification | Release 1.1 (900 MHz, ECO) | Release 1.2 (1 GHz grade) | Release 1.3 (spare-cell base) |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps; 1,000 ps for the grade | +32.3 ps setup slack (R15) | +26.6 ps setup slack at 1,000 ps (R26) | +29.8 ps at 1,000 ps (R35) |
+| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) (R15) | +1.8 ps (FF), +8.6 ps (SS) (R26) | +1.4 ps (FF), +10.1 ps (SS) (R35) |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps (R15) | +206.1 ps at 1,000 ps (R26) | +193.1 ps at 1,000 ps (R35) |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 (R15) | 0.1632 x 6 = 0.98 (R26) | 0.1632 x 6 = 0.98 (R35) |
+| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized) (R15) | 65,214 (59,678 synthesized) (R26) | 66,069, of them 1,148 spares (59,404 synthesized) (R35) |
+| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% (R15) | SLVT 19.42%, largest in plane setup (33.1% of its cells) (R25) | SLVT 19.81%, no spare in SLVT (R35) |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) (R15) | 2.57% (VDD, 18.0 mV) (R26) | 2.57% (VDD, 18.0 mV) (R35) |
+| Power on the workload | not limited | 45.50 mW, leakage 0.99 mW (R15) | 49.48 mW, leakage 1.10 mW (R26); leakage at SS 2.14 mW against 1.64 mW for release 1.1 (R32) | 49.95 mW, clock 2.81 mW, leakage 1.10 mW (R35); leakage at SS 2.16 mW (R38) |
+| Skew at the port registers | ≤ 5% of the period | 8.8 ps (R15) | 28.0 ps of 50 ps, from one warp-lane flop bank behind an SRAM clock branch; functional ports within 7.5 ps (R26, R32) | 11.4 ps of 50 ps (R35) |
+| Starting utilization, outline 1.4:1 | 53% | 52.92%, die 191.916 x 137.700 um (R15) | release 1.0's outline ([frozen] passes) (R26) | release 1.0's outline ([frozen] passes), 55.60% placed (R35) |
+| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 | 973, 904, 0, 0 (R15) | not an ECO | not an ECO |
+| ECO size: nets rerouted | at most 2,500 | 2,443 (R15) | not an ECO | not an ECO |
+| Frozen against release 1.0 | 1.1: ports, pins, pin order, outline, placement, clock tree; 1.2: ports, pins, pin order, outline | unchanged but the 904 swept gates (R15) | unchanged (R26) | unchanged (R35) |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF (R15) | the same 40 bands open in the LEF (R25) | the same 40 bands open in the LEF (R35) |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (R15) | 0 router violations, DRC and LVS pass (R26) | 0 router violations, DRC and LVS pass (R35) |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) |
+| Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) |
+| Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | not read back |
+| Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) |
+| Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) |
+| Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
@@ -111,8 +115,8 @@ apply: the block has one level.
 - `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts, cell samples).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
 - `doc/`: the specification, the interface, the integration notes, the design review and the release note.
-- `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`; the 1 GHz grade's in `views/1.2/`, by `make grade-views grade-release-views`.
-- `eco/`: release 1.1's patches of the RTL, the reference model and the testbench, its design description, the registers it changes, and the proof of the counters' saturation.
+- `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`; the 1 GHz grade's in `views/1.2/`, by `make grade-views grade-release-views`; the spare-cell base's in `views/1.3/`, by `make spare-views spare-release-views`.
+- `eco/`: release 1.1's patches of the RTL, the reference model and the testbench, its design description, the registers it changes, and the proof of the counters' saturation; `eco/revision.patch`, the revision ties of release 1.3, applied on top of them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/`: everything that names the synthesis, layout, simulation and
   equivalence tools, with their versions (`tools/README.rst`).
@@ -125,14 +129,19 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF |
-| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then the 1 GHz grade: its layout, views, sign-off and the same checks |
+| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF; for the spare-cell base, the same, and the spare check with its planted faults on the placed DEF |
+| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then the 1 GHz grade: its layout, views, sign-off and the same checks; then the spare-cell base: its layout, views, sign-off, the same checks and the spare check with its faults |
 | `make eco-source` | the sources of release 1.1 in `build/eco/src`: a copy with the patches of `eco/` applied, failing if one does not apply exactly |
 | `make eco-final eco-views` | the ECO on release 1.0's routed database (`flow/eco_patch.tcl`), its GDS, and the views of release 1.1 in `build/eco/views/` |
 | `make grade-final grade-views` | the 1 GHz grade: release 1.1's patched sources synthesized at 1,000 ps and laid out by the same scripts with `flow/grade_1ghz.tcl`, its GDS and its views in `build/1ghz/views/`; `make grade-release-views` copies the abstract and the models into `views/1.2/` |
 | `make grade-reading` | release 1.1's routed layout timed with the grade's constraints, one corner a session, by path class |
 | `make grade-clock-reading` | the clock arrival at the port registers of the grade and of release 1.1 at SS, with each register's clock path, and the leakage of both at SS and FF by threshold voltage and for the SRAM macros |
 | `make grade-signoff` | the grade's sign-off (`signoff/tsu_1ghz.toml`) and the project's checks on its layout |
+| `make spare-final spare-views` | the spare-cell base: release 1.1's sources with `eco/revision.patch`, synthesized at 1,000 ps and laid out by the grade's scripts with `flow/spare_1ghz.tcl` (spare clusters, revision ties, the level's clock step), its GDS and its views in `build/spare/views/`; `make spare-release-views` copies the abstract and the models into `views/1.3/` |
+| `make spare-check spare-check-bad` | the spares and revision ties of the final DEF against the plan's figures (counts and reach by kind, ties, connections, fixed places, revision), and the same check failing on seven copies with one fault each |
+| `make spare-signoff` | the spare-cell base's sign-off (`signoff/tsu_1ghz_spare.toml`) and the project's checks on its layout |
+| `make spare-clock-reading` | the clock arrival at the port registers of the spare-cell base at SS, its leakage at SS and FF, and the SRAM clock lead of the base and of the grade at both corners |
+| `make spare-floorplan-picture` | the floorplan picture of the spare-cell base's final layout with the spares drawn enlarged |
 | `make eco-unit eco-formal eco-bench` | release 1.1's configuration-unit bench, the proof of the counters' saturation, and the sign-off bench on the patched copy |
 | `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of both modes at each corner (`tsu_func_ss.sdc` and so on) |
 | `make views-readback` | the hand-off views read back in fresh sessions as the top reads them, and compared with the figures of a sign-off run (its slack group at least); outside CI |
