@@ -124,7 +124,7 @@ spare-scripts: $(SPARE_VIEWS)/tsu.gds
 	  --floorplan $(SPARE_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(SPARE_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(SPARE_VIEWS)/tsu.lef flow/config.tcl
-	$(MAKE) spare-check spare-check-bad
+	$(MAKE) spare-check spare-check-bad spare-vt-share-bad
 
 # the sign-off of the level; SPARE_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 SPARE_SIGNOFF_FLAGS ?=
@@ -181,3 +181,19 @@ spare-clock-reading: $(SPARE_VIEWS)/tsu.gds $(GRADE_VIEWS)/tsu.gds
 	@grep -h "port_skew_ps\|^clk registers" $(SPARE_CLOCK_READING)/clock.txt
 	@grep -H "^total\|^SLVT\|^LVT\|^macro" $(SPARE_CLOCK_READING)/leakage_*.txt
 	@grep -H "sram_lead_ps" $(SPARE_CLOCK_READING)/sram_lead_*.txt
+
+# the views of the level read back as the top reads them, against the level's sign-off
+.PHONY: spare-views-readback
+SPARE_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_1ghz_spare/report.json
+spare-views-readback: $(SPARE_VIEWS)/tsu.gds
+	$(SPARE_MAKE) -o $(BUILD)/spare/views/tsu.gds READBACK_SIGNOFF=$(abspath $(SPARE_READBACK_SIGNOFF)) views-readback
+
+# the slvt share check refuses a copy of the final DEF with every lvt cell turned slvt
+.PHONY: spare-vt-share-bad
+spare-vt-share-bad: $(SPARE_FLOW)/final.odb
+	@mkdir -p $(SPARE_BUILD)/vt_share_bad
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SPARE_FLOW)/final.def > $(SPARE_BUILD)/vt_share_bad/final.def
+	@status=0; python3 scripts/vt_share.py $(SPARE_BUILD)/vt_share_bad/final.def 0.32 > $(SPARE_BUILD)/vt_share_bad/log.txt || status=$$?; \
+	if [ $$status = 1 ] && grep -q "^FAIL vt_share" $(SPARE_BUILD)/vt_share_bad/log.txt; then echo "PASS vt_share refuses $$(grep '^FAIL' $(SPARE_BUILD)/vt_share_bad/log.txt)"; \
+	else echo "FAIL vt_share gave exit $$status on the all-slvt copy"; exit 1; fi
+	@rm -f $(SPARE_BUILD)/vt_share_bad/final.def
