@@ -456,7 +456,9 @@ The 26 words from 0x000 to 0x084 (24 quadrant words and the lens center) are
 the configuration words. The quadrant q is 0 to 3. Counters are 32 bits and
 saturate. A counter that has reached 0xFFFFFFFF stays there on further
 events until CONTROL.CLEAR or a reset sets it to 0. In release 1.0, whose ID
-reads 0x54535501, the counters wrap to 0 instead.
+reads 0x54535501, the counters wrap to 0 instead. ID[31:8] (0x545355) names
+the block and ID[7:0] is its revision. From release 1.3 on, a metal-only
+stepping may change the revision and nothing else of ID.
 
 .. list-table:: CONTROL (0x100)
    :header-rows: 1
