@@ -1651,7 +1651,11 @@ tree's spread is not moved for small gains.
 The bank's clock also ran west to x = 19 um and back east to its gate at
 x = 46 um. A clock gate whose tree driver lies more than 20 um away is
 moved, in the same step, to the tree net within 20 um whose arrival brings
-its registers nearest the mean, where that gains at least 5 ps. Both changes
+its registers nearest the mean, where that gains at least 5 ps. The new net
+must lie behind the same clock gates as the old one, so the gate's
+registers keep their enables (a first version without that rule moved a
+gate behind another bank's gate, which the equivalence check refused, run
+R34). Both changes
 are in the level's own clock step (``flow/spare_clock.tcl``), which the
 shared clock step sources only when the level's settings name it, so the
 trees of releases 1.0 to 1.2 stay as they are.
@@ -1679,7 +1683,8 @@ netlist, the scoreboard loop at SS at 1,000 ps and the M7 bands of the LEF):
   put it;
 * the eight revision ties by value (0x02), each fixed beside a spare tie of
   the other value, and both within 3 um of the bit's load;
-* the SLVT share at most 32% with the spares counted;
+* the SLVT share at most 32% with the spares counted, and the check seen
+  failing on a copy of the DEF with every LVT cell in SLVT;
 * the floorplan and scan check counts the spare flops apart, only those
   named by the spare step with D, SI and SE on a spare tie; any other flop
   off the chains still fails it.
