@@ -181,6 +181,24 @@ closer than in the grade, at the 10 ps hold uncertainty of the
 specification. The spares' own leakage is about 6 uW; the rest of the rise
 at SS comes from the SLVT cells that this layout's repair chose.
 
+Continuous integration
+----------------------
+
+The first CI run with the level (.ci/run on a clean clone of ce9ecbb, empty
+HOME, 13.3 minutes) failed the spare check on the placed DEF, where no tree
+exists yet:
+
+.. code-block:: text
+
+   FAIL connections: 1148 spares, inputs on 240 cluster ties, other outputs open
+     spare_0_0_flop_0/CLK is on clk, not on a clock tree net
+
+The check had taken a clock pin on a tree buffer's net for clk. It now
+follows the net through the tree's buffers to its port and requires clk,
+which holds at placement (the port's own net) and after the tree, and an
+eighth planted fault, a spare flop's clock moved to its cluster's tie, fails
+it.
+
 Not checked: no metal-only change has been made on this base, so neither
 the cost of a fix at full reach (section Spare cells of the specification)
 nor the swap of a revision tie was routed or timed. The base layers of a

@@ -111,7 +111,8 @@ spare-check: $(SPARE_FLOW)/final.odb
 	$(SPARE_CHECK) $(SPARE_STARTS) --def $(SPARE_FLOW)/final.def
 
 # the same check on copies of the final DEF with one fault each (a spare moved, a spare output loaded, a
-# kind miscounted, a spare input open, a revision tie flipped, a kind out of reach): each must fail
+# kind miscounted, a spare input open, a revision tie flipped, a spare flop's clock on a tie, a tie reaching
+# into another cluster, a kind out of reach): each must fail
 spare-check-bad: $(SPARE_FLOW)/final.odb
 	python3 scripts/spare_check_bad.py $(SPARE_FLOW)/final.def $(SPARE_BUILD)/spare_check_bad $(SPARE_CHECK) $(SPARE_STARTS)
 

@@ -90,6 +90,19 @@ def main():
     def loads(net):
         return [c for c in design.nets[net] if direction(*c) != "OUTPUT"]
 
+    # the port at the root of a clock net, through the tree's buffers and no clock gate
+    def clock_root(net):
+        for _ in range(64):
+            if ("PIN", "clk") in design.nets[net] or ("PIN", "pclk") in design.nets[net]:
+                return "clk" if ("PIN", "clk") in design.nets[net] else "pclk"
+            driving = drivers(net)
+            if len(driving) != 1 or not components[driving[0][0]]["master"].startswith(("BUF", "CKINV")):
+                return None
+            net = net_of.get((driving[0][0], "A"))
+            if net is None:
+                return None
+        return None
+
     # counts by kind, all in lvt
     counts = Counter(kind_of(components[name]["master"]) for name in grid)
     problems = [f"{kind}: {counts.get(kind, 0)} where the plan has {count}" for kind, count in sorted(expected.items())
@@ -142,8 +155,8 @@ def main():
                 driving = drivers(net)
                 tie = len(driving) == 1 and driving[0][0] in spares and kind_of(components[driving[0][0]]["master"]).startswith("TIE")
                 if kind_of(master).startswith("SDFH") and pin == "CLK":
-                    if tie or len(driving) != 1 or not components[driving[0][0]]["master"].startswith(("BUF", "CKINV")):
-                        problems.append(f"{name}/CLK is on {net}, not on a clock tree net")
+                    if clock_root(net) != "clk":
+                        problems.append(f"{name}/CLK is on {net}, which is not clk through the tree's buffers")
                 elif not tie:
                     problems.append(f"{name}/{pin} is on {net}, which no spare tie drives")
             elif attributes["direction"] == "OUTPUT" and net is not None:

@@ -49,6 +49,19 @@ def flipped(text):
     return text[:match.start()] + match.group(0).replace("TIELOx1", "TIEHIx1") + text[match.end():]
 
 
+def unclocked(text):
+    # a spare flop's clock pin leaves the tree for its cluster's tie
+    pin = f" ( {SPARE}_flop_0 CLK )"
+    start = text.find("\nNETS")
+    at = text.find(pin, start)
+    match = re.search(rf"^(\s*- {SPARE}_tie_3_net \( {SPARE}_tie_3 L \))", text[start:], re.M)
+    if at < 0 or match is None:
+        raise ValueError(f"no {SPARE}_flop_0 CLK or no net {SPARE}_tie_3_net")
+    text = text[:at] + text[at + len(pin):]
+    match = re.search(rf"^(\s*- {SPARE}_tie_3_net \( {SPARE}_tie_3 L \))", text[start:], re.M)
+    return text[:start + match.end()] + pin + text[start + match.end():]
+
+
 def spread(text):
     # a tie of one cluster also holds an input of a cluster across the core
     match = re.search(rf"^(\s*- {SPARE}_tie_0_net \( {SPARE}_tie_0 L \))", text, re.M)
@@ -63,7 +76,7 @@ def unreached(text):
 
 
 FAULTS = [("moved", moved, "places"), ("loaded", loaded, "connections"), ("counted", counted, "counts"),
-          ("opened", opened, "connections"), ("flipped", flipped, "revision"), ("spread", spread, "ties"),
+          ("opened", opened, "connections"), ("flipped", flipped, "revision"), ("unclocked", unclocked, "connections"), ("spread", spread, "ties"),
           ("unreached", unreached, "reach")]
 
 

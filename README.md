@@ -138,7 +138,7 @@ which is the project's sign-off.
 | `make grade-clock-reading` | the clock arrival at the port registers of the grade and of release 1.1 at SS, with each register's clock path, and the leakage of both at SS and FF by threshold voltage and for the SRAM macros |
 | `make grade-signoff` | the grade's sign-off (`signoff/tsu_1ghz.toml`) and the project's checks on its layout |
 | `make spare-final spare-views` | the spare-cell base: release 1.1's sources with `eco/revision.patch`, synthesized at 1,000 ps and laid out by the grade's scripts with `flow/spare_1ghz.tcl` (spare clusters, revision ties, the level's clock step), its GDS and its views in `build/spare/views/`; `make spare-release-views` copies the abstract and the models into `views/1.3/` |
-| `make spare-check spare-check-bad` | the spares and revision ties of the final DEF against the plan's figures (counts and reach by kind, ties, connections, fixed places, revision), and the same check failing on seven copies with one fault each |
+| `make spare-check spare-check-bad` | the spares and revision ties of the final DEF against the plan's figures (counts and reach by kind, ties, connections, fixed places, revision), and the same check failing on eight copies with one fault each |
 | `make spare-signoff` | the spare-cell base's sign-off (`signoff/tsu_1ghz_spare.toml`) and the project's checks on its layout |
 | `make spare-clock-reading` | the clock arrival at the port registers of the spare-cell base at SS, its leakage at SS and FF, and the SRAM clock lead of the base and of the grade at both corners |
 | `make spare-floorplan-picture` | the floorplan picture of the spare-cell base's final layout with the spares drawn enlarged |
