@@ -198,3 +198,20 @@ spare-vt-share-bad: $(SPARE_FLOW)/final.odb
 	if [ $$status = 1 ] && grep -q "^FAIL vt_share" $(SPARE_BUILD)/vt_share_bad/log.txt; then echo "PASS vt_share refuses $$(grep '^FAIL' $(SPARE_BUILD)/vt_share_bad/log.txt)"; \
 	else echo "FAIL vt_share gave exit $$status on the all-slvt copy"; exit 1; fi
 	@rm -f $(SPARE_BUILD)/vt_share_bad/final.def
+
+# a rehearsal of the next job on the routed base: revision bit 0 moved to its spare tie by metal alone, the
+# stepping's DEF held to the base's cells, fill and supply wiring, and the four-state check on its netlist,
+# which must read ID 0x54535503; then the comparison seen failing on the base's placed DEF; outside ci
+STEPPING := $(SPARE_BUILD)/stepping
+.PHONY: spare-stepping-rehearsal
+spare-stepping-rehearsal: $(SPARE_FLOW)/final.odb
+	@rm -rf $(STEPPING) && mkdir -p $(STEPPING)
+	STEPPING_DB=$(SPARE_FLOW)/final.odb STEPPING_BIT=0 STEPPING_OUT=$(STEPPING) FLOW_BUILD=$(STEPPING) SDC_FUNC=$(GRADE_SDC) FLOW_SETTINGS=$(SPARE_SETTINGS) \
+	  FLOW_CORNERS=slow $(PNR_CMD) flow/revision_stepping.tcl > $(STEPPING)/stepping.log 2>&1 || (tail -20 $(STEPPING)/stepping.log; exit 1)
+	@grep "^stepping:" $(STEPPING)/stepping.log
+	@test ! -s $(STEPPING)/stepping_drc.rpt || { echo "FAIL the router left violations"; exit 1; }
+	python3 scripts/stepping_compare.py $(SPARE_FLOW)/final.def $(STEPPING)/stepping.def 2
+	@if python3 scripts/stepping_compare.py $(SPARE_FLOW)/final.def $(SPARE_FLOW)/place.def 2 > $(STEPPING)/compare_bad.log; then \
+	  echo "FAIL the comparison passed the placed DEF"; exit 1; else echo "PASS the comparison refuses the placed DEF: $$(grep -m1 FAIL $(STEPPING)/compare_bad.log)"; fi
+	sed 's/5453_5502/5453_5503/' $(SPARE_SRC)/scripts/four_state/four_state_tb.sv > $(STEPPING)/four_state_tb.sv
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/spare/stepping FOUR_STATE_NETLIST=$(STEPPING)/stepping.v FOUR_STATE_TB=$(STEPPING)/four_state_tb.sv four-state-netlist
