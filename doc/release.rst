@@ -66,8 +66,11 @@ Known limitations
 Not run
 -------
 
-* No metal-only stepping has been made on this base, so the cost of a fix
-  at full reach and the swap of a revision tie rest on the plan's figures.
+* No functional fix has been made on this base, so the cost of a fix at
+  full reach rests on the plan's figures. A revision stepping (bit 0 to its
+  spare tie, ID 0x54535503) was rehearsed on the routed database with the
+  same cells, fill and supply wiring and two nets routed again (run R39),
+  but not signed off.
 * As release 1.2: no top placed or routed against the abstract, no capture
   mode, no ATPG.
 

@@ -1,11 +1,11 @@
-R33 to R38: the spare-cell base
+R33 to R39: the spare-cell base
 ===============================
 
 Release 1.3 is the 1 GHz grade's function in a new layout with 60 spare
 clusters, revision ties beside the ID read path and the level's own clock
-step (specification, section The spare-cell base). Runs R33 to R35 were made
-in the working checkout, R36 and R37 from a clean checkout, and R38 read
-R35's layout and R30's grade. The layout of each run took about two minutes
+step (specification, section The spare-cell base). Runs R33 to R35 and R39
+were made in the working checkout, R36 and R37 from a clean checkout, and
+R38 read R36's build. The layout of each run took about two minutes
 from synthesis to GDS.
 
 R33: the first layout
@@ -181,6 +181,30 @@ closer than in the grade, at the 10 ps hold uncertainty of the
 specification. The spares' own leakage is about 6 uW; the rest of the rise
 at SS comes from the SLVT cells that this layout's repair chose.
 
+R39: a metal-only stepping rehearsed
+-----------------------------------
+
+``make spare-stepping-rehearsal`` on R35's routed database
+(``flow/revision_stepping.tcl``) moved revision bit 0 from its low tie to
+the high spare tie beside it, freeing the touched cells and nets from
+dont-touch and holding them again, and routed the two nets alone (detailed
+routing 1.2 s, no violation). The stepping's DEF against the base's:
+
+.. code-block:: text
+
+   stepping: bit 0 moved from u_config.g_revision\[0\].u_tie.g_low.u_cell to spare_revision_0_hi, 2 pins
+   PASS cells: 151075 components, fill included, in the same places
+   PASS supply: 2 special nets unchanged
+   PASS nets: 2 nets routed again (_022064_, revision_0_net), limit 2
+   PASS the comparison refuses the placed DEF: FAIL cells: 149742 component lines differ, so a base layer changes
+
+The four-state check on the stepping's netlist, with the expected ID set to
+0x54535503, passed 53 items and read ``54535503`` at every ID read; with
+0x54535502 expected it fails those three reads and passes the other 50.
+The stepping was not signed off: no timing, deck or sign-off [frozen] check
+with ``base_layers`` was run on it, and its GDS was not written. That is the
+next job's.
+
 Continuous integration
 ----------------------
 
@@ -199,8 +223,8 @@ which holds at placement (the port's own net) and after the tree, and an
 eighth planted fault, a spare flop's clock moved to its cluster's tie, fails
 it.
 
-Not checked: no metal-only change has been made on this base, so neither
-the cost of a fix at full reach (section Spare cells of the specification)
-nor the swap of a revision tie was routed or timed. The base layers of a
+Not checked: no functional fix has been made on this base, so the cost of
+a fix at full reach (section Spare cells of the specification) was not
+routed or timed, and the revision stepping of R39 was not signed off. The base layers of a
 stepping are compared by sign-off's base_layers only when a stepping has its
 own configuration.

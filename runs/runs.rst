@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26, R29 and R33 to R35 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29, R33 to R35 and R39 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -418,5 +418,6 @@ Records
 * ``r33_spare_base.rst``: release 1.3, the spare-cell base: the first
   layout (R33), the clock gate that equivalence refused (R34), the
   signed-off layout with the spare check and its figures against release
-  1.2 (R35), and its clean-checkout sign-off with the release bars and the
-  clock readings (R36 to R38).
+  1.2 (R35), its clean-checkout sign-off with the release bars and the
+  clock readings (R36 to R38), and a revision stepping rehearsed by metal
+  alone (R39).

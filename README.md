@@ -52,7 +52,9 @@ R30 and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
 dbbcb4c (run R12). The spare-cell base's figures are those that run R35
 recorded (record `runs/r33_spare_base.rst`), and its plan was reviewed
 before its layout (design review, section Review of the spare-cell base).
-No metal-only stepping has been made on it yet. The cell count stays open
+A revision stepping was rehearsed on its routed database by metal alone
+(run R39: the same cells, fill and supply wiring, two nets routed again, ID
+read as 0x54535503 on its netlist) but not signed off. The cell count stays open
 as before: the placed count is above the 50,000 of the original plan,
 though within the specification's derived size.
 
@@ -141,6 +143,7 @@ which is the project's sign-off.
 | `make spare-check spare-check-bad` | the spares and revision ties of the final DEF against the plan's figures (counts and reach by kind, ties, connections, fixed places, revision), and the same check failing on eight copies with one fault each |
 | `make spare-signoff` | the spare-cell base's sign-off (`signoff/tsu_1ghz_spare.toml`) and the project's checks on its layout |
 | `make spare-clock-reading` | the clock arrival at the port registers of the spare-cell base at SS, its leakage at SS and FF, and the SRAM clock lead of the base and of the grade at both corners |
+| `make spare-stepping-rehearsal` | a metal-only stepping of revision bit 0 on the routed base, its DEF held to the base's cells, fill and supply wiring, and the four-state check reading ID 0x54535503 on its netlist (outside CI) |
 | `make spare-floorplan-picture` | the floorplan picture of the spare-cell base's final layout with the spares drawn enlarged |
 | `make eco-unit eco-formal eco-bench` | release 1.1's configuration-unit bench, the proof of the counters' saturation, and the sign-off bench on the patched copy |
 | `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of both modes at each corner (`tsu_func_ss.sdc` and so on) |
