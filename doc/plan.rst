@@ -1554,7 +1554,7 @@ costs about half as much wire. Such a fix suits a path with that much
 slack at SS, and a late path takes the nearest spare or a stronger spare
 from a nearer cluster.
 
-.. list-table:: Cost of the spares (planned; the layout's figures are in the record of the first layout)
+.. list-table:: Cost of the spares (planned; the layout's figures are in the run record of the spare-cell base)
    :header-rows: 1
 
    * - Figure
