@@ -61,6 +61,11 @@ Known limitations
 * A spare flop taken into use by a metal stepping is not on a scan chain,
   and a fix in the pclk domain has no spare flop on its clock.
 * The spare flops cost 0.34 mW of clock power on the workload.
+* Read back as the top reads them, the views pass 52 of 54 checks: the
+  hand-off SDC states the mean clk arrival at SS as 264.4 ps, and a
+  reader's session measures 264.50 ps, 0.1 ps off against a tolerance of
+  0.1 ps (run R38). The timing models agree with the netlist within 0.7 ps
+  at every port.
 * The limitations of release 1.2 hold, but for the port skew.
 
 Not run

@@ -181,6 +181,56 @@ closer than in the grade, at the 10 ps hold uncertainty of the
 specification. The spares' own leakage is about 6 uW; the rest of the rise
 at SS comes from the SLVT cells that this layout's repair chose.
 
+R36 to R38: release 1.3 from a clean checkout
+---------------------------------------------
+
+R36 ran ``make signoff`` on a clean checkout of 169ee34 (75.3 minutes, with a
+CI run on the same machine for 14 of them):
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz_spare: 32 passed; not applicable: antenna, levels
+
+The synthesized netlists, final DEFs, GDS, LEF abstracts and SS and FF
+timing models of releases 1.0, 1.1 and 1.2 matched R30's by sha256, 18 of
+18, and the base's six matched R35's, so its record check passed (22 of 22)
+and its figures are R35's. Every project check of ``make signoff`` passed on
+all four layouts. R37 ran ``signoff run signoff/tsu_1ghz_spare.toml
+--release`` on R36's build: ``SIGNOFF PASS tsu_1ghz_spare: 32 passed``.
+
+R38 ran the later targets of the level on R36's build, with the scripts of
+42ed112. The spare check and its eight planted faults passed, as did the
+SLVT share check's all-SLVT copy (``FAIL vt_share 98.62% SLVT``, refused).
+The clock and leakage readings gave the figures of the table above, and the
+SRAM clock leads those of the grade (R30's build) and the base:
+
+.. code-block:: text
+
+   clk port_skew_ps 11.70 at u_plane_buffer.used_q[5]$_SDFF_PP0_ (252.8, mean 264.5), 793 port registers
+   sram_lead_grade_fast.txt:sram_lead_ps min 7.4 max 34.0 over 12 pins
+   sram_lead_spare_fast.txt:sram_lead_ps min 20.5 max 43.5 over 12 pins
+
+The views read back as the top reads them (``make spare-views-readback``)
+passed 52 of 54 items. The timing models agree with the netlist within
+0.7 ps at every port, and the pin and LEF items pass. The two misses are the
+mean clk arrival that the hand-off SDC states for SS, in both modes:
+
+.. code-block:: text
+
+   FAIL netlist_func_ss_clk_mean stated 264.4 ps, measured 264.50 ps
+   FAIL netlist_shift_ss_clk_mean stated 264.4 ps, measured 264.50 ps
+
+The file states the mean to 0.1 ps and the check allows 0.1 ps, so a
+rounding of up to 0.05 ps and a reader's session that differs by a little
+more fail it; no slack moves by more than the gap. The make target stops at
+the first failed session, so the two project sessions at SS and the
+comparison with sign-off were run by hand with the same scripts. The misses
+stay listed; views.tcl, which writes the files of every release, was not
+changed.
+
 R39: a metal-only stepping rehearsed
 -----------------------------------
 

@@ -375,6 +375,46 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 66,069
      - 10,236
+   * - R36
+     - 169ee34, clean checkout, ``make signoff`` (75.3 min, with a CI run beside it)
+     - release 1.0 PASS (31 checks), release 1.1 PASS (32), grade PASS (32), spare-cell base PASS (32); releases 1.0 to 1.2 byte for byte as R30, the base as R35
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
+   * - R37
+     - 169ee34, R36's build, ``signoff run signoff/tsu_1ghz_spare.toml --release``
+     - SIGNOFF PASS with the release bars: 32 passed
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
+   * - R38
+     - 42ed112's scripts on R36's build, ``make spare-clock-reading spare-views-readback spare-vt-share-bad spare-check spare-check-bad``
+     - port skew 11.7 ps; leakage at SS 2.16 mW; SRAM lead at FF 20.5 to 43.5 ps; views read back 52 of 54 (the stated clk mean at SS 0.1 ps off); spare check and its eight faults pass
+     - not timed
+     - not timed
+     - not timed
+     - as R36
+     - as R36
+     - 66,069
+     - 10,236
+   * - R39
+     - 54ac965, working checkout, ``make spare-stepping-rehearsal`` on R35's layout
+     - revision bit 0 moved to its spare tie by metal alone: same cells, fill and supply wiring, 2 nets routed again, ID reads 0x54535503; not signed off
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 router
+     - 66,069
+     - 10,236
 
 Records
 -------
