@@ -1452,8 +1452,10 @@ Every cell therefore keeps its master, place and orientation, filler and
 decap cells included, and a fix can only rewire cells that the base already
 holds. Sign-off's [frozen] check with ``base_layers`` compares exactly that
 (the same cells in the same places, fill too). It does not compare wires, so
-a stepping's own [frozen] table also keeps the pins and the outline, and the
-supply shapes are compared by a check of the stepping. A change of V1 to M7
+a stepping's own [frozen] table also keeps the pins and the outline, and
+``scripts/stepping_compare.py`` holds the stepping's DEF to the base's cells,
+fill and supply wiring and bounds the nets routed again (run R39 rehearsed
+a revision stepping so). A change of V1 to M7
 still needs the M7 reservation of the top, so a fix routes in the open two
 thirds of M7 like the base.
 
@@ -1576,22 +1578,23 @@ from a nearer cluster.
 Connection and keeping
 ----------------------
 
-Every spare input is tied to its cluster's TIELOx1, and every spare output
-is left open. A tie cell drives a gate input through its own resistance, so
-no input sees the rail directly. The spare flops take clk at their CLK pins
-before the tree is built, so the tree builder clocks them as sinks of their
-neighbourhood: a fix that uses one changes only its D and QN wiring, and
-gets a clock that is already balanced. The price is clock power and tree
-buffers for flops that hold a constant. A spare flop with its clock tied
+Every spare input is tied to one of its cluster's four TIELOx1 cells, and
+every spare output is left open. A tie cell drives a gate input through its
+own resistance, so no input sees the rail directly. The spare flops take clk
+at their CLK pins before the tree is built, so the tree builder clocks them
+as sinks of their neighbourhood: a fix that uses one changes only its D and
+QN wiring, and gets a clock that is already balanced. The price is clock
+power and tree buffers for flops that hold a constant (0.34 mW on the
+workload and 21 clock buffers, run R35). A spare flop with its clock tied
 instead would cost nothing until used, but a metal fix would then wire a
 clock from the nearest leaf, which adds a load and skew to that leaf that
-no tree step has balanced, at 1,000 ps where the port skew limit is 50 ps. Their D, SI and SE are tied low, so
-they hold a constant and take no part in scan. ASAP7's scan flops have no
-reset pin, and the design's resets are synchronous, so a fix that needs a
-reset takes it through a spare gate on D. A spare flop is clocked by clk
-only; a fix in the pclk domain needs a clock wire of its own. Spare flops are
-outside the chains, so a flop taken into use is not scan-tested until a
-full-layer stepping stitches it.
+no tree step has balanced, at 1,000 ps where the port skew limit is 50 ps.
+Their D, SI and SE are tied low, so they hold a constant and take no part
+in scan. ASAP7's scan flops have no reset pin, and the design's resets are
+synchronous, so a fix that needs a reset takes it through a spare gate on
+D. A spare flop is clocked by clk only; a fix in the pclk domain needs a
+clock wire of its own. Spare flops are outside the chains, so a flop taken
+into use is not scan-tested until a full-layer stepping stitches it.
 
 The spare step runs at the end of the floorplan, after the macros, the taps
 and the power grid, and finds each cluster's place by query of the rows and
@@ -1601,9 +1604,10 @@ nets, are marked dont-touch, so that no repair, buffering, sizing or removal
 step changes them. The spare flops are not marked, because the tree builder
 must connect their clock pins, and a dont-touch flop stops it. They are
 outside every timed path, since their inputs are constant and their outputs
-open, so no repair sees them. The scan steps skip every dont-touch cell and
-every cell named ``spare_*``, so no spare flop joins a chain and no open
-spare buffer is removed as unloaded. The project's checks then read the
+open, so no repair sees them. The scan stitch skips every cell named
+``spare_*``, and the removal of unloaded buffers after the chains are
+ordered again skips every dont-touch cell, so no spare flop joins a chain
+and no open spare buffer is removed. The project's checks then read the
 final DEF (section Checks of the spare-cell base).
 
 Revision field
