@@ -43,12 +43,9 @@ Its clock step also moved one far clock gate,
 driver, to a net 1.0 ps from the mean. That net lay behind another bank's
 clock gate, so the moved gate's registers took that bank's enable as well.
 The project's equivalence check of the routed netlist against the
-synthesized one refused it:
-
-.. code-block:: text
-
-   [eqcheck] diagnosis: suspect: u_vertex_buffer.u_class.u_sub_y.y[23]$_DFF_P_ (SDFHx1_ASAP7_75t_L) net at its clock
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+synthesized one refused it as not equivalent, and named the clock net of
+``u_vertex_buffer.u_class.u_sub_y.y[23]`` as the suspect (the tool's own
+lines are in ``tools/README.rst``).
 
 A clock gate now moves only to a net behind the same clock gates as its own
 (``gates_above`` in ``flow/spare_clock.tcl``). In R35 no far gate has such a
@@ -98,7 +95,7 @@ gone) each failed the check that they aim at. The scan shift passed on all
 16 chains with the broken chain refused, the four-state check on the netlist
 passed 53 items and read ID 0x54535502 through the tie cells, the floorplan
 and scan check passed 26 items with the 120 spare flops counted apart, and
-eqcheck proved the synthesized netlist equal to the patched RTL and the
+the equivalence job proved the synthesized netlist equal to the patched RTL and the
 routed netlist equal to the synthesized one. The bench's fault
 revision_bit_flipped (bit 0 on a high tie) failed the registers run, and
 reset_tri_ready_ungated the reset run.
