@@ -357,7 +357,7 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 10,280
    * - R34
      - c516d7a, working checkout, the layout after the review
-     - project's equivalence of the routed netlist NOT-EQUIVALENT: a clock gate moved behind another bank's gate
+     - the project's equivalence check refused the routed netlist: a clock gate moved behind another bank's gate
      - not timed
      - not timed
      - not timed
