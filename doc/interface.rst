@@ -409,8 +409,8 @@ Registers
    * - 0x10C
      - ID
      - R
-     - 0x54535502
-     - block identifier
+     - 0x54535503
+     - block identifier (0x54535502 in releases 1.1 to 1.3)
    * - 0x140
      - CNT_TRIANGLES
      - R
@@ -468,7 +468,8 @@ stepping may change the revision and nothing else of ID.
      - Meaning
    * - 0
      - CLEAR
-     - writing 1 sets every counter to 0. Writing 0 has no effect.
+     - writing 1 sets every counter to 0 and, from release 1.4 on, clears
+       STATUS.ERROR. Writing 0 has no effect.
    * - 31:1
      -
      - ignored
@@ -482,7 +483,11 @@ stepping may change the revision and nothing else of ID.
    * - 0
      - BUSY
      - the input queue holds an entry or a triangle is in flight
-   * - 7:1
+   * - 1
+     - ERROR
+     - set when the core answers a transfer with an error (release 1.4 on;
+       zero in earlier releases)
+   * - 7:2
      -
      - zero
    * - 12:8
@@ -513,6 +518,27 @@ stepping may change the revision and nothing else of ID.
    * - 31:24
      -
      - zero
+
+Error flag
+----------
+
+From release 1.4 on (ID 0x54535503), STATUS.ERROR records that the core has
+answered a transfer with an error, for each of the four kinds listed under
+APB. It is set in the clk cycle at which the core decodes such a transfer and
+stays set until CONTROL is written with bit 0 at 1 or a core reset. An APB
+reset alone leaves it as it is. A good transfer never sets it, a read of
+STATUS among them, and neither does the PSLVERR that the bridge gives a
+transfer because a core reset overlapped it. A read of STATUS returns ERROR
+as it is in the clk cycle at which the core takes the read, so the read that
+follows an error transfer returns it set. The core reset clears it at the
+edge at which the reset takes effect, the third clk edge that samples rst_n
+low, so a reset of the minimum length clears it.
+
+A transfer that the bridge started before it saw the core reset can still
+reach the core after the reset has ended. The bridge ends it with PSLVERR
+(section Resets), but the core decodes it as any other, so such a transfer
+of one of the four error kinds sets ERROR after the reset. With no such
+transfer, the first read of STATUS after a core reset returns ERROR clear.
 
 Configuration writes
 --------------------
@@ -572,6 +598,25 @@ Requests that meet
        Resets).
    * - APB transfer overlapping an APB reset
      - The transfer is abandoned. A write may or may not take effect.
+   * - Error transfer and CONTROL.CLEAR (release 1.4)
+     - Never in one clk cycle, since the core decodes one transfer at a
+       time. STATUS.ERROR follows the later of the two.
+   * - Error transfer and a core reset (release 1.4)
+     - An error decoded before the reset takes effect is cleared by it. A
+       good transfer that the bridge ends with PSLVERR because of the reset
+       does not set STATUS.ERROR. A transfer of an error kind that the core
+       decodes after the reset has ended sets it, although the bridge also
+       ends that transfer with PSLVERR because of the reset.
+   * - CONTROL.CLEAR and a core reset (release 1.4)
+     - STATUS.ERROR and the counters are 0 after both.
+   * - Error transfer and an APB reset (release 1.4)
+     - An error that the core decoded before the APB reset sets
+       STATUS.ERROR, which the APB reset leaves as it is, even though the
+       transfer is abandoned. A transfer abandoned before the core decodes
+       it does not set it.
+   * - Read of STATUS and an error transfer
+     - Never in one clk cycle. The read returns ERROR as it was when the core
+       took the read.
    * - Read and write of one vertex buffer entry
      - Never in one cycle. A write lands only in a slot that no triangle in
        flight holds, while reads serve triangles in flight, and the
@@ -604,7 +649,8 @@ Resets.
    * - rst_n (core)
      - 8 clk cycles
      - every pipeline, the scoreboard, loaded bits, buffers, in-flight
-       triangles and plane sets, configuration words, counters
+       triangles and plane sets, configuration words, counters,
+       STATUS.ERROR
      - SRAM contents (don't-care, never read before rewritten), the APB
        bridge
    * - presetn (APB)
