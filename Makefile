@@ -29,6 +29,8 @@ include tools/grade.mk
 include scripts/grade.mk
 include tools/spare.mk
 include scripts/spare.mk
+include tools/meco.mk
+include scripts/meco.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 
@@ -183,6 +185,7 @@ cases:
 # then release 1.1: the eco on release 1.0's routed database, and its sign-off
 # then release 1.2: the 1 GHz grade's layout, its views and its sign-off
 # then release 1.3: the spare-cell base's layout, its views and its sign-off
+# then release 1.4: the stepping on release 1.3's routed database, its views and its sign-off
 signoff: final views
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || true
 	$(MAKE) signoff-scripts
@@ -190,13 +193,14 @@ signoff: final views
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) meco-signoff
 
 signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench grade-function grade-early spare-ci
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench grade-function grade-early spare-ci meco-function
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)

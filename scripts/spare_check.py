@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells and revision ties of a routed DEF against the plan's figures."""
+"""Spare cells and revision ties of a routed DEF against the plan's figures.
+
+With an edit list, the DEF is a stepping: the spares that the list uses must sit on its nets, every other
+spare stays as the base holds it, and the reach is what the unused spares leave."""
 import argparse
 import os
 import re
@@ -10,6 +13,7 @@ import numpy
 
 from check_floorplan import LEF_FILES, Lef, ReadError, read_def, read_lef
 
+EDIT = re.compile(r"\{(\S+) (\S+) (net|pin|new|loads) (\{[^}]*\}|\S+)\}")
 GRID_SPARE = re.compile(r"^spare_(\d+)_(\d+)_\w+$")
 REVISION_SPARE = re.compile(r"^spare_revision_(\d)_(hi|lo)$")
 REVISION_TIE = re.compile(r"^u_config\.g_revision\[(\d)\]\.u_tie\.g_(low|high)\.u_cell$")
@@ -40,7 +44,11 @@ def main():
     parser.add_argument("--tie-fanout", type=int, required=True)
     parser.add_argument("--revision", type=lambda text: int(text, 0), required=True)
     parser.add_argument("--revision-reach", type=float, required=True, help="um from each tie to the bit's loads")
+    parser.add_argument("--edits", help="a stepping's edit list")
+    parser.add_argument("--base-def", help="the stepping's base, for the nets that the edit list names by pin")
     args = parser.parse_args()
+    if bool(args.edits) != bool(args.base_def):
+        sys.exit("FAIL spare_check: --edits and --base-def go together")
     try:
         lef = Lef()
         for name in LEF_FILES:
@@ -51,6 +59,39 @@ def main():
         expected = {kind: int(count) for kind, count in (item.split("=") for item in args.counts.split(","))}
     except (OSError, ReadError, ValueError, IndexError) as error:
         sys.exit(f"FAIL spare_check: {error}")
+
+    # the stepping's pins and the nets they must sit on
+    wanted = {}
+    if args.edits:
+        try:
+            base = read_def(args.base_def)
+            text = open(args.edits).read()
+        except (OSError, ReadError) as error:
+            sys.exit(f"FAIL spare_check: {error}")
+        block = re.search(r"set meco_edits \{(.*?)\n\}", text, re.S)
+        if block is None:
+            sys.exit(f"FAIL spare_check: no edit list in {args.edits}")
+        base_net = {connection: net for net, connections in base.nets.items() for connection in connections}
+        for line in block.group(1).splitlines():
+            line = line.strip()
+            if not line:
+                continue
+            found = EDIT.fullmatch(line)
+            if found is None:
+                sys.exit(f"FAIL spare_check: unparsed edit {line}")
+            inst, pin, kind, reference = (part.strip("{}") for part in found.groups())
+            if kind in ("net", "new"):
+                wanted[(inst, pin)] = reference
+            elif kind == "pin":
+                wanted[(inst, pin)] = base_net.get(tuple(reference.split()))
+            else:
+                source = base_net.get((inst, pin))
+                for connection in base.nets.get(source, []):
+                    if connection != (inst, pin):
+                        wanted[connection] = reference
+        if not wanted:
+            sys.exit("FAIL spare_check: the edit list is empty")
+    used = {inst for inst, pin in wanted if GRID_SPARE.match(inst) or REVISION_SPARE.match(inst)}
 
     results = []
 
@@ -122,7 +163,7 @@ def main():
     problems = []
     worst = {}
     for kind in sorted(expected):
-        members = [name for name in grid if kind_of(components[name]["master"]) == kind]
+        members = [name for name in grid if kind_of(components[name]["master"]) == kind and name not in used]
         if not members:
             problems.append(f"{kind}: no spare of this kind")
             continue
@@ -134,15 +175,25 @@ def main():
             nearest[start:start + 4096] = distance
         far = int(nearest.argmax())
         worst[kind] = float(nearest[far])
-        if worst[kind] > args.reach:
+        # a kind that the stepping used may leave a longer reach, which is reported
+        used_kinds = {kind_of(components[name]["master"]) for name in used}
+        if worst[kind] > args.reach and kind not in used_kinds:
             problems.append(f"{kind}: {worst[kind]:.1f} um from {cells[far]}")
-    report("reach", problems, f"largest distance to the nearest spare of each kind {max(worst.values(), default=0):.1f} um "
+    report("reach", problems, ("reach left by the unused spares: " if used else "") + f"largest distance to the nearest spare of each kind {max(worst.values(), default=0):.1f} um "
            f"over {len(cells)} cells (plan {args.reach:g} um): " + ", ".join(f"{k} {v:.1f}" for k, v in sorted(worst.items())))
+
+    # the stepping's pins on the edit list's nets
+    if wanted:
+        problems = [f"{inst}/{pin} is on {net_of.get((inst, pin))}, the edit list has {net}"
+                    for (inst, pin), net in sorted(wanted.items()) if net_of.get((inst, pin)) != net]
+        report("used", problems, f"{len(used)} spares used ({', '.join(sorted(used))}), {len(wanted)} pins on the edit list's nets")
 
     # inputs tied, clocks on clk, outputs open, no function net driven by a spare
     problems = []
     tie_nets = {}
     for name in spares:
+        if name in used:
+            continue
         master = components[name]["master"]
         for pin, attributes in lef.masters[master]["pins"].items():
             if attributes["use"] in ("POWER", "GROUND"):
@@ -167,7 +218,7 @@ def main():
                         problems.append(f"{name} drives {foreign[0][0]}/{foreign[0][1]} outside its cluster")
                 elif loads(net):
                     problems.append(f"{name}/{pin} drives {loads(net)[0][0]}/{loads(net)[0][1]}")
-    report("connections", problems, f"{len(spares)} spares, inputs on {len(tie_nets)} cluster ties, other outputs open")
+    report("connections", problems, f"{len(spares) - len(used)} unused spares, inputs on {len(tie_nets)} cluster ties, other outputs open")
 
     # tie nets: fanout and extent within the cluster
     problems = []
@@ -213,23 +264,30 @@ def main():
     for bit, name in sorted(bits.items()):
         master = kind_of(components[name]["master"])
         high = master == "TIEHIx1"
-        value |= high << bit
-        if high != bool(args.revision >> bit & 1):
-            problems.append(f"bit {bit} is a {master}, the revision asks {args.revision >> bit & 1}")
         other = f"spare_revision_{bit}_{'lo' if high else 'hi'}"
         if other not in components or kind_of(components[other]["master"]) != ("TIELOx1" if high else "TIEHIx1"):
             problems.append(f"bit {bit} has no spare tie of the other value")
             continue
-        net = net_of.get((name, "H" if high else "L"))
-        if net is None or not loads(net) or len(drivers(net)) != 1:
-            problems.append(f"bit {bit}: the tie drives no load of its own")
-            continue
+        # the bit reads the tie that drives its loads, the spare one after a stepping
+        driving = []
         for tie in (name, other):
-            tx, ty = centre(design, lef, tie)
+            net = net_of.get((tie, "H" if kind_of(components[tie]["master"]) == "TIEHIx1" else "L"))
+            if net is not None and loads(net) and len(drivers(net)) == 1:
+                driving.append((tie, net))
+        if len(driving) != 1:
+            problems.append(f"bit {bit}: {len(driving)} of its ties drive loads, where one must")
+            continue
+        tie, net = driving[0]
+        high = kind_of(components[tie]["master"]) == "TIEHIx1"
+        value |= high << bit
+        if high != bool(args.revision >> bit & 1):
+            problems.append(f"bit {bit} reads {tie}, a {kind_of(components[tie]['master'])}; the revision asks {args.revision >> bit & 1}")
+        for near in (name, other):
+            tx, ty = centre(design, lef, near)
             for inst, pin in loads(net):
                 x, y = centre(design, lef, inst)
                 if abs(x - tx) + abs(y - ty) > args.revision_reach:
-                    problems.append(f"bit {bit}: {tie} is {abs(x - tx) + abs(y - ty):.1f} um from {inst}/{pin}")
+                    problems.append(f"bit {bit}: {near} is {abs(x - tx) + abs(y - ty):.1f} um from {inst}/{pin}")
     report("revision", problems, f"revision ties read 0x{value:02X} (0x{args.revision:02X} expected), each beside a spare "
            f"tie of the other value within {args.revision_reach:g} um of its loads")
 

@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 SPARE = "spare_4_3"
+STEPPING_NET = "meco_rdata_1"
 
 
 def component_line(text, name):
@@ -42,11 +43,43 @@ def opened(text):
 
 
 def flipped(text):
-    name = r"u_config.g_revision\[0\].u_tie.g_low.u_cell"
-    match = re.search(rf"^\s*- {re.escape(name)} TIELOx1_ASAP7_75t_L ", text, re.M)
+    # the tie that bit 0 reads turns to the other value: the base's own tie, or the spare after a stepping
+    if STEPPING_NET in text:
+        name, old, new = "spare_revision_0_hi", "TIEHIx1", "TIELOx1"
+    else:
+        name, old, new = r"u_config.g_revision\[0\].u_tie.g_low.u_cell", "TIELOx1", "TIEHIx1"
+    match = re.search(rf"^\s*- {re.escape(name)} {old}_ASAP7_75t_L ", text, re.M)
     if match is None:
-        raise ValueError("no low tie of revision bit 0")
-    return text[:match.start()] + match.group(0).replace("TIELOx1", "TIEHIx1") + text[match.end():]
+        raise ValueError(f"no {old} {name}")
+    return text[:match.start()] + match.group(0).replace(old, new) + text[match.end():]
+
+
+def move_pin(text, pin, net):
+    # one pin leaves its net in the NETS section and joins another
+    start = text.find("\nNETS")
+    at = text.find(pin, start)
+    match = re.search(rf"^(\s*- {re.escape(net)} )", text[start:], re.M)
+    if at < 0 or match is None:
+        raise ValueError(f"no{pin} or no net {net}")
+    text = text[:at] + text[at + len(pin):]
+    match = re.search(rf"^(\s*- {re.escape(net)} )", text[start:], re.M)
+    return text[:start + match.end()] + pin.strip() + " " + text[start + match.end():]
+
+
+def misrouted(text):
+    # the status select of the stepping's multiplexer taken from the error decode
+    return move_pin(text, " ( spare_2_0_mux_0 A1 )", "_040281_")
+
+
+def kept(text):
+    # revision bit 0's loads back on the base's low tie
+    text = move_pin(text, " ( _105221_ A3 )", "_022064_")
+    return move_pin(text, " ( _105221_ A2 )", "_022064_")
+
+
+def untied(text):
+    # an unused spare of the stepping's cluster taken onto a net of the design
+    return move_pin(text, " ( spare_2_0_nand2_1 A )", "_040281_")
 
 
 def unclocked(text):
@@ -80,12 +113,16 @@ FAULTS = [("moved", moved, "places"), ("loaded", loaded, "connections"), ("count
           ("unreached", unreached, "reach")]
 
 
+STEPPING_FAULTS = [("misrouted", misrouted, "used"), ("kept", kept, "revision"), ("untied", untied, "connections")]
+
+
 def main():
     def_path, out_dir, check = sys.argv[1], sys.argv[2], sys.argv[3:]
     os.makedirs(out_dir, exist_ok=True)
     text = open(def_path).read()
+    faults = FAULTS + (STEPPING_FAULTS if STEPPING_NET in text else [])
     failures = 0
-    for name, fault, check_name in FAULTS:
+    for name, fault, check_name in faults:
         try:
             changed = fault(text)
         except ValueError as error:
@@ -106,7 +143,7 @@ def main():
         else:
             print(f"FAIL spare_check_bad {name}: exit {run.returncode}, no FAIL {check_name}\n{run.stdout}{run.stderr}")
             failures += 1
-    print(f"{len(FAULTS) - failures} passed, {failures} failed")
+    print(f"{len(faults) - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
 

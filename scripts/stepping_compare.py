@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """A metal-only stepping's DEF against its base: the same cells in the same places, fill included, the same
-supply wiring, and no more than the given signal nets routed again."""
+supply wiring, clock nets, and no more than the given signal nets routed again, all of them from the
+edit list's nets where a list is given."""
 import re
 import sys
 
@@ -33,12 +34,27 @@ def main():
     else:
         print(f"PASS supply: {len(base[1])} special nets unchanged")
     changed = sorted(name for name in set(base[2]) | set(stepping[2]) if base[2].get(name) != stepping[2].get(name))
+    clocks = [name for name in changed if "+ USE CLOCK" in (base[2].get(name) or "") + (stepping[2].get(name) or "")]
+    if clocks:
+        print(f"FAIL clock: {len(clocks)} clock nets differ: {', '.join(clocks[:8])}")
+        failed += 1
+    else:
+        print(f"PASS clock: {sum('+ USE CLOCK' in item for item in base[2].values())} clock nets unchanged")
+    if len(sys.argv) > 4:
+        listed = set(open(sys.argv[4]).read().split())
+        outside = [name for name in changed if name not in listed]
+        if outside:
+            print(f"FAIL listed: {len(outside)} nets routed again outside the edit list's {len(listed)}: {', '.join(outside[:8])}")
+            failed += 1
+        else:
+            print(f"PASS listed: every net routed again is one of the edit list's {len(listed)}")
     if len(changed) > limit:
         print(f"FAIL nets: {len(changed)} nets routed again, limit {limit}: {', '.join(changed[:8])}")
         failed += 1
     else:
         print(f"PASS nets: {len(changed)} nets routed again ({', '.join(changed)}), limit {limit}")
-    print(f"{3 - failed} passed, {failed} failed")
+    checks = 5 if len(sys.argv) > 4 else 4
+    print(f"{checks - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 
