@@ -417,3 +417,91 @@ clean checkout) and R37 (the release bars).
      - The plan states that the stepping's script clears dont-touch on what
        it rewires and sets it again.
      - The first metal stepping (not yet made).
+
+Review of the first metal-only stepping
+=======================================
+
+The plan of release 1.4 (specification, section The first metal-only
+stepping) was read by a reader who had not written it, against the
+interface specification, the RTL change, the edit list and the stepping's
+first layout in a working checkout, whose timing reports it read and whose
+RTL it simulated around a core reset. M1 to M6 are its cases, beside the
+cases it worked without a fault (below the table). The runs named are R40
+(the stepping's layout and sign-off, working checkout) and R41 (``make
+signoff`` from a clean checkout).
+
+.. list-table:: First metal-only stepping
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Core reset and an error transfer: rst_n low for 8 clk cycles, the
+       bridge starts a read of 0x01C during it, the core decodes it after
+       the reset and sets ERROR, and the next STATUS read returns 2. The
+       specification said the reset clears ERROR whichever comes first and
+       that the first read after a reset returns it clear.
+     - medium
+     - The specification was wrong, not the logic: the core answers that
+       transfer with an error. The section Error flag and the table of
+       requests that meet now say that such a transfer sets ERROR, and the
+       plan's reset case says the same. No metal change.
+     - Interface specification; the reset run of the bench reads STATUS 0
+       after every reset with only good transfers across it.
+   * - M2
+     - Clock wiring: the router may move a clock net's wires on M2 to M7,
+       and the comparison only counted changed nets, so a clock leaf moved
+       by 36 nm passed with 23 of 26.
+     - medium
+     - The comparison fails on any changed clock net and on any net outside
+       the dry run's list, and ``make meco-compare`` runs it and sees it
+       refuse the placed DEF.
+     - ``make meco-compare`` in R40 and R41: 1,678 clock nets unchanged, 22
+       nets routed again, all from the list.
+   * - M3
+     - Scan links: the link into the spare's SI had the least hold slack at
+       FF, 14.5 ps, and the plan named only the link out of QN (16.3 ps),
+       on the reasoning that the gated counters clock later.
+     - low
+     - The plan names both links; their arrivals at FF lie within a few
+       picoseconds of the spare flop's. The layout step reports both. A
+       spare buffer of the cluster stays free for either.
+     - ``meco_link_in`` and ``meco_link_out`` reports, and hold in shift
+       at FF in the sign-off of R40 and R41.
+   * - M4
+     - Estimates: the spare flop's clock to QN was given as 50 ps with 4
+       loads (Liberty gives 78 ps with 3, routed 85.5 ps), the tapped nets
+       as 8 um away (9.8 to 16.0 um), and the cost of the extra load on
+       ``~decode`` (23 ps on the counters' clock-gate enables) was missing.
+     - low
+     - Figures corrected in the plan; every path keeps far more slack.
+     - Run record of R40 (routed delays against the plan).
+   * - M5
+     - Dont-touch: the layout step marked every touched cell and net
+       dont-touch, among them the reset root, a scan_en leaf and the spare
+       flop, which the base leaves free.
+     - low
+     - Each touched cell and net gets its base state back, and only new
+       nets that a tie drives are held.
+     - ``flow/meco.tcl`` in R41.
+   * - M6
+     - The goal's comment in ``signoff/tsu_1ghz_meco.toml`` split the 22
+       nets wrongly (6 spare tie nets where there are 4, the scan link and
+       the scan_en leaf left out).
+     - low
+     - Comment corrected; the total of 22 and the goal of 26 stand.
+     - Dry run of the edit list.
+
+Cases worked without a fault: the flag cleared at the third clk edge of a
+minimum-length reset (RTL simulation); the gates' functions and polarities
+against the RTL, with the flop's QN; the routed read path (163.6 ps at SS
+against 206.0 ps before, 42.4 ps for the AO22x1 against 46 ps planned) and
+the flag's path (503.2 ps); the gates' delays against the estimates; the
+reach of each used spare (within 16 um); the chain lengths (802 and 803) and
+the chain's inversion; the counts of pins and nets against the base; the
+rows for a clear and for an APB reset. The reader did not run sign-off, the
+netlist simulations, the equivalence runs or the power check.

@@ -1692,3 +1692,202 @@ netlist, the scoreboard loop at SS at 1,000 ps and the M7 bands of the LEF):
 * the floorplan and scan check counts the spare flops apart, only those
   named by the spare step with D, SI and SE on a spare tie; any other flop
   off the chains still fails it.
+
+The first metal-only stepping
+=============================
+
+Release 1.4 is the 1 GHz grade's first stepping on release 1.3's routed
+database. It adds STATUS.ERROR (interface specification, section Error flag)
+and moves the revision to 0x03. Every cell of the base keeps its master and
+place, fill included, and the stepping changes only the signal wiring of V1
+to M7, so it needs new masks for those layers alone. The sources are release
+1.3's with ``eco/meco.patch``, and the model, bench and four-state check
+follow with patches of their own. ``make meco-synth`` synthesizes the
+patched copy with release 1.0's script and the grade's thresholds, and that
+netlist is the reference of the stepping's equivalence check.
+
+Logic of the change
+-------------------
+
+The flag is one register, ``error_q``, written as a synchronous reset by the
+core's synchronized reset ``rst``, a set by an error that the core decodes
+(``state_q`` at S_DECODE and ``error``) and a clear by CONTROL.CLEAR. A set
+and a clear never meet, since the clear is a good write to CONTROL. Its
+next state is therefore
+
+    error_d = ~rst & ((decode & error) | (error_q & ~(rst | clear)))
+
+which synthesis of the patched copy builds from the base's own decodes. A
+read of STATUS takes the flag into bit 1 of the response register, which
+the core loads at S_DECODE with 0 for a write or an error. Bit 1 of that
+register therefore gains the term ``is_status & ~(write | error) &
+error_q``.
+
+The existing nets that the change reads were found by simulating the base's
+routed netlist from register states of the configuration unit, biased to
+the addresses near CONTROL, and comparing each net with the RTL's decodes.
+
+.. list-table:: Existing nets that the stepping reads
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Net
+     - Function
+     - Place
+   * - ``_031832_``
+     - ``~decode`` (state_q is not S_DECODE)
+     - an inverter beside the response register's clock gate
+   * - ``_032715_``
+     - ``rst``, the core's synchronized reset
+     - the reset synchronizer's merge cell, root of the reset tree
+   * - ``_040281_``
+     - ``error``, the response register's error input
+     - D of ``u_config.xfer_error``
+   * - ``_048330_``
+     - ``rst | clear``
+     - root of the counters' clear tree
+   * - ``_040283_``
+     - ``write | error``
+     - the gate that zeroes the read data
+   * - ``_046400_``
+     - ``is_status``
+     - the read multiplexer's STATUS select
+   * - ``_057696_``
+     - bit 1 of the read data before the stepping
+     - D of ``u_config.xfer_rdata[1]``
+
+Mapping onto the spares
+-----------------------
+
+Every cell comes from cluster 2_0, the cluster nearest the configuration
+unit's response registers (11 to 12 um from them), and the spare flop takes
+the register's place. SDFHx1 has QN only, so the flag's gates read ``~error_q``.
+
+.. list-table:: Spares of the stepping, with the planned wires and delays at SS
+   :header-rows: 1
+   :widths: 20 34 14 32
+
+   * - Spare
+     - Function
+     - Wire out
+     - Estimate at SS
+   * - ``spare_2_0_nor2_0`` NOR2x1
+     - ``decode & ~rst`` from ``~decode`` and ``rst``
+     - 0.8 um
+     - 30 ps, plus 5 ps on the reset root's 10 um
+   * - ``spare_2_0_nand2_0`` NAND2x1
+     - ``~(decode & ~rst & error)``
+     - 1.2 um
+     - 30 ps, plus 5 ps on ``error``'s 11 um
+   * - ``spare_2_0_oai21_0`` OAI21x1
+     - ``error_d = ~((rst | clear | ~error_q) & ~set)``
+     - 1.7 um
+     - 30 ps, plus 5 ps on the clear root's 12 um
+   * - ``spare_2_0_flop_0`` SDFHx1
+     - ``error_q``, clocked by clk as a tree sink since the base
+     - 9.2 um
+     - clock to QN about 80 ps with its 3 loads
+   * - ``spare_2_0_nor2_1`` NOR2x1
+     - ``~(write | error) & error_q``
+     - 1.9 um
+     - 30 ps, plus 7 ps on ``write | error``'s 16 um
+   * - ``spare_2_0_mux_0`` AO22x1
+     - ``read data 1 | (is_status & ~(write | error) & error_q)``
+     - 13.5 um
+     - 40 ps, plus 6 ps on the old read data's 13 um
+   * - ``spare_2_0_tiehi_0`` TIEHIx1
+     - ties the multiplexer's B2 high
+     - 4.0 um
+     -
+   * - ``spare_revision_0_hi`` TIEHIx1
+     - revision bit 0, beside its old tie, as rehearsed in run R39
+     - 0.6 um
+     -
+
+Every spare lies within 16 um of the cells it connects, well inside the
+plan's reach of 25 um, so the fix cost stays under the plan's full-reach
+figures (45 ps through a buffer, 60 to 70 ps through an x1 gate). The
+read-data path gains the AO22x1 and its wire, about 46 ps, where the base's
+path from the address register into ``xfer_rdata[1]`` had 206 ps of slack at
+SS. The flag's own path adds three gates behind the error decode, about
+100 ps, on a path with far more than 400 ps. The NOR2x1 adds 3 fF to the
+inverter that drives ``~decode``, which also feeds the counters' clock-gate
+enables, and costs those paths about 25 ps of their more than 200 ps. These
+figures are estimates, and the run record gives the routed delays.
+
+Reset and scan
+--------------
+
+The spare flop has no reset input, so ``rst`` clears the flag through D.
+Counted from the first clk edge that samples rst_n low, ``rst`` is high from
+the third edge until the second edge after rst_n has risen (interface
+specification, section Resets). A reset of the minimum length, 8 clk
+cycles, therefore holds ``rst`` high at six or more edges, and the first of
+them sets ``error_d`` to 0 and clears the flag. The flag is then 0 at least
+five edges before the reset ends, and the first STATUS read after it
+returns 0, unless a transfer of an error kind that overlapped the reset
+reaches the core after it (interface specification, section Error flag).
+An APB reset reaches neither ``rst`` nor the flag.
+
+Full scan stays. The flop joins chain 2 between
+``u_config.g_counter[0].count_q[6]`` and ``count_q[28]``, the link of an
+802-flop chain nearest the cluster: SI takes the net from ``count_q[6]``,
+SE the scan_en leaf of ``count_q[28]``, and QN drives ``count_q[28]``'s SI.
+The clk chains then hold 802 and 803 flops, within one of each other, and
+the chain gains one inversion, which the scan shift simulation follows from
+the chain list. Both counters are clocked behind their clock gate and the
+spare flop by a free leaf of the same tree, and their arrivals at FF lie
+within a few picoseconds of the spare flop's, earlier or later, so both
+links (``count_q[6]`` into the spare's SI, and the spare's QN into
+``count_q[28]``) are held by clock to QN and the wire alone. Their hold at FF
+is read at sign-off and reported by the layout step. A spare BUFx2 of the
+cluster stays free to delay either link if it falls short.
+
+Routing and what stays
+----------------------
+
+The edit list (``flow/meco_edits.tcl``) names each spare pin and the net it
+joins. ``make meco-edits`` runs it dry on the base's routed netlist: the
+pins it takes must stand on spare ties, the named nets must have their
+functions, and every register input, clock-gate enable and output port of
+the edited netlist must equal the patched copy's synthesis over 4,096
+patterns. The dry run moves 28 pins and changes the pins of 22 nets: 8 new
+ones, the 4 spare tie nets of the cluster, the old revision tie's net, the
+scan link's net, the scan_en leaf and the 7 read nets above. No cell is
+added, removed, resized or moved.
+
+``flow/meco.tcl`` opens release 1.3's final database, frees the touched
+spares and nets from dont-touch, connects the pins, removes the wires of
+those 22 nets and routes them again with incremental global routing and the
+detailed router, then gives every touched cell and net its dont-touch state
+of the base back (new nets that a tie drives are held, as the base holds its
+tie nets). The chain list gains
+the flop before the link's second flop. Every other net keeps its wiring,
+and ``scripts/stepping_compare.py`` fails the stepping where a cell, a
+supply shape, a clock net or any net outside the dry run's list differs from
+the base.
+
+Sign-off runs at the grade's limits, with a [frozen] table against release
+1.3's final DEF: ports, pins, pin order, outline, placement, base layers and
+the clock tree kept, and the wires of V0, M1, V7, M8, V8 and M9 unchanged.
+Its goals come from the dry run: no cell added, removed, resized or moved,
+and at most 26 nets routed again, the 22 of the list and 4 for neighbouring
+wires that the router may move.
+
+Checks of the stepping
+----------------------
+
+Beside the grade's checks on the stepping's layout (scan shift through every
+chain at its new length, the four-state check on the netlist with ID and
+STATUS read after each reset, the scoreboard loop at SS and the M7 bands):
+
+* the dry run of the edit list, and a bad copy of the list with the STATUS
+  select swapped for ``error`` refused by it;
+* the stepping against the base (cells, fill, supply, clock nets, and only
+  the listed nets routed again), and the comparison refusing the placed DEF;
+* the spare check on the stepping: the used spares by name with their pins
+  on the nets of the edit list, every unused spare still on its ties, and
+  the reach left by kind;
+* the floorplan and scan check counting the used flop in its chain;
+* equivalence of the routed netlist with the patched copy's synthesis, and
+  of that netlist with the sources of release 1.1 and both patches.
