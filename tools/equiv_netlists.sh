@@ -12,6 +12,20 @@ mkdir -p "$out/in"
 python3 "$root/tools/drop_scan_outputs.py" "$golden" "$out/in/golden.v"
 python3 "$root/tools/drop_scan_outputs.py" "$candidate" "$out/in/candidate.v"
 
+# a spare flop that a metal stepping put in a register's place takes that register's name, so the
+# registers pair by name (EQUIV_RENAME="SPARE=REGISTER ...", the register as the synthesis names it)
+for pair in ${EQUIV_RENAME:-}; do
+  spare=${pair%%=*}
+  register=${pair#*=}
+  grep -q " $spare (" "$out/in/candidate.v" || { echo "FAIL no cell $spare in $candidate"; exit 1; }
+  python3 - "$out/in/candidate.v" "$spare" "$register" <<'RENAME'
+import sys
+path, spare, register = sys.argv[1:]
+text = open(path).read()
+open(path, "w").write(text.replace(f" {spare} (", f" \\{register} (", 1))
+RENAME
+done
+
 libs=()
 for vt in LVT RVT SLVT; do
   for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz; do
