@@ -123,12 +123,12 @@ meco-compare: $(MECO_FLOW)/final.odb
 
 # the project's own checks on the stepping: the grade's, then the edit list's, the spares' and the base's
 meco-scripts: $(MECO_VIEWS)/tsu.gds
-	$(MECO_MAKE) -o $(BUILD)/meco/views/tsu.gds EQUIV_SCRIPT=$(MECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(MECO_SRC)/scripts/four_state/four_state_tb.sv \
+	EQUIV_RENAME='spare_2_0_flop_0=u_config.error_q$$_SDFFE_PP0P_' $(MECO_MAKE) -o $(BUILD)/meco/views/tsu.gds EQUIV_SCRIPT=$(MECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(MECO_SRC)/scripts/four_state/four_state_tb.sv \
 	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(MECO_FLOW)/final.def --floorplan $(MECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(MECO_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(MECO_VIEWS)/tsu.lef flow/config.tcl
-	$(MAKE) meco-edits-bad meco-compare meco-check meco-check-bad
+	$(MAKE) meco-edits-bad meco-compare meco-check meco-check-bad meco-layers
 
 # the sign-off of the stepping; MECO_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 MECO_SIGNOFF_FLAGS ?=
@@ -140,3 +140,32 @@ meco-signoff: $(MECO_VIEWS)/tsu.gds
 # the stepping's lock, design and bench checks on the patched copy, for continuous integration
 meco-function: meco-source
 	signoff run signoff/tsu_1ghz_meco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/meco_function
+
+# the layers that the plan keeps, compared as merged shapes of the GDS; it stands in for sign-off's [frozen]
+# layer check, which counts every new V1 via as a change of M1 even where its landing lies inside a pin
+MECO_DEVICE_LAYERS := nwell=1/0,fin=2/0,gate=7/0,gcut=10/0,active=11/0,nselect=12/0,pselect=13/0,sdt=88/0,slvt=97/0,lvt=98/0
+MECO_KEPT_LAYERS := $(MECO_DEVICE_LAYERS),lig=16/0,lisd=17/0,V0=18/0,M1=19/0,V7=75/0,M8=80/0,V8=85/0,M9=90/0,boundary=100/0
+.PHONY: meco-layers
+meco-layers: $(MECO_FLOW)/final.gds
+	$(PYTHON_EXE) scripts/gds_layers_compare.py $(SPARE_FLOW)/final.gds $(MECO_FLOW)/final.gds --layers $(MECO_KEPT_LAYERS)
+	@if $(PYTHON_EXE) scripts/gds_layers_compare.py $(SPARE_FLOW)/final.gds $(MECO_FLOW)/final.gds --layers M2=20/0 > $(MECO_BUILD)/layers_bad.log; then \
+	  echo "FAIL the comparison passed M2, which the stepping changes"; exit 1; \
+	else echo "PASS the comparison sees M2 change: $$(grep -m1 '^FAIL' $(MECO_BUILD)/layers_bad.log)"; fi
+
+# the stepping's picture: the spares in use and the wires of the nets routed again, over the cells around them
+comma := ,
+MECO_USED := spare_2_0_flop_0,spare_2_0_mux_0,spare_2_0_nand2_0,spare_2_0_nor2_0,spare_2_0_nor2_1,spare_2_0_oai21_0,spare_2_0_tiehi_0,spare_revision_0_hi
+.PHONY: meco-picture
+meco-picture: $(MECO_FLOW)/meco.png
+$(MECO_FLOW)/meco.png: $(MECO_FLOW)/final.odb scripts/meco_picture.py scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/meco_picture.py --def $(MECO_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --nets $(MECO_FLOW)/changed_nets.txt \
+	  --spares $(MECO_USED) --out $@
+
+# the worst setup and hold path through each used spare at SS, with the routed parasitics, for the record
+.PHONY: meco-delays
+meco-delays: $(MECO_VIEWS)/tsu.gds
+	@mkdir -p $(MECO_BUILD)/delays
+	FLOW_BUILD=$(MECO_BUILD)/delays FLOW_CORNERS=slow FLOW_SETTINGS=$(SPARE_SETTINGS) SDC_FUNC=$(GRADE_SDC) DELAYS_DB=$(MECO_FLOW)/final.odb \
+	  DELAYS_SPEF=$(MECO_VIEWS)/tsu.spef DELAYS_REPORT=$(MECO_BUILD)/delays/ss.rpt DELAYS_SPARES="$(subst $(comma), ,$(MECO_USED))" \
+	  $(PNR_CMD) scripts/meco_delays.tcl > $(MECO_BUILD)/delays/ss.log 2>&1 || (tail -20 $(MECO_BUILD)/delays/ss.log; exit 1)
+	@grep -E "slack|spare_.*/(Y|QN)" $(MECO_BUILD)/delays/ss.rpt
