@@ -936,3 +936,55 @@ comments of their timing models read alike. The libraries and the cell keep
 the names ``tsu_func_ss``, ``tsu_func_ff`` and ``tsu``, so a top run reads
 one release's views, never two. The figures in this section are those of
 run R35.
+
+Release 1.4, the first metal-only stepping
+==========================================
+
+Release 1.4 is release 1.3 with STATUS.ERROR and ID 0x54535503 (TSU
+interface specification, section Error flag), made by connecting spare
+cells of release 1.3's layout. No cell was added, removed, resized or
+moved, and only 22 signal nets were routed again, on V1 to M7. Its views
+are in ``views/1.4/`` and in ``build/meco/views/`` after ``make
+meco-views``. The top takes it in place of release 1.3 as follows.
+
+.. list-table:: What the top redoes for release 1.4
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or step
+     - For release 1.4
+   * - Abstract (LEF)
+     - unchanged: ``views/1.4/tsu.lef`` equals ``views/1.3/tsu.lef``, so
+       the top keeps its placement, pins, blockages and routing
+   * - GDS
+     - replaced; it differs from release 1.3's on V1 to M7 alone, and the
+       device, M1, M8, M9 and boundary layers are the same shapes, so the
+       top's boundary DRC and supply connections stand
+   * - Netlist
+     - replaced; the same cells, with 28 pins on other nets, so the top's
+       LVS and any flat netlist take the new file
+   * - Timing models and SPEF
+     - replaced and read again at SS and FF; the arcs of vtx_ready and
+       tri_ready move by up to 6.4 ps at SS (3.5 ps at FF), because the
+       core reset's root net that gates them was routed again, and no
+       other arc by more than 4.6 ps
+   * - Flat timing and hold at the top
+     - run again with the new models or netlist; the block's own port
+       budgets are met at sign-off
+   * - Scan
+     - chain 2 holds 803 flops in place of 802, with the flag's flop
+       between ``u_config.g_counter[0].count_q[6]`` and ``count_q[28]``;
+       the tester's chain lengths and patterns change for that chain only
+   * - Power grid and IR drop
+     - unchanged supply wiring; the block's own drop is read again at
+       sign-off
+   * - Software
+     - tells release 1.4 by ID[7:0] = 0x03 and can read STATUS.ERROR; no
+       other register changes
+
+A later stepping works the same way: the edit list names the spares and
+nets (``flow/meco_edits.tcl``), its dry run holds the edited netlist to the
+patched synthesis, and the layout step routes only the nets whose pins
+change. The spares that release 1.4 used are no longer free, so the reach
+of NOR2x1, OAI21x1, AO22x1 and TIEHIx1 near the configuration unit grows to
+at most 28.7 um (run R40).

@@ -2,6 +2,74 @@
 TSU releases
 ============
 
+Release 1.4, the first metal-only stepping
+==========================================
+
+Release 1.4 is the first stepping of the 1 GHz grade made in metal alone on
+release 1.3's routed database. It adds STATUS.ERROR, set when the core
+answers a transfer with an error and cleared by CONTROL.CLEAR or a core
+reset, and ID reads 0x54535503 (TSU interface specification, section Error
+flag). No cell was added, removed, resized or moved, and 22 signal nets
+were routed again on V1 to M7, so the stepping needs new masks for those
+layers alone (TSU integration notes, section Release 1.4, the first
+metal-only stepping). Releases 1.0 to 1.3 stay as they were. Release 1.4
+is commit XXXXXXX. Its figures are those that run R40 recorded, on the same
+layout as run R41.
+
+Changed against release 1.3
+---------------------------
+
+* ``eco/meco.patch`` adds the flag to a copy of release 1.3's sources and
+  sets the revision to 0x03, and patches of the model, the bench and the
+  four-state check follow it. The bench's registers, reset and APB reset
+  runs check the flag; three planted faults (the flag not cleared, set by a
+  good transfer, the revision left at 0x02) fail the registers run.
+* ``flow/meco_edits.tcl`` connects seven spares of cluster 2_0 (two NOR2x1,
+  a NAND2x1, the OAI21x1, the AO22x1, a SDFHx1 and the TIEHIx1) and revision
+  bit 0's spare high tie. ``make meco-edits`` holds the edited netlist to the
+  patched synthesis before ``flow/meco.tcl`` routes the changed nets.
+* The flag's flop joins scan chain 2, which holds 803 flops.
+* Setup at SS +29.8 ps at 1,000 ps, hold at FF +1.4 ps and at SS +10.1 ps,
+  port skew 11.4 ps, power 49.95 mW, IR drop 2.57%, scoreboard loop
+  +193.1 ps, 19.81% SLVT, all as in release 1.3. The read path into
+  ``xfer_rdata[1]`` lost 42.4 ps and keeps 163.6 ps.
+* The views are built by ``make meco-views``; the abstract is release
+  1.3's, and the timing models are committed in ``views/1.4/``.
+
+Changed for every release
+-------------------------
+
+* VIEWS_NOTE
+* The spare check reads a stepping against its edit list, and the stepping
+  comparison fails on a changed clock net or a net outside the list. The
+  equivalence job of routed netlists can give a spare flop the name of the
+  register it stands for. The layouts of releases 1.0 to 1.3 build byte for
+  byte as before (run R41).
+
+Known limitations
+-----------------
+
+* Sign-off reads ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, for release 1.4:
+  its [frozen] check counts the new V1 vias as changes of M1 and the two
+  connected spare ties as added cells. Both are listed in
+  ``signoff/pending`` as faults of the command, and the comparison of the
+  kept GDS layers and of the DEF against the base stand in (run R40).
+* The spares of cluster 2_0 that the stepping used leave a reach of up to
+  28.7 um for NOR2x1, OAI21x1, AO22x1 and TIEHIx1 near the configuration
+  unit.
+* A transfer of an error kind that overlaps a core reset and reaches the
+  core after it sets the flag (interface specification, section Error
+  flag).
+* The limitations of release 1.3 hold.
+
+Not run
+-------
+
+* The bench sends no error transfer across a core or APB reset.
+* No fix at the plan's full reach of 25 um has been routed.
+* As release 1.3: no top placed or routed against the abstract, no capture
+  mode, no ATPG.
+
 Release 1.3, the spare-cell base
 ================================
 
