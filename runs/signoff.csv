@@ -39,6 +39,26 @@ tsu_1ghz,strip_rate_share,0.9792
 tsu_1ghz,synth_cells,59678
 tsu_1ghz,timed_endpoints,51292
 tsu_1ghz,wire_length_um,409740
+tsu_1ghz_meco,bench_credit_latency_max,163
+tsu_1ghz_meco,bench_credit_latency_mean,145
+tsu_1ghz_meco,bench_inflight_max,25
+tsu_1ghz_meco,bench_setup_cycles,6
+tsu_1ghz_meco,bench_strip_cycles,2463
+tsu_1ghz_meco,bench_strip_rate,0.1632
+tsu_1ghz_meco,cell_area_um2,10236
+tsu_1ghz_meco,core_area_um2,25719.5
+tsu_1ghz_meco,die_area_um2,26426.8
+tsu_1ghz_meco,excepted_endpoints,340
+tsu_1ghz_meco,exceptions,16
+tsu_1ghz_meco,hold_slack_ns,0.001362
+tsu_1ghz_meco,max_delays_ns,2.111
+tsu_1ghz_meco,period_ns,1
+tsu_1ghz_meco,power_mw,49.9459
+tsu_1ghz_meco,setup_slack_ns,0.029817
+tsu_1ghz_meco,strip_rate_share,0.9792
+tsu_1ghz_meco,synth_cells,59557
+tsu_1ghz_meco,timed_endpoints,51296
+tsu_1ghz_meco,wire_length_um,414330
 tsu_1ghz_spare,bench_credit_latency_max,163
 tsu_1ghz_spare,bench_credit_latency_mean,145
 tsu_1ghz_spare,bench_inflight_max,25
