@@ -11,3 +11,5 @@ COUNT_CMD = gatesyn tools/count_units.tcl
 GDS_CMD = laypnr -exit tools/gds.tcl
 EQUIV_NETLISTS = tools/equiv_netlists.sh
 READBACK_CMD = openroad -exit -no_init
+# sign-off's timer, in which the views measure the mean clock arrivals that their constraint files state
+VIEWS_TIMER_CMD = openroad -exit -no_init
