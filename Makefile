@@ -99,9 +99,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb tools/gds.tcl
 	GDS_DB=$(FLOW_BUILD)/final.odb GDS_OUT=$(FLOW_BUILD)/final.gds $(GDS_CMD) > $(FLOW_BUILD)/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
 
 # hand-off views, one corner and one mode a session so each timing model and constraint file has its own delays
-VIEWS_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) $(PNR_CMD) flow/views.tcl
+# the means that the constraint files state are measured in a session of sign-off's timer (flow/views_means.tcl)
+VIEWS_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_TIMER_CMD="$(VIEWS_TIMER_CMD)" $(PNR_CMD) flow/views.tcl
 views: $(VIEWS)/tsu.gds
-$(VIEWS)/tsu.gds: $(FLOW_BUILD)/final.gds flow/views.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(VIEWS)/tsu.gds: $(FLOW_BUILD)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	FLOW_CORNERS=slow VIEWS_MODE=func $(VIEWS_RUN) > $(VIEWS)/func_ss.log 2>&1 || (tail -20 $(VIEWS)/func_ss.log; exit 1)
 	FLOW_CORNERS=fast VIEWS_MODE=func $(VIEWS_RUN) > $(VIEWS)/func_ff.log 2>&1 || (tail -20 $(VIEWS)/func_ff.log; exit 1)

@@ -67,7 +67,6 @@ set ::clock_tree_built 1
 
 # timing model of the functional mode, from the constraints without the port drivers, which would count into every arc
 if {$mode eq "func"} {
-  set drivers [regexp -all -inline -line {^set_driving_cell .*$} $sdc_text]
   regsub -all -line {^set_driving_cell .*$} $sdc_text "" model_text
   set fh [open $build/views_model_$tag.sdc w]
   puts $fh $model_text
@@ -89,16 +88,34 @@ if {$mode eq "func"} {
   set fh [open $views/$library.lib w]
   puts -nonewline $fh $text
   close $fh
+}
 
-  # the mean arrivals below are taken with the drivers in place, as the constraints set them
-  foreach line $drivers {
-    eval $line
+# the means are measured as the reader of the views and sign-off measure them, by the sign-off command's
+# mean_clock_arrival in sign-off's timer, on the hand-off netlist and parasitics with the mode's constraints, drivers
+# and all (views_means.tcl); this tool's timer and its stand-in for the command, which also counts the sram clock
+# pins, put the clk mean of release 1.3 at SS at 264.42 ps against the reader's 264.50 ps
+set mean_clocks [lsort -unique [lmap {line variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $sdc_text] { set clock }]]
+set measured {}
+if {[llength $mean_clocks]} {
+  set ::env(VIEWS_CORNER) $tag
+  set ::env(VIEWS_SDC) $sdc_file
+  set ::env(VIEWS_MEAN_CLOCKS) $mean_clocks
+  set ::env(VIEWS_MEANS) $build/views_means_${mode}_$tag.txt
+  set ::env(VIEWS_MEAN_LIBS) $build/views_libs_$tag
+  file delete $::env(VIEWS_MEANS)
+  set log $build/views_means_${mode}_$tag.log
+  if {[catch {exec {*}$::env(VIEWS_TIMER_CMD) $::env(FLOW_DIR)/views_means.tcl > $log 2>@1} message]} {
+    error "views: the means' session failed ($message), see $log"
   }
-  read_spef $views/tsu.spef
-} else {
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
-  read_spef $views/tsu.spef
+  if {![file exists $::env(VIEWS_MEANS)]} {
+    error "views: the means' session wrote no $::env(VIEWS_MEANS), see $log"
+  }
+  set fh [open $::env(VIEWS_MEANS)]
+  foreach line [split [string trim [read $fh]] "\n"] {
+    lassign $line clock mean
+    dict set measured $clock $mean
+  }
+  close $fh
 }
 
 # stand-alone constraints: the mean clock arrival of this corner as a number in place of the reference register
@@ -116,7 +133,10 @@ foreach line [split [string trimright $sdc_text] "\n"] {
     continue
   }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
-    set mean [mean_clock_arrival $clock]
+    if {![dict exists $measured $clock] || ![string is double -strict [dict get $measured $clock]]} {
+      error "views: the means' session measured no mean for $clock"
+    }
+    set mean [dict get $measured $clock]
     if {$mean <= 0} {
       error "views: no clock arrival for $clock"
     }

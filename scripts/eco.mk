@@ -80,7 +80,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 .PHONY: eco-views eco-release-views eco-scripts eco-signoff
 eco-views: $(ECO_VIEWS)/tsu.gds
 # the sub-make holds the layout as old, so its views must be taken away to be written anew
-$(ECO_VIEWS)/tsu.gds: $(ECO_FLOW)/final.gds flow/views.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(ECO_VIEWS)/tsu.gds: $(ECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
 	rm -rf $(ECO_VIEWS)
 	$(ECO_MAKE) views
 

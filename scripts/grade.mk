@@ -91,7 +91,7 @@ GRADE_VIEWS := $(GRADE_BUILD)/views
 # hand-off views of the grade, by release 1.0's views script; the sub-make holds the layout as old, so its
 # old views are taken away first
 grade-views: $(GRADE_VIEWS)/tsu.gds
-$(GRADE_VIEWS)/tsu.gds: $(GRADE_FLOW)/final.gds flow/views.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(GRADE_VIEWS)/tsu.gds: $(GRADE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
 	rm -rf $(GRADE_VIEWS)
 	$(GRADE_MAKE) views
 

@@ -87,7 +87,7 @@ SPARE_VIEWS := $(SPARE_BUILD)/views
 
 .PHONY: spare-views spare-release-views spare-scripts spare-signoff spare-check spare-check-bad spare-function spare-early
 spare-views: $(SPARE_VIEWS)/tsu.gds
-$(SPARE_VIEWS)/tsu.gds: $(SPARE_FLOW)/final.gds flow/views.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(SPARE_VIEWS)/tsu.gds: $(SPARE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
 	rm -rf $(SPARE_VIEWS)
 	$(SPARE_MAKE) views
 
