@@ -84,7 +84,7 @@ MECO_VIEWS := $(MECO_BUILD)/views
 
 .PHONY: meco-views meco-release-views
 meco-views: $(MECO_VIEWS)/tsu.gds
-$(MECO_VIEWS)/tsu.gds: $(MECO_FLOW)/final.gds flow/views.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(MECO_VIEWS)/tsu.gds: $(MECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
 	rm -rf $(MECO_VIEWS)
 	$(MECO_MAKE) views
 
@@ -169,3 +169,9 @@ meco-delays: $(MECO_VIEWS)/tsu.gds
 	  DELAYS_SPEF=$(MECO_VIEWS)/tsu.spef DELAYS_REPORT=$(MECO_BUILD)/delays/ss.rpt DELAYS_SPARES="$(subst $(comma), ,$(MECO_USED))" \
 	  $(PNR_CMD) scripts/meco_delays.tcl > $(MECO_BUILD)/delays/ss.log 2>&1 || (tail -20 $(MECO_BUILD)/delays/ss.log; exit 1)
 	@grep -E "slack|spare_.*/(Y|QN)" $(MECO_BUILD)/delays/ss.rpt
+
+# the views of the stepping read back as the top reads them, against the stepping's sign-off
+.PHONY: meco-views-readback
+MECO_READBACK_SIGNOFF ?= $(BUILD)/signoff/tsu_1ghz_meco/report.json
+meco-views-readback: $(MECO_VIEWS)/tsu.gds
+	$(MECO_MAKE) -o $(BUILD)/meco/views/tsu.gds READBACK_SIGNOFF=$(abspath $(MECO_READBACK_SIGNOFF)) views-readback
