@@ -13,8 +13,12 @@ flag). No cell was added, removed, resized or moved, and 22 signal nets
 were routed again on V1 to M7, so the stepping needs new masks for those
 layers alone (TSU integration notes, section Release 1.4, the first
 metal-only stepping). Releases 1.0 to 1.3 stay as they were. Release 1.4
-is commit XXXXXXX. Its figures are those that run R40 recorded, on the same
-layout as run R41.
+is commit 3a591e4. A clean checkout of it rebuilt releases 1.0 to 1.3 byte
+for byte as runs R30 and R35 built them and release 1.4 as run R40 did, and
+``make signoff`` gave ``SIGNOFF PASS`` for the four earlier levels and
+``SIGNOFF OPEN`` for release 1.4, whose only open items are the two faults
+of the sign-off command below, with the project's own checks passing on
+every layout (run R41). Its figures are those that run R40 recorded.
 
 Changed against release 1.3
 ---------------------------
@@ -39,7 +43,14 @@ Changed against release 1.3
 Changed for every release
 -------------------------
 
-* VIEWS_NOTE
+* The hand-off SDC of every release states the mean clock arrivals as
+  sign-off's timer measures them, in a session of its own on the hand-off
+  netlist and SPEF, which is how a reader of the views measures them. The
+  stated values changed in release 1.0's ``tsu_func_ss.sdc`` and
+  ``tsu_shift_ss.sdc`` (``set pclk_mean 145.6`` is now ``145.5``) and in
+  release 1.3's (``set clk_mean 264.4`` is now ``264.5``); releases 1.1 and
+  1.2 state the same values as before, and no other view of releases 1.0 to
+  1.3 changed.
 * The spare check reads a stepping against its edit list, and the stepping
   comparison fails on a changed clock net or a net outside the list. The
   equivalence job of routed netlists can give a spare flop the name of the
@@ -133,7 +144,8 @@ Known limitations
   hand-off SDC states the mean clk arrival at SS as 264.4 ps, and a
   reader's session measures 264.50 ps, 0.1 ps off against a tolerance of
   0.1 ps (run R38). The timing models agree with the netlist within 0.7 ps
-  at every port.
+  at every port. Release 1.4 corrected the stated means of every release
+  at their cause (section Release 1.4).
 * The limitations of release 1.2 hold, but for the port skew.
 
 Not run

@@ -62,7 +62,7 @@ layout step now gives each touched cell and net its base dont-touch state
 back and reports both scan links, and the comparison fails on any changed
 clock net and on any net outside the dry run's list. The DEF did not change.
 
-The recorded sign-off (``--record``, commit XXXXXXX) gave ``SIGNOFF OPEN``:
+The recorded sign-off (``--record``, figures committed at 2e7f21b) gave ``SIGNOFF OPEN``:
 29 checks passed, and only the two pending items were open. The project's
 own checks ran after it. The equivalence job first ended undecided, because
 the spare flop that holds the flag has no name partner in the synthesis; its
@@ -226,10 +226,27 @@ reads the reset root that was routed again, and by less elsewhere.
 R41 to R43
 ----------
 
-R41 is ``make signoff`` from a clean checkout of the release commit, R42
-``signoff run signoff/tsu_1ghz_meco.toml --release`` on its build, and R43
-the views of releases 1.3 and 1.4 read back. Their results are in the runs
-table.
+R41 is ``make signoff`` from a clean checkout of commit 3a591e4. It took
+114.7 minutes, with R43 running beside it. Releases 1.0 to 1.3 rebuilt byte
+for byte as runs R30 and R35 had built them (netlists, final DEFs, GDS, LEF
+and Liberty, 24 of 24 files), and the stepping as R40 (6 of 6). The four
+earlier levels gave ``SIGNOFF PASS``, and the stepping:
+
+.. code-block:: text
+
+   OPEN  frozen       12 of 13 items passed, 170 s
+   OPEN  goals        9 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN tsu_1ghz_meco (not signed off): 30 passed; open: frozen, goals; not applicable: antenna, levels
+
+The project's checks then passed on the stepping as in R40, and ``make
+signoff`` ended failing on the stepping's verdict, since only a pass
+counts. R42 ran sign-off's release bars on R41's build (runs table). R43
+read the views of releases 1.3 and 1.4 back after the views script took the
+stated means from sign-off's timer: 54 of 54 checks passed for each,
+where release 1.3's views had given 52 of 54 in R38. The stated clk mean at
+SS is 264.5 ps for release 1.3 (measured 264.50 ps) and 264.5 ps for release
+1.4 (measured 264.51 ps).
 
 Not run
 -------

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26, R29, R33 to R35 and R39 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29, R33 to R35, R39 and R40 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -415,6 +415,46 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0 router
      - 66,069
      - 10,236
+   * - R40
+     - working checkout, ``make meco-final meco-signoff`` on R35's layout, ``--record`` (figures at 2e7f21b)
+     - release 1.4: 22 nets routed again, no cell changed; SIGNOFF OPEN tsu_1ghz_meco (29 passed; open the two [frozen] items that the command miscounts); the project's checks pass
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
+   * - R41
+     - 3a591e4, clean checkout, ``make signoff`` (114.7 min, with R43 beside it)
+     - release 1.0 PASS (31 checks), 1.1 PASS (32), grade PASS (32), spare-cell base PASS (32), stepping OPEN (30 passed, the two pending items open); releases 1.0 to 1.3 byte for byte as R30 and R35, the stepping as R40; the project's checks pass on every layout, and make signoff ends failing on the stepping's verdict
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
+   * - R42
+     - 3a591e4, R41's build, ``signoff run signoff/tsu_1ghz_meco.toml --release``
+     - RELEASE_RESULT
+     - +29.8
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 66,069
+     - 10,236
+   * - R43
+     - 3a591e4's scripts on the working build (R40's layouts, the base's and the stepping's views rebuilt), ``make spare-views-readback meco-views-readback``
+     - views read back: release 1.3 54 of 54, release 1.4 54 of 54
+     - not timed
+     - not timed
+     - not timed
+     - as R40
+     - as R40
+     - 66,069
+     - 10,236
 
 Records
 -------
@@ -461,3 +501,8 @@ Records
   1.2 (R35), its clean-checkout sign-off with the release bars and the
   clock readings (R36 to R38), and a revision stepping rehearsed by metal
   alone (R39).
+* ``r40_meco_stepping.rst``: release 1.4, the first metal-only stepping: the
+  edit list's dry run, the layout and its comparison with the base, the two
+  [frozen] items that the command miscounts, the routed delays through the
+  used spares against the plan, the figures against release 1.3, and the
+  clean-checkout sign-off with its release bars (R40 to R43).

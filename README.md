@@ -22,7 +22,8 @@ with the warp lane filling the north-west. The routed picture is kept in
 `runs/images/r10_final.png`. The 1 GHz grade's floorplan, the same macros and pins with the cells
 placed anew, is `runs/images/r25_grade_floorplan.png`, and the spare-cell
 base's, with its 60 spare clusters drawn in red, is
-`runs/images/r35_spare_floorplan.png`.
+`runs/images/r35_spare_floorplan.png`, and the first stepping's used spares
+and rerouted nets are in `runs/images/r40_meco_stepping.png`.
 
 ## Status
 
@@ -47,19 +48,24 @@ spare-cell base in `build/spare/` with `signoff/tsu_1ghz_spare.toml`, and
 the stepping in `build/meco/` with `signoff/tsu_1ghz_meco.toml`, running
 the project's own checks on each layout.
 
-All four releases are signed off. Release 1.3 is commit 169ee34: `make
-signoff` from a clean checkout of it (run R36) rebuilt releases 1.0, 1.1
-and 1.2 byte for byte as run R30 had built them and gave `SIGNOFF PASS` for
-all four levels, with the project's own checks passing on every layout, and
-`signoff run signoff/tsu_1ghz_spare.toml --release` passed on the same
-build (run R37). Release 1.2 was first signed off at commit 91dfc90 (runs
-R30 and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
-dbbcb4c (run R12). The spare-cell base's figures are those that run R35
-recorded (record `runs/r33_spare_base.rst`), and its plan was reviewed
-before its layout (design review, section Review of the spare-cell base).
-A revision stepping was rehearsed on its routed database by metal alone
-(run R39: the same cells, fill and supply wiring, two nets routed again, ID
-read as 0x54535503 on its netlist) but not signed off. The cell count stays open
+Releases 1.0 to 1.3 are signed off, and release 1.4 is not: its sign-off
+reads `SIGNOFF OPEN`. Release 1.4 is commit 3a591e4. `make signoff` from a
+clean checkout of it (run R41) rebuilt releases 1.0 to 1.3 byte for byte as
+runs R30 and R35 had built them and release 1.4 as run R40 had, gave
+`SIGNOFF PASS` for the four earlier levels, and ran the project's own
+checks, which passed on every layout. For release 1.4 the command's
+[frozen] check counts the stepping's new V1 vias as changes of M1 and the
+two spare ties that it connects as added cells, although the M1 shapes of
+the GDS and every cell are the base's; both items stand in
+`signoff/pending` as faults of the command, with a comparison of the kept
+GDS layers and of the DEF against the base in their place (record
+`runs/r40_meco_stepping.rst`). Everything else of its sign-off passes, and
+`make signoff` ends with a failure on that verdict. Release 1.3 was signed
+off at commit 169ee34 (runs R36 and R37), release 1.2 at 91dfc90 (runs R30
+and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
+dbbcb4c (run R12). The stepping's plan was reviewed before its recorded
+layout (design review, section Review of the first metal-only stepping).
+The cell count stays open
 as before: the placed count is above the 50,000 of the original plan,
 though within the specification's derived size.
 
@@ -94,7 +100,7 @@ limitations and what was not run.
 | Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) | 15 x 802-803 on clk, chain 2 with the flag's flop at 803, 129 on pclk; shift passes (R40) |
 | Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) | equivalent, with both patches (R40) |
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL | the same RTL |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass; the stated clk mean at SS is 0.1 ps off in both modes (R38) | VIEWS_READBACK |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) |
 | Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) |
 | Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) |
 | Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) |
