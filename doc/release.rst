@@ -18,7 +18,9 @@ for byte as runs R30 and R35 built them and release 1.4 as run R40 did, and
 ``make signoff`` gave ``SIGNOFF PASS`` for the four earlier levels and
 ``SIGNOFF OPEN`` for release 1.4, whose only open items are the two faults
 of the sign-off command below, with the project's own checks passing on
-every layout (run R41). Its figures are those that run R40 recorded.
+every layout (run R41). With the release bars, which take no pending item,
+sign-off fails on the same two items and passes every other check (run
+R42). Its figures are those that run R40 recorded.
 
 Changed against release 1.3
 ---------------------------

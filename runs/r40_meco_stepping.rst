@@ -241,7 +241,17 @@ earlier levels gave ``SIGNOFF PASS``, and the stepping:
 
 The project's checks then passed on the stepping as in R40, and ``make
 signoff`` ended failing on the stepping's verdict, since only a pass
-counts. R42 ran sign-off's release bars on R41's build (runs table). R43
+counts. R42 ran sign-off's release bars on R41's build. A release run takes
+no pending item, so it failed on the same two, with every other check
+passing:
+
+.. code-block:: text
+
+   FAIL  frozen       12 of 13 items passed, 198 s
+   FAIL  goals        9 of 10 items passed, 0 s
+   SIGNOFF FAIL tsu_1ghz_meco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, levels
+
+R43
 read the views of releases 1.3 and 1.4 back after the views script took the
 stated means from sign-off's timer: 54 of 54 checks passed for each,
 where release 1.3's views had given 52 of 54 in R38. The stated clk mean at

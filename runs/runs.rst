@@ -437,7 +437,7 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 10,236
    * - R42
      - 3a591e4, R41's build, ``signoff run signoff/tsu_1ghz_meco.toml --release``
-     - RELEASE_RESULT
+     - SIGNOFF FAIL with the release bars: 30 passed, frozen and goals failed on the two pending items, which a release run does not take
      - +29.8
      - 0
      - +1.4

@@ -60,7 +60,9 @@ the GDS and every cell are the base's; both items stand in
 `signoff/pending` as faults of the command, with a comparison of the kept
 GDS layers and of the DEF against the base in their place (record
 `runs/r40_meco_stepping.rst`). Everything else of its sign-off passes, and
-`make signoff` ends with a failure on that verdict. Release 1.3 was signed
+`make signoff` ends with a failure on that verdict. With the release bars,
+which take no pending item, its sign-off fails on the same two items (run
+R42). Release 1.3 was signed
 off at commit 169ee34 (runs R36 and R37), release 1.2 at 91dfc90 (runs R30
 and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
 dbbcb4c (run R12). The stepping's plan was reviewed before its recorded
@@ -104,7 +106,7 @@ limitations and what was not run.
 | Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) |
 | Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) |
 | Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
