@@ -1723,9 +1723,10 @@ the core loads at S_DECODE with 0 for a write or an error. Bit 1 of that
 register therefore gains the term ``is_status & ~(write | error) &
 error_q``.
 
-The existing nets that the change reads were found by simulating the base's
+The first six existing nets below were found by simulating the base's
 routed netlist from register states of the configuration unit, biased to
 the addresses near CONTROL, and comparing each net with the RTL's decodes.
+The seventh is the net on the response register's D pin.
 
 .. list-table:: Existing nets that the stepping reads
    :header-rows: 1
