@@ -31,6 +31,7 @@ include tools/spare.mk
 include scripts/spare.mk
 include tools/meco.mk
 include scripts/meco.mk
+include scripts/lp.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 
@@ -184,6 +185,7 @@ cases:
 
 # the whole sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks
 # then release 1.1: the eco on release 1.0's routed database, and its sign-off
+# then release 1.5: the threshold swap on release 1.1's routed database, its views and its sign-off
 # then release 1.2: the 1 GHz grade's layout, its views and its sign-off
 # then release 1.3: the spare-cell base's layout, its views and its sign-off
 # then release 1.4: the stepping on release 1.3's routed database, its views and its sign-off
@@ -192,6 +194,7 @@ signoff: final views
 	$(MAKE) signoff-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
 	$(MAKE) eco-signoff
+	$(MAKE) lp-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) meco-signoff
