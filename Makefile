@@ -31,6 +31,7 @@ include tools/spare.mk
 include scripts/spare.mk
 include tools/meco.mk
 include scripts/meco.mk
+include tools/lp.mk
 include scripts/lp.mk
 include eco/formal/formal.mk
 include eco/bench.mk

@@ -1,5 +1,5 @@
-# leakage recovery on release 1.1's routed database: the swap list, chosen by slack with the flow's own
-# extraction, one corner and one mode a session; nothing is written back to the database
+# leakage recovery on release 1.1's routed database: the swap list, chosen by slack with the parasitics of
+# flow/vt_extract.tcl, one corner and one mode a session; nothing is written back to the database
 #   select  slow corner, func: candidates by class, swapped in batches of falling slack
 #   hold    fast corner, func or shift: flops on paths below their hold floor go back
 #   check   slow corner, func or shift: the final list against the setup floor
@@ -16,18 +16,16 @@ set block [ord::get_db_block]
 set step $::env(VT_STEP)
 set mode $::env(VT_MODE)
 set list_file $::env(VT_LIST)
-time_extracted $build/vt_${step}_${mode}_$corners.spef
+read_spef $::env(VT_SPEF)
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 
-# setup slack that every endpoint keeps at SS, in ps of the flow's timer: release 1.1's worst endpoint reads
-# 20.6 ps here and 32.3 ps at sign-off, and no endpoint within 400 ps of slack reads more than 11.9 ps
-# lower at sign-off than here, so 20 ps here leaves at least 8 ps at sign-off
-set setup_guard 20
-# hold slack kept at FF: sign-off reads release 1.1's worst hold endpoint 1.6 ps below this timer, and an
-# endpoint below the guard at the start keeps its own slack as its floor
+# setup slack that every endpoint keeps at SS and hold slack at FF, in ps of the layout tool's timer, which
+# reads each endpoint of release 1.1 at most 2.96 ps above sign-off's with the same parasitics; an endpoint
+# below a guard at the start keeps its own slack as its floor
+set setup_guard 12
 set hold_guard 5
 # candidates are swapped in batches by the worst slack through them, in ps
-set batches {500 300 200 150 110 80 60 45 35 28 22}
+set batches {500 300 200 150 110 80 60 45 35 28 22 17 14}
 
 proc floors {delay guard} {
   set floor [dict create]
@@ -157,18 +155,37 @@ if {$step eq "select"} {
     }
   }
 
-  # both stages of every synchronizer, since a higher threshold lengthens the first stage's resolution time
+  # every synchronizer: both stages, the logic from the first stage to the second, and from a reset
+  # synchronizer's last stage to its merge cell, since a slower first stage or path shortens the time that
+  # the first stage has to resolve
+  set sync_cells {}
   foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
     if {[regexp {(^|\.)u_(core|apb)_reset\.|_sync\.(meta|q)\$} $name]} {
       keep $name synchronizer
+      lappend sync_cells $name
+    }
+  }
+  foreach name $sync_cells {
+    if {[regexp {\.meta\$} $name]} {
+      set cells [get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction==output"] -flat -only_cells -trace_arcs all]
+    } elseif {[regexp {_reset\.u_merge$} $name]} {
+      set cells [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction==input"] -flat -only_cells -trace_arcs all]
+    } else {
+      continue
+    }
+    foreach cell $cells {
+      if {[get_full_name $cell] ne "" && ![get_property [get_property $cell liberty_cell] is_sequential]} {
+        keep [get_full_name $cell] synchronizer
+      }
     }
   }
 
-  # the port boundary: the logic between each port and its first or last register, and for the functional
-  # ports those registers too, so that the timing models keep their arcs
+  # the port boundary: the logic between each port and its first or last register, and those registers for
+  # the functional and scan ports, so that the timing models keep their arcs; the resets and the scan
+  # enable and mode reach registers only through logic that test mode selects
   proc functional_port {name} {
-    foreach pattern {vtx_* tri_* ret_* ps_* apb_*} {
+    foreach pattern {vtx_* tri_* ret_* ps_* apb_* scan_in* scan_out*} {
       if {[string match $pattern $name]} {
         return 1
       }

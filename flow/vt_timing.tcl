@@ -9,7 +9,7 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set tag $::env(TIMING_TAG)
-time_extracted $build/$tag.spef
+read_spef $::env(TIMING_SPEF)
 
 report_worst_slack -max > $build/${tag}_wns.rpt
 report_tns > $build/${tag}_tns.rpt

@@ -10,13 +10,15 @@ LP_CHECK = python3 scripts/vt_swap_check.py --start-def $(ECO_FLOW)/final.def --
 
 # the dry run: the list chosen at the slow corner in func, flops taken back for hold at the fast corner in
 # both modes, the list checked at the slow corner in both modes, then its leakage at SS and at TT
-$(STAMPS)/lp_list.sum: $(STAMPS)/eco_layout.sum flow/vt_swap_list.tcl flow/config.tcl flow/setup.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc scripts/vt_leakage_reading.tcl scripts/vt_swap_check.py
+$(STAMPS)/lp_list.sum: $(STAMPS)/eco_layout.sum flow/vt_swap_list.tcl flow/vt_extract.tcl flow/vt_cuts.tcl tools/lp.mk flow/config.tcl flow/setup.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc scripts/vt_leakage_reading.tcl scripts/vt_swap_check.py
 lp-list: $(LP_LIST)
 $(LP_LIST): $(STAMPS)/lp_list.sum $(ECO_FLOW)/final.odb
 	@rm -f $@ && mkdir -p $(LP_FLOW)
+	EXTRACT_DEF=$(ECO_FLOW)/final.def EXTRACT_SPEF=$(LP_FLOW)/base.spef $(VT_EXTRACT_CMD) > $(LP_FLOW)/base_extract.log 2>&1 \
+	  || (tail -20 $(LP_FLOW)/base_extract.log; exit 1)
 	@for run in select:func:slow hold:func:fast hold:shift:fast check:func:slow check:shift:slow; do \
 	  step=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
-	  VT_STEP=$$step VT_MODE=$$mode VT_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc VT_BASE_DB=$(ECO_FLOW)/final.odb VT_LIST=$@.work \
+	  VT_STEP=$$step VT_MODE=$$mode VT_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc VT_BASE_DB=$(ECO_FLOW)/final.odb VT_SPEF=$(LP_FLOW)/base.spef VT_LIST=$@.work \
 	    FLOW_BUILD=$(LP_FLOW) FLOW_CORNERS=$$corner $(PNR_CMD) flow/vt_swap_list.tcl > $(LP_FLOW)/dry_$${step}_$$mode.log 2>&1 \
 	    || { tail -20 $(LP_FLOW)/dry_$${step}_$$mode.log; exit 1; }; \
 	  grep "^vt swap: .*\(batch [0-9]* from\|in all\|candidates\|hold in\|check in\)" $(LP_FLOW)/dry_$${step}_$$mode.log | tail -3; \
@@ -29,11 +31,12 @@ $(LP_LIST): $(STAMPS)/lp_list.sum $(ECO_FLOW)/final.odb
 	$(LP_CHECK) --list $@.work
 	@mv $@.work $@
 
-# the check refuses a list that swaps a clock buffer, a synchronizer's first stage or a port's last register
+# the check refuses a list that swaps a clock buffer, a synchronizer's first stage, the inverter between the
+# core reset synchronizer's stages or a port's last register
 lp-list-bad: $(LP_LIST)
 	@mkdir -p $(LP_BUILD)/list_bad
 	@status=0; \
-	for name in clkbuf_leaf_1_pclk u_apb_bridge.u_core_reset_sync.meta\$$_SDFF_PP0_ u_apb_bridge.apb_pready\$$_SDFFE_PP0P_; do \
+	for name in clkbuf_leaf_1_pclk u_apb_bridge.u_core_reset_sync.meta\$$_SDFF_PP0_ _074297_ u_apb_bridge.apb_pready\$$_SDFFE_PP0P_; do \
 	  master=$$(awk -v n="$$name" '$$1 == "-" && $$2 == n {print $$3; exit}' $(ECO_FLOW)/final.def); \
 	  test -n "$$master" || { echo "FAIL no $$name in release 1.1's layout"; exit 1; }; \
 	  { cat $(LP_LIST); echo "$$name $$master $${master%_L}_R 0"; } > $(LP_BUILD)/list_bad/list.txt; \
@@ -51,9 +54,11 @@ $(LP_FLOW)/final.odb: $(STAMPS)/lp_layout.sum $(LP_LIST)
 	VT_BASE_DB=$(ECO_FLOW)/final.odb VT_LIST=$(LP_LIST) FLOW_BUILD=$(LP_FLOW) $(PNR_CMD) flow/vt_swap.tcl > $(LP_FLOW)/swap.log 2>&1 \
 	  || (tail -30 $(LP_FLOW)/swap.log; exit 1)
 	@grep "^vt swap:" $(LP_FLOW)/swap.log
+	EXTRACT_DEF=$(LP_FLOW)/final.def EXTRACT_SPEF=$(LP_FLOW)/final.spef $(VT_EXTRACT_CMD) > $(LP_FLOW)/final_extract.log 2>&1 \
+	  || (tail -20 $(LP_FLOW)/final_extract.log; exit 1)
 	@for run in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${run%%:*}; corner=$${run#*:}; \
-	  TIMING_DB=$(LP_FLOW)/final.odb TIMING_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc TIMING_TAG=timing_$${mode}_$$corner \
+	  TIMING_DB=$(LP_FLOW)/final.odb TIMING_SPEF=$(LP_FLOW)/final.spef TIMING_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc TIMING_TAG=timing_$${mode}_$$corner \
 	    FLOW_BUILD=$(LP_FLOW) FLOW_CORNERS=$$corner $(PNR_CMD) flow/vt_timing.tcl > $(LP_FLOW)/timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(LP_FLOW)/timing_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^vt timing:" $(LP_FLOW)/timing_$${mode}_$$corner.log; \
@@ -114,7 +119,7 @@ lp-scripts: $(LP_VIEWS)/tsu.gds
 	python3 scripts/vt_share.py $(LP_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(LP_VIEWS)/tsu.lef flow/config.tcl
 	$(LP_CHECK) --list $(LP_LIST) --final-def $(LP_FLOW)/final.def
-	$(MAKE) lp-list-bad lp-layers
+	$(MAKE) lp-list-bad lp-layers lp-guard
 
 # the sign-off of release 1.5; LP_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 LP_SIGNOFF_FLAGS ?=
@@ -153,3 +158,30 @@ lp-views-readback: $(LP_VIEWS)/tsu.gds
 .PHONY: lp-check
 lp-check:
 	$(LP_CHECK) --list $(LP_LIST) --final-def $(LP_FLOW)/final.def
+
+# the port arcs of release 1.5's timing models against release 1.1's, at SS and FF
+.PHONY: lp-arcs
+lp-arcs:
+	@for corner in ss ff; do \
+	  echo "$$corner:"; python3 scripts/lib_arc_compare.py $(ECO_RELEASED)/tsu_func_$$corner.lib $(LP_RELEASED)/tsu_func_$$corner.lib || exit 1; \
+	done
+
+# the guard bands against sign-off: each endpoint's slack in the layout tool's timer, with the swap's
+# parasitics, against sign-off's, at SS in func for setup and at FF in both modes for hold; then the check
+# seen failing on a copy of the flow's table that reads 5 ps more than the timer did
+LP_GUARD := $(LP_BUILD)/guard
+.PHONY: lp-guard
+lp-guard: $(LP_FLOW)/final.odb
+	@mkdir -p $(LP_GUARD)
+	@for run in func:slow:SS:max shift:fast:FF:min func:fast:FF:min; do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; tag=$${rest%%:*}; delay=$${rest#*:}; \
+	  GUARD_DB=$(LP_FLOW)/final.odb GUARD_SPEF=$(LP_FLOW)/final.spef GUARD_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc \
+	    GUARD_OUT=$(LP_GUARD)/$${mode}_$$tag.tsv FLOW_BUILD=$(LP_GUARD) FLOW_CORNERS=$$corner $(PNR_CMD) scripts/vt_guard_reading.tcl \
+	    > $(LP_GUARD)/$${mode}_$$tag.log 2>&1 || { tail -20 $(LP_GUARD)/$${mode}_$$tag.log; exit 1; }; \
+	  python3 scripts/vt_guard_check.py --flow $(LP_GUARD)/$${mode}_$$tag.tsv --signoff $(BUILD)/signoff/tsu_lp/timing/$$mode/$$tag/sta.tsv \
+	    --delay $$delay --within 100 --allowed 3 || exit 1; \
+	done
+	@awk -F'\t' -v OFS='\t' '{$$3 = $$3 + 5; print}' $(LP_GUARD)/func_SS.tsv > $(LP_GUARD)/func_SS_bad.tsv
+	@if python3 scripts/vt_guard_check.py --flow $(LP_GUARD)/func_SS_bad.tsv --signoff $(BUILD)/signoff/tsu_lp/timing/func/SS/sta.tsv \
+	  --delay max --within 100 --allowed 3 > $(LP_GUARD)/bad.log 2>&1; then echo "FAIL the guard check passed a table 5 ps above the timer"; exit 1; \
+	else echo "PASS the guard check refuses a table 5 ps above the timer: $$(grep -m1 FAIL $(LP_GUARD)/bad.log)"; fi

@@ -13,7 +13,7 @@ from check_floorplan import LEF_FILES, Lef, ReadError, read_def, read_lef
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(L|R|SL)$")
-FUNCTIONAL_PORTS = re.compile(r"^(vtx_|tri_|ret_|ps_|apb_)")
+REGISTER_PORTS = re.compile(r"^(vtx_|tri_|ret_|ps_|apb_|scan_in|scan_out)")
 CLOCK_PORTS = ("clk", "pclk")
 SYNCHRONIZERS = re.compile(r"^\s*(tsu_sync|tsu_reset_sync)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", re.M)
 
@@ -109,7 +109,7 @@ def port_boundary(netlist):
     for port, pin in netlist.design.pins.items():
         if port in CLOCK_PORTS or pin["net"] is None:
             continue
-        functional = bool(FUNCTIONAL_PORTS.match(port))
+        functional = bool(REGISTER_PORTS.match(port))
         queue = deque([pin["net"]])
         seen = set(queue)
         while queue:
@@ -132,6 +132,8 @@ def port_boundary(netlist):
 
 
 def synchronizers(netlist, rtl_dir):
+    """Every cell of a synchronizer's instance, the logic from a first stage to the next stage, and the logic
+    into a reset synchronizer's merge cell."""
     names = set()
     for path in glob.glob(os.path.join(rtl_dir, "*.sv")):
         with open(path) as handle:
@@ -140,9 +142,30 @@ def synchronizers(netlist, rtl_dir):
         fail(f"no synchronizer instance in {rtl_dir}")
     cells = set()
     for instance in netlist.design.components:
-        parts = instance.split(".")
-        if any(part in names for part in parts[:-1]) and netlist.sequential(instance):
+        if any(part in names for part in instance.split(".")[:-1]):
             cells.add(instance)
+    for instance in sorted(cells):
+        last = instance.split(".")[-1]
+        if last.startswith("meta") and netlist.sequential(instance):
+            queue = deque(netlist.outputs(instance))
+            follow = "forward"
+        elif last == "u_merge":
+            queue = deque(netlist.inputs(instance))
+            follow = "back"
+        else:
+            continue
+        seen = set(queue)
+        while queue:
+            net = queue.popleft()
+            reached = netlist.loads(net) if follow == "forward" else netlist.drivers(net)
+            for other, _ in reached:
+                if netlist.sequential(other):
+                    continue
+                cells.add(other)
+                for next_net in (netlist.outputs(other) if follow == "forward" else netlist.inputs(other)):
+                    if next_net not in seen:
+                        seen.add(next_net)
+                        queue.append(next_net)
     return cells
 
 
@@ -162,7 +185,10 @@ def main():
         final = read_def(args.final_def) if args.final_def else None
     except (OSError, ReadError, ValueError, IndexError) as error:
         fail(error)
-    rows = read_list(args.list)
+    try:
+        rows = read_list(args.list)
+    except OSError as error:
+        fail(error)
     netlist = Netlist(start, lef)
 
     kept = {}

@@ -24,7 +24,7 @@ start = "build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# the swap's size and gain, set from the dry run before the layout run: 41,500 cells change flavour and
+# the swap's size and gain, set from the dry run before the layout run: 43,337 cells change flavour and
 # nothing else changes
 [[goal]]
 figure = "cells_added"
@@ -44,24 +44,24 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 41500
+max = 43337
 
-# leakage at the power corner: release 1.1's 0.987 mW less the dry run's saving of 0.044 mW at TT, with
+# leakage at the power corner: release 1.1's 0.987 mW less the dry run's saving of 0.046 mW at TT, with
 # 0.005 mW for the workload's pin states, which the dry run reads at the default probabilities
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.947
+max = 0.946
 
 # power on the workload below release 1.1's 45.50 mW
 [[goal]]
 figure = "power_mw"
 max = 45.49
 
-# the guard band: the swap keeps 20 ps at SS in the flow's timer, which reads no endpoint of release 1.1
-# more than 11.9 ps above sign-off's
+# the guard band: the swap keeps 12 ps at SS in the layout tool's timer, which read no endpoint of
+# release 1.1 more than 2.96 ps above sign-off's with the same parasitics, so 9 ps are left here
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.008
+min = 0.009
 
 # hand-off views of release 1.5, rebuilt by make lp-views
 [[rebuilt]]
