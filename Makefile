@@ -205,7 +205,7 @@ signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-st
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench grade-function grade-early spare-ci meco-function
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early spare-ci meco-function
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)

@@ -17,8 +17,13 @@ set tech [ord::get_db_tech]
 # the corner-free views come from the first session, and every later session times with its parasitics
 if {$corner eq "slow" && $mode eq "func"} {
   write_verilog $views/tsu.v
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/tsu.spef
+  # a level whose stage times with an extraction of its own hands that file in (VIEWS_SPEF)
+  if {[info exists ::env(VIEWS_SPEF)]} {
+    file copy -force $::env(VIEWS_SPEF) $views/tsu.spef
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/tsu.spef
+  }
 
   # lef abstract: M1 to M6 closed over the die, M7 closed outside the bands that the top keeps
   set die [$block getDieArea]

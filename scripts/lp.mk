@@ -71,12 +71,13 @@ lp-final: $(LP_FLOW)/final.gds
 $(LP_FLOW)/final.gds: $(LP_FLOW)/final.odb tools/gds.tcl
 	GDS_DB=$(LP_FLOW)/final.odb GDS_OUT=$@ $(GDS_CMD) > $(LP_FLOW)/gds.log 2>&1 || (tail -20 $(LP_FLOW)/gds.log; exit 1)
 
-# the project's make run again on the level's build folder, with release 1.1's synthesis as its netlist
-LP_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/lp -o $(BUILD)/lp/synth/tsu.v -o $(LP_FLOW)/final.odb -o $(LP_FLOW)/final.gds
+# the project's make run again on the level's build folder, with release 1.1's synthesis as its netlist and
+# the stage's extraction as the views' parasitics, so that the views time the block as sign-off does
+LP_MAKE = VIEWS_SPEF=$(LP_FLOW)/final.spef $(MAKE) --no-print-directory BUILD=$(BUILD)/lp -o $(BUILD)/lp/synth/tsu.v -o $(LP_FLOW)/final.odb -o $(LP_FLOW)/final.gds
 LP_VIEWS := $(LP_BUILD)/views
 
 lp-views: $(LP_VIEWS)/tsu.gds
-$(LP_VIEWS)/tsu.gds: $(LP_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(LP_VIEWS)/tsu.gds: $(LP_FLOW)/final.gds $(LP_FLOW)/final.odb flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
 	rm -rf $(LP_VIEWS)
 	$(LP_MAKE) views
 
@@ -159,12 +160,32 @@ lp-views-readback: $(LP_VIEWS)/tsu.gds
 lp-check:
 	$(LP_CHECK) --list $(LP_LIST) --final-def $(LP_FLOW)/final.def
 
-# the port arcs of release 1.5's timing models against release 1.1's, at SS and FF
+# the port arcs of release 1.5's timing models at SS and FF against release 1.1's as released, and against
+# models of release 1.1's layout written as release 1.5's are, with sign-off's parasitics, which tell the
+# swap's own share
+LP_REFERENCE := $(LP_BUILD)/reference
 .PHONY: lp-arcs
-lp-arcs:
-	@for corner in ss ff; do \
-	  echo "$$corner:"; python3 scripts/lib_arc_compare.py $(ECO_RELEASED)/tsu_func_$$corner.lib $(LP_RELEASED)/tsu_func_$$corner.lib || exit 1; \
+lp-arcs: $(LP_LIST)
+	@rm -rf $(LP_REFERENCE) && mkdir -p $(LP_REFERENCE)/flow
+	@cp $(ECO_FLOW)/final.odb $(LP_REFERENCE)/flow/
+	@for run in slow:func fast:func; do \
+	  corner=$${run%%:*}; mode=$${run#*:}; \
+	  FLOW_CORNERS=$$corner VIEWS_MODE=$$mode VIEWS_SPEF=$(LP_FLOW)/base.spef FLOW_BUILD=$(LP_REFERENCE)/flow VIEWS_DIR=$(LP_REFERENCE)/views \
+	    VIEWS_TIMER_CMD="$(VIEWS_TIMER_CMD)" $(PNR_CMD) flow/views.tcl > $(LP_REFERENCE)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LP_REFERENCE)/$${mode}_$$corner.log; exit 1; }; \
 	done
+	@rm -f $(LP_REFERENCE)/flow/final.odb
+	@for corner in ss ff; do \
+	  echo "$$corner, against release 1.1's models:"; python3 scripts/lib_arc_compare.py $(ECO_RELEASED)/tsu_func_$$corner.lib $(LP_RELEASED)/tsu_func_$$corner.lib || exit 1; \
+	  echo "$$corner, against release 1.1's layout with sign-off's parasitics:"; \
+	  python3 scripts/lib_arc_compare.py $(LP_REFERENCE)/views/tsu_func_$$corner.lib $(LP_RELEASED)/tsu_func_$$corner.lib || exit 1; \
+	done
+
+# the level's lock and design checks, for continuous integration; its bench is release 1.1's, which
+# eco-bench runs
+.PHONY: lp-function
+lp-function: eco-source
+	signoff run signoff/tsu_lp.toml --only lock,design -j 4 --out $(BUILD)/signoff/lp_function
 
 # the guard bands against sign-off: each endpoint's slack in the layout tool's timer, with the swap's
 # parasitics, against sign-off's, at SS in func for setup and at FF in both modes for hold; then the check
