@@ -451,7 +451,12 @@ signoff`` from a clean checkout).
        requests that meet now say that such a transfer sets ERROR, and the
        plan's reset case says the same. No metal change.
      - Interface specification; the reset run of the bench reads STATUS 0
-       after every reset with only good transfers across it.
+       after every reset with only good transfers across it, and from
+       release 1.5 on it also starts each error kind in the setup phase of
+       a minimum core reset (STATUS reads 2 after it) and after the core
+       has answered (STATUS reads 0), and the APB reset run holds an error
+       kind in flight across an APB reset alone (no response, STATUS reads
+       2 after it).
    * - M2
      - Clock wiring: the router may move a clock net's wires on M2 to M7,
        and the comparison only counted changed nets, so a clock leaf moved
@@ -505,3 +510,88 @@ reach of each used spare (within 16 um); the chain lengths (802 and 803) and
 the chain's inversion; the counts of pins and nets against the base; the
 rows for a clear and for an APB reset. The reader did not run sign-off, the
 netlist simulations, the equivalence runs or the power check.
+
+Review of the leakage recovery
+==============================
+
+The plan of release 1.5 (specification, section Leakage recovery) was read
+by a reader who had not written it, against the requirements, the dry run's
+scripts and list of R44, release 1.1's sign-off reports and the swapped
+layout of R44 with its sign-off, which it timed again in sessions of its
+own. L1 to L5 are its cases, beside the cases it worked without a fault
+(below the table). The runs named are R45 (the swap's recorded run) and R46
+(``make signoff`` from a clean checkout).
+
+.. list-table:: Leakage recovery
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Guard band: compared with sign-off's own slack by endpoint, the
+       layout tool's extraction read an input-queue endpoint 14.7 ps above
+       sign-off, beyond the 11.9 ps that the plan derived, so a swap that
+       stopped there at the 20 ps guard would leave 5.3 ps against a goal
+       of 8 ps; at FF a register endpoint of the swapped layout read 6.0 ps
+       above sign-off against a hold guard of 5 ps.
+     - medium
+     - The swap's sessions read an extraction in OpenROAD with the
+       platform's cut resistances, which equals sign-off's SPEF on release
+       1.1; the spread is then 2.96 ps for setup and 1.47 ps for hold, the
+       guard is 12 ps and the goal 9 ps.
+     - ``make lp-guard`` on every register endpoint within 100 ps, seen
+       failing on a table 5 ps high; sign-off of R45.
+   * - L2
+     - The fault of ``signoff/tsu_lp.toml`` could not run: sign-off's copy
+       of the project left out the swap list and the DEFs (over 1 MB), and
+       the check then stopped with a traceback, not a verdict.
+     - medium
+     - The fault names those files under needs, and the check fails with
+       its own message on a missing file.
+     - Sign-off's faults check (R45).
+   * - L3
+     - Port arcs: the plan said the models keep their port arcs, but
+       scan_out's clock to output grew by 41.1 ps and scan_in's setup by
+       24.4 ps at SS, since the chains' ends were swapped, and ps_ready's
+       setup by 2.0 ps, since a kept gate's other input is driven by a
+       swapped cell.
+     - medium
+     - The scan ports' registers are kept; the plan says which arcs can
+       still move and why, and the integration notes give the largest
+       change by port group at SS and FF.
+     - ``make lp-arcs``; integration notes, section Release 1.5.
+   * - L4
+     - Synchronizers: the inverters between the stages of both reset
+       synchronizers (``_074297_``, ``_074054_``) and the one from
+       ``u_apb_reset.held`` to its merge cell were swapped, which shortens
+       the first stage's resolution time by 4.2 ps; the check passed them.
+     - low
+     - The dry run and the check keep the logic from each first stage to
+       the next and into each reset merge cell, 31 cells in all.
+     - ``make lp-list-bad`` with ``_074297_``.
+   * - L5
+     - Power: the plan said the RVT cells' internal energy is within a few
+       percent of the LVT cells', but the kit's TT tables are 14 to 17%
+       lower; sign-off's power fell by 219 uW, of which 48 uW is leakage,
+       so the power goal would pass with no leakage saved.
+     - low
+     - The plan says so, and the leakage goal is the one that judges the
+       swap.
+     - Sign-off's goals (R45).
+
+Cases worked without a fault: no clock-tree cell, reset-tree cell or cell in
+the cones of scan_mode, scan_en, rst_n or presetn swapped; both stages of
+every synchronizer kept; hold at FF in both modes (2.2 ps at sign-off), the
+SRAM macros' pins (hold grows, the worst from 1.9 to 5.1 ps) and the scan
+links; setup at SS in both modes; the scoreboard loop (150.3 ps against
+258.1 ps); the 85 crossings; the RVT twins' pins, functions and arcs at SS,
+TT and FF, none faster than its LVT twin; cells, places and nets against
+release 1.1; DRC, slew and capacitance; clock and port skew; the minimum
+pulse width. The reader also read 1.24 mW as release 1.1's standard-cell
+leakage in run R32; that is the 1 GHz grade's figure, and R32 gives 0.740 mW
+for release 1.1, as the plan says. The reader did not run the dry run with 8
+threads.

@@ -988,3 +988,112 @@ patched synthesis, and the layout step routes only the nets whose pins
 change. The spares that release 1.4 used are no longer free, so the reach
 of NOR2x1, OAI21x1, AO22x1 and TIEHIx1 near the configuration unit grows to
 at most 28.7 um (run R40).
+
+Release 1.5, leakage recovery
+=============================
+
+Release 1.5 is release 1.1 with 43,337 of its cells moved from LVT to the
+RVT cell of the same function and drive (TSU specification, section Leakage
+recovery). No cell, pin or wire moved, every metal and via mask is release
+1.1's, and the function and ID (0x54535502) are release 1.1's, so software
+cannot tell the two releases apart. Its views are in ``views/1.5/`` and in
+``build/lp/views/`` after ``make lp-views``. They are timed with the
+parasitics that sign-off extracts, where release 1.1's were timed with the
+layout tool's own extraction, so some arcs differ from release 1.1's
+although the swap did not move them. The top takes release 1.5 in place of
+release 1.1 in each of its twelve places as follows.
+
+.. list-table:: Port arcs of release 1.5's models, largest change by port group (R45)
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Ports
+     - SS, against release 1.1's models
+     - FF, against release 1.1's models
+     - SS, swap alone
+     - FF, swap alone
+   * - apb
+     - 17.3 ps (apb_pwdata[30] setup)
+     - 7.2 ps
+     - 0.2 ps
+     - 0.1 ps
+   * - scan_in, scan_out
+     - 14.6 ps (scan_out[3] clock to output)
+     - 8.4 ps
+     - 1.3 ps
+     - 0.9 ps
+   * - ps
+     - 13.4 ps (ps_data[243] clock to output)
+     - 5.4 ps
+     - 2.0 ps (ps_ready setup)
+     - 0.7 ps
+   * - vtx
+     - 11.9 ps (vtx_pos[88] setup)
+     - 5.3 ps
+     - 0.4 ps
+     - 0.2 ps
+   * - ret
+     - 9.3 ps (ret_tag[1] clock to output)
+     - 3.7 ps
+     - 0.7 ps
+     - 0.4 ps
+   * - tri
+     - 7.5 ps (tri_tag[12] hold)
+     - 4.2 ps
+     - 0.4 ps
+     - 0.2 ps
+   * - rst_n, presetn
+     - 0.4 ps
+     - 0.7 ps
+     - 0.1 ps
+     - 0.1 ps
+   * - minimum period of clk
+     - 1,090.4 to 1,099.0 ps
+     - 663.6 to 666.8 ps
+     - from 1,078.7 ps
+     - from 661.3 ps
+   * - minimum period of pclk
+     - 471.0 to 500.4 ps
+     - 265.7 to 275.8 ps
+     - from 470.5 ps
+     - from 265.2 ps
+
+"Swap alone" compares release 1.5's models with models of release 1.1's
+layout made the same way, with the same parasitics (``make lp-arcs``). The
+port pins' capacitance differs from release 1.1's models by up to 0.98 fF,
+all of it from the extraction.
+
+.. list-table:: What the top redoes for release 1.5
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or step
+     - For release 1.5
+   * - Abstract (LEF)
+     - the same pins, metal and via obstructions as ``views/1.1/tsu.lef``;
+       only the obstructions on the threshold implant layers (LVTN, LVTP,
+       RVTN, RVTP) follow the swap, so the top keeps its placement, pins,
+       blockages and routing
+   * - GDS
+     - replaced; every metal, via and device layer but the threshold
+       implants is release 1.1's shape for shape, so the top's boundary
+       DRC and supply connections stand
+   * - Netlist
+     - replaced; the same instances and connections with other masters, so
+       the top's LVS and any flat netlist take the new file
+   * - Timing models and SPEF
+     - replaced and read again at SS and FF; the SPEF is now the
+       extraction that sign-off reads
+   * - Flat timing and hold at the top
+     - run again with the new models or netlist; timing made with release
+       1.1's views still holds on a port group where the top kept more
+       than the change in the table above, and the block meets its own port
+       budgets at sign-off
+   * - Scan
+     - unchanged: the same chains, lengths and order
+   * - Power grid and IR drop
+     - unchanged supply wiring; the block's leakage at SS falls from
+       1.642 mW to 1.219 mW, its standard cells' from 0.740 mW to
+       0.316 mW, and its power on the workload from 45.50 mW to 45.27 mW
+   * - Software
+     - nothing changes; release 1.5 reads ID 0x54535502 as release 1.1 does

@@ -1892,3 +1892,221 @@ STATUS read after each reset, the scoreboard loop at SS and the M7 bands):
 * the floorplan and scan check counting the used flop in its chain;
 * equivalence of the routed netlist with the patched copy's synthesis, and
   of that netlist with the sources of release 1.1 and both patches.
+
+Leakage recovery
+================
+
+Release 1.5 is release 1.1 with less leakage. Release 1.1 is the 900 MHz
+block that the GPU top places twelve times, and its cells are LVT but for
+the 509 RVT hold cells. Its standard cells leak 0.740 mW at SS and its
+SRAM macros 0.902 mW (leakage reading of run R32), while its worst setup
+path at SS keeps 32.3 ps and most paths keep far more. The release swaps
+cells from LVT to the RVT cell of the same function and drive wherever
+timing allows, on release 1.1's routed database. An RVT cell of the kit has
+the LVT cell's outline, pins and metal, and differs only in its threshold
+implant, so the swap changes no place, pin or wire and reuses every metal
+and via mask. Function, netlist connectivity and ID (0x54535502) stay
+release 1.1's, so software cannot tell the two releases apart. The level is
+``tsu_lp`` and takes the 900 MHz limits unchanged.
+
+Candidates
+----------
+
+Every LVT standard cell is a candidate unless its class is kept. The
+classes and their leakage at SS in release 1.1, from the dry run of R45:
+
+.. list-table:: Classes of release 1.1's standard cells
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Class
+     - Cells
+     - Leakage at SS
+     - Treatment
+   * - Registers outside the classes below
+     - 11,278
+     - 302.5 uW
+     - candidates
+   * - Logic outside the classes below
+     - 47,824
+     - 346.6 uW
+     - candidates
+   * - Clock tree: buffers, inverters and clock gates that drive a clock
+       net
+     - 1,740
+     - 40.4 uW
+     - kept: a slower tree moves every register's clock and the port
+       skew, and hold at FF rests on the tree as routed
+   * - Port boundary: the cells between each port and its first or last
+       register, and those registers for the functional ports (vtx, tri,
+       ret, ps, apb) and the scan inputs and outputs
+     - 4,731
+     - 49.7 uW
+     - kept, so that the timing models keep their port arcs as far as
+       their own cells decide them
+   * - Synchronizers: both stages of every two-flop synchronizer and reset
+       synchronizer, the logic from the first stage to the second, and the
+       logic into each reset synchronizer's merge cell
+     - 31
+     - 0.4 uW
+     - kept: a slower first stage or path shortens the time that the first
+       stage has to resolve, and their leakage is too small to trade
+       against an MTBF
+   * - Hold cells, already RVT
+     - 509
+     - 0.2 uW
+     - kept
+   * - Ties, taps, fill and decap
+     - 86,242
+     - 0
+     - kept: no timing, and fill of every flavour already stands beside
+       cells of every flavour
+   * - SRAM macros
+     - 7
+     - 902 uW
+     - not standard cells; unchanged
+
+The port boundary is traced over every arc, with the test ports and the
+resets included, so the core reset's bypass for scan and the scan enable's
+tree stay LVT. The registers behind rst_n, presetn, scan_en and scan_mode
+are candidates, because those ports reach them only through logic that
+test mode selects or through the reset synchronizers.
+
+By unit the standard cells leak 251 uW in the warp lane, 151 uW in plane
+setup, 69 uW in the clock-tree, hold, repair and port buffers, 61 uW in the
+vertex buffer, 58 uW in the quadrant sequencer, 47 uW in configuration,
+45 uW in the reuse scoreboard, 42 uW in the plane-set buffer and 15 uW in
+the rest.
+
+Guard band
+----------
+
+The swap is judged by the layout tool's timer, while sign-off extracts and
+times the layout itself. With the layout tool's own extraction the two
+disagreed on release 1.1 by endpoint from 14.7 ps less to 110 ps more at
+sign-off, and the worst endpoint read 20.6 ps against 32.3 ps, because that
+extraction leaves out the cut resistances. The swap's timer sessions
+therefore read parasitics that ``flow/vt_extract.tcl`` extracts in OpenROAD
+from the DEF, with each cut layer's resistance from the platform's RC
+settings. For release 1.1 that file equals sign-off's SPEF but for its
+date. With it, sign-off reads no endpoint of release 1.1 within 400 ps of
+setup more than 2.96 ps below the layout tool's timer, and no hold endpoint
+more than 1.47 ps below. The dry run's list is the same bit for bit from
+runs with 4 and with 8 threads, so slack does not spread between runs.
+
+The swap keeps every endpoint at 12 ps or more at SS in both modes in the
+layout tool's timer, which leaves at least 9 ps at sign-off. It keeps every
+endpoint at 5 ps or more of hold at FF in both modes, or at its own slack
+where release 1.1 had less, which leaves at least 3.5 ps at sign-off where
+release 1.1 had more. Slower data only adds hold, but a swapped register
+changes its own hold time and clock to output and the load on its clock
+leaf, and a swapped load changes the delay of the cell that drives it.
+The 33 ps uncertainty and the 5% OCV of the specification stay in both
+timers. ``make lp-guard`` reads every register endpoint within 100 ps of
+the swapped layout in both timers and fails where sign-off reads one more
+than 3 ps below the layout tool.
+
+Method
+------
+
+``flow/vt_swap_list.tcl`` is the dry run, one corner and one mode a
+session, on release 1.1's final database, and ``make lp-list`` runs it:
+
+1. At SS in functional mode, the candidates are swapped in batches by the
+   worst setup slack through them, from 500 ps down to 14 ps. After each
+   batch the endpoints below the guard are traced, before any cell
+   changes, to the cells of that batch on their paths, on the nets of
+   their paths, on their registers' clock leaves or in the fan-in of their
+   cells, since the timer carries the worst slew of every input to a
+   cell's output. Those cells go back to LVT and stay there, and the round
+   repeats until no endpoint is below the guard. A cell of an earlier
+   batch never goes back.
+2. At FF in both modes, an endpoint below its hold floor takes back the
+   swapped cells on its registers' clock leaves and on its path's nets.
+3. At SS in both modes, the final list is timed once more and must keep
+   the setup guard.
+4. The leakage of release 1.1 with and without the list is read at SS and
+   at TT.
+
+``scripts/vt_swap_check.py`` then checks the list against release 1.1's
+DEF without the timer. It finds the kept classes by itself: the clock tree
+by tracing from clk and pclk, the port boundary by tracing from every port
+through logic, the synchronizers from the RTL's instances and the logic
+around their stages, and ties, taps, fill, decap and macros by master.
+Every swap must be LVT to RVT of one cell and drive with equal outline and
+pin shapes in the LEF, and no cell of a kept class may change. ``make
+lp-list-bad`` sees it refuse a list with a clock buffer, a synchronizer's
+first stage, the inverter between the core reset synchronizer's stages or a
+port's last register added.
+
+``flow/vt_swap.tcl`` is the stage: it opens release 1.1's final database,
+changes the listed masters and writes the database, DEF and netlist. The
+swapped DEF is extracted again, ``flow/vt_timing.tcl`` times it at SS and
+FF in both modes, each in a session of its own, and the GDS is streamed
+again from the swapped database. The swap check runs again on the swapped
+DEF, where every other cell, place and connection must be release 1.1's.
+
+Expected result
+---------------
+
+The dry run (R45) swaps 43,337 cells, 9,802 registers and 33,535 logic
+cells, and takes 78 registers back for hold. The standard cells' leakage at
+SS falls from 739.8 uW to 316.4 uW, 57.2% less, and at TT from 75.6 uW to
+29.8 uW. The SRAM macros' share is unchanged. What limits the saving is
+setup: 15,765 LVT cells on paths that keep less than their swap would cost
+hold 153 uW, 75 uW of it in the warp lane's multipliers and reciprocal and
+45 uW in plane setup, whose paths set the clock. The port boundary keeps
+50 uW and the clock tree 40 uW.
+
+Sign-off's leakage at TT, with the workload's pin states, was 0.987 mW for
+release 1.1, so the goal for release 1.5 is that less the dry run's
+0.046 mW, plus 0.005 mW for pin states that the dry run reads at their
+default probabilities: at most 0.946 mW. Power on the workload falls by
+more than the leakage, since the kit's RVT cells at TT take 14 to 17% less
+internal energy a transition than their LVT twins and up to 6.5% less pin
+capacitance, so the goal of power below release 1.1's 45.50 mW holds with
+or without the leakage saving, and the leakage goal is the one that judges
+the swap.
+
+Port arcs
+---------
+
+The kept boundary keeps each port's own cells, but not every arc. A kept
+cell whose other input is driven by a swapped cell sees a slower slew, and
+a swapped register's clock pin loads its leaf a little less. On the swapped
+layout of R44, with the scan chains' first and last flops swapped, the
+timing models moved ps_ready's setup by 2.0 ps at SS and the scan outputs'
+clock to output by up to 41 ps; the scan ports' registers are kept since.
+
+Release 1.5's views are timed with the stage's extraction, the parasitics
+that sign-off reads, where releases 1.0 to 1.4 took the layout tool's own.
+With the layout tool's extraction the swapped block's model would state a
+minimum period of 1,127 ps for clk, above the 1,111 ps clock, although
+sign-off meets it with 12 ps to spare; with the stage's it states
+1,099.0 ps. ``make lp-arcs`` compares every port arc of the models at SS and
+FF with release 1.1's as released and with models of release 1.1's layout
+made the same way as release 1.5's, which tells the swap's share, and the
+integration notes give both.
+
+Sign-off
+--------
+
+``signoff/tsu_lp.toml`` includes the specification's 900 MHz limits. Its
+[frozen] table starts from release 1.1's final DEF and keeps ports, pins,
+pin order, outline, placement, clock tree and logic, with every metal and
+via layer from V0 to M9. Its goals, set from the dry run: 0 cells added,
+removed and moved, 0 nets routed again, at most 43,337 cells resized,
+leakage at most 0.946 mW, power below 45.50 mW, and setup slack at least
+9 ps. Beside sign-off, ``make lp-scripts`` runs scan shift, the four-state
+check on the netlist, the scoreboard loop's own report, equivalence of the
+routed netlist with release 1.1's synthesis and with release 1.1's routed
+netlist, the floorplan and scan check, the Vt share, the M7 bands of the
+abstract, the swap check on the layout, the guard check, and a comparison
+of every metal, via and device layer of the GDS but the threshold implants
+with release 1.1's, seen failing on a copy with one M3 wire moved.
+
+The abstract keeps release 1.1's pins, obstructions and lines on every
+metal and via layer. It also carries the cells' threshold implants (LVTN,
+LVTP, RVTN and RVTP) as obstructions, and those follow the swap, so the
+file is not release 1.1's byte for byte. ``make lp-release-views``
+compares the two with those obstructions left out.

@@ -2,6 +2,65 @@
 TSU releases
 ============
 
+Release 1.5, leakage recovery
+=============================
+
+Release 1.5 is release 1.1, the 900 MHz block that the GPU top integrates,
+with 43,337 of its cells moved from LVT to the RVT cell of the same
+function and drive on release 1.1's routed database (TSU specification,
+section Leakage recovery). No cell was added, removed, moved or resized in
+drive, no net was routed again, and every metal and via mask is release
+1.1's, so the release needs new masks for the threshold implants alone.
+The function, the netlist's connections and ID (0x54535502) are release
+1.1's: software cannot tell release 1.5 from release 1.1 by ID or by any
+register. The standard cells' leakage at SS falls from 0.740 mW to
+0.316 mW, 57% less, and power on the workload from 45.50 mW to 45.27 mW.
+Releases 1.0 to 1.4 stay as they were. Its figures are those that run R45
+recorded.
+
+Changed against release 1.1
+---------------------------
+
+* ``flow/vt_swap_list.tcl`` chooses the cells by their setup slack at SS,
+  one corner and one mode a session, and keeps 12 ps at SS and every hold
+  floor at FF in both modes; ``flow/vt_swap.tcl`` changes their masters on
+  release 1.1's final database. The clock tree, the port boundary, the
+  synchronizers, the hold cells, ties, taps, fill and decap keep their
+  masters, and ``scripts/vt_swap_check.py`` holds the list and the layout
+  to that.
+* Setup at SS +12.2 ps (release 1.1: +32.3 ps), hold at FF +2.4 ps
+  (+1.5 ps) and at SS +15.1 ps (+10.7 ps), scoreboard loop at SS +165.6 ps
+  (+258.1 ps, read with the layout tool's own extraction). Leakage at SS of
+  the whole block 1.219 mW (1.642 mW); sign-off's leakage at TT on the
+  workload 0.937 mW (0.987 mW). SLVT 0%, LVT 33.5%, RVT 66.5% of the placed
+  cells. Port skew 9.1 ps, IR drop 2.34%, as release 1.1.
+* The views are built by ``make lp-views`` and timed with the parasitics
+  that sign-off extracts; the abstract is release 1.1's but for the
+  threshold implants' obstructions, and the timing models are committed in
+  ``views/1.5/``.
+
+Known limitations
+-----------------
+
+* The abstract is not release 1.1's byte for byte: it carries the cells'
+  threshold implants (LVTN, LVTP, RVTN, RVTP) as obstructions, which follow
+  the swap. Every other line is release 1.1's (``make lp-release-views``).
+* Port arcs differ from release 1.1's models by up to 17.3 ps at SS and
+  8.4 ps at FF, of which the swap's own share is at most 2.0 ps; the rest
+  comes from timing the views with sign-off's parasitics (TSU integration
+  notes, section Release 1.5, leakage recovery).
+* 15,765 LVT cells stay LVT because their paths keep less setup slack than
+  their swap would cost; they leak 153 uW at SS, half of what is left.
+* The limitations of release 1.1 hold.
+
+Not run
+-------
+
+* No top placed, routed or timed with release 1.5's views; no capture
+  mode, no ATPG.
+* No silicon leakage or power was measured; the figures are the kit's
+  models at SS and at sign-off's TT corner.
+
 Release 1.4, the first metal-only stepping
 ==========================================
 

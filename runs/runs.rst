@@ -455,6 +455,26 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - as R40
      - 66,069
      - 10,236
+   * - R44
+     - c74de3e, working checkout, release 1.5's first swap list (the layout tool's extraction, 20 ps guard)
+     - sign-off FAIL: rebuilt (views not yet committed), faults (the copy lacked the list) and record; 29 checks pass
+     - +26.2
+     - 0
+     - +2.2
+     - no net routed again
+     - 0
+     - 66,607
+     - 10,200
+   * - R45
+     - 3c18566 with the views' parasitics and the recorded figures, working checkout, ``LP_SIGNOFF_FLAGS=--record make lp-signoff``
+     - SIGNOFF PASS, 31 checks; project checks pass; views read back 53 of 54 (tri_valid at FF, 2.2 ps against 2 ps)
+     - +12.2
+     - 0
+     - +2.4
+     - no net routed again
+     - 0
+     - 66,607
+     - 10,200
 
 Records
 -------
@@ -506,3 +526,9 @@ Records
   [frozen] items that the command miscounts, the routed delays through the
   used spares against the plan, the figures against release 1.3, and the
   clean-checkout sign-off with its release bars (R40 to R43).
+* ``r44_leakage_recovery.rst``: release 1.5, the threshold swap on release
+  1.1's routed database: the first list and its review (R44), the
+  extraction that matches sign-off's, the dry run's batches, the recorded
+  layout with its leakage by unit and class and its figures against
+  release 1.1 (R45), and the clean-checkout sign-off with its release bars
+  and the views read back (R46 to R48).

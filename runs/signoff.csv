@@ -99,3 +99,23 @@ tsu_eco,strip_rate_share,0.9798
 tsu_eco,synth_cells,60384
 tsu_eco,timed_endpoints,51292
 tsu_eco,wire_length_um,419453
+tsu_lp,bench_credit_latency_max,163
+tsu_lp,bench_credit_latency_mean,145
+tsu_lp,bench_inflight_max,25
+tsu_lp,bench_setup_cycles,6
+tsu_lp,bench_strip_cycles,2462
+tsu_lp,bench_strip_rate,0.1633
+tsu_lp,cell_area_um2,10199.9
+tsu_lp,core_area_um2,25719.5
+tsu_lp,die_area_um2,26426.8
+tsu_lp,excepted_endpoints,340
+tsu_lp,exceptions,16
+tsu_lp,hold_slack_ns,0.002446
+tsu_lp,max_delays_ns,1.111
+tsu_lp,period_ns,1.111
+tsu_lp,power_mw,45.2707
+tsu_lp,setup_slack_ns,0.012168
+tsu_lp,strip_rate_share,0.9798
+tsu_lp,synth_cells,60384
+tsu_lp,timed_endpoints,51292
+tsu_lp,wire_length_um,419453
