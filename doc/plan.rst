@@ -2050,7 +2050,7 @@ Expected result
 ---------------
 
 The dry run (R45) swaps 43,337 cells, 9,802 registers and 33,535 logic
-cells, and takes 78 registers back for hold. The standard cells' leakage at
+cells, and takes 78 cells back for hold. The standard cells' leakage at
 SS falls from 739.8 uW to 316.4 uW, 57.2% less, and at TT from 75.6 uW to
 29.8 uW. The SRAM macros' share is unchanged. What limits the saving is
 setup: 15,765 LVT cells on paths that keep less than their swap would cost

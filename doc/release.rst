@@ -15,8 +15,13 @@ The function, the netlist's connections and ID (0x54535502) are release
 1.1's: software cannot tell release 1.5 from release 1.1 by ID or by any
 register. The standard cells' leakage at SS falls from 0.740 mW to
 0.316 mW, 57% less, and power on the workload from 45.50 mW to 45.27 mW.
-Releases 1.0 to 1.4 stay as they were. Its figures are those that run R45
-recorded.
+Releases 1.0 to 1.4 stay as they were. Release 1.5 is commit 965d704. A
+clean checkout of it rebuilt releases 1.0 to 1.4 byte for byte as runs R30,
+R35 and R40 had built them and release 1.5 as run R45 did, and ``make
+signoff`` gave ``SIGNOFF PASS`` for release 1.5 and the four other signed-off
+levels, with the project's own checks passing on every layout (run R46).
+Its release bars pass (run R47), and its views read back as release 1.1's
+do (run R48). Its figures are those that run R45 recorded.
 
 Changed against release 1.1
 ---------------------------

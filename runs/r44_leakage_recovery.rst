@@ -253,3 +253,45 @@ lane's and plane setup's multiplier arrays, whose paths set the clock.
 Not run: the dry run with other batch steps or guards (the target was met
 with the first list that the review accepted), and any timing of a top with
 release 1.5's views.
+
+R46 to R48: release 1.5 from a clean checkout
+---------------------------------------------
+
+``make signoff`` from a clean checkout of 965d704 (R46) built release 1.5
+as R45 had, byte for byte: the swap list, the DEF, the GDS, the abstract
+and both timing models. It gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz_spare: 32 passed; not applicable: antenna, levels
+
+and the project's checks passed on release 1.5's layout as on the others:
+scan shift through all 16 chains, the four-state check on the netlist, the
+scoreboard loop at +165.6 ps, equivalence with release 1.1's synthesis and
+with release 1.1's routed netlist, the floorplan and scan check, the Vt
+share, the abstract's M7 bands, the swap check and its four bad lists, the
+guard check (sign-off at most 0.09 ps under the layout tool's timer for
+setup and 1.33 ps for hold) and its bad table, and the GDS layers (29 of
+29 unchanged, and the copy with one M3 wire moved refused). The stepping
+(release 1.4) read ``SIGNOFF OPEN tsu_1ghz_meco: 30 passed; open: frozen,
+goals``, the two items of ``signoff/pending`` that are faults of the
+command, as in R41; a run of those two checks alone in the working build
+read them the same, so both rows stay. Its bench (16 of 16) and its
+netlist simulation (24 of 24) passed with the new error transfers across a
+core reset and an APB reset. Releases 1.0 to 1.4 rebuilt byte for byte as
+R30, R35 and R40 had built them: 30 of 30 files (netlists, final DEFs, GDS,
+abstracts and SS and FF models). ``make signoff`` ends failing on the
+stepping's verdict, since only a pass counts.
+
+R47, ``signoff run signoff/tsu_lp.toml --release`` on R46's build, gave
+``SIGNOFF PASS tsu_lp: 32 passed``.
+
+R48 read release 1.5's views back as the top reads them, against R46's
+sign-off: 53 of 54 checks pass. The miss is release 1.1's, at tri_valid,
+whose 55 um input wire keeps the model's FF setup 2.2 ps from the
+netlist's against a limit of 2 ps; release 1.1's views missed the same
+check and its SS twin (views read back, section Release 1.1 views).

@@ -475,6 +475,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 66,607
      - 10,200
+   * - R46
+     - 965d704, clean checkout, ``make signoff``
+     - SIGNOFF PASS for tsu, tsu_eco, tsu_lp, tsu_1ghz and tsu_1ghz_spare; tsu_1ghz_meco OPEN on its two pending items; releases 1.0 to 1.4 byte for byte (30 of 30 files) and release 1.5 as R45; project checks pass
+     - +12.2
+     - 0
+     - +2.4
+     - no net routed again
+     - 0
+     - 66,607
+     - 10,200
+   * - R47
+     - R46's build, ``signoff run signoff/tsu_lp.toml --release``
+     - SIGNOFF PASS, 32 checks
+     - +12.2
+     - 0
+     - +2.4
+     - as R46
+     - as R46
+     - 66,607
+     - 10,200
+   * - R48
+     - R46's build, ``make lp-views-readback``
+     - views read back: 53 of 54, the miss release 1.1's at tri_valid (FF setup, 2.2 ps against 2 ps)
+     - not timed
+     - not timed
+     - not timed
+     - as R46
+     - as R46
+     - 66,607
+     - 10,200
 
 Records
 -------
