@@ -331,6 +331,19 @@ is empty and reclassified (section Configuration writes), which can take as
 long as the streaming ports allow. These figures are derived from the built
 bridge and core logic (``tsu_apb_bridge``, ``tsu_config``).
 
+The core takes a read, a write to CONTROL or an error transfer as it takes a
+configuration write, three or four clk edges after the bridge raises its
+request, and answers at the next clk edge with the read data, the error bit
+and its acknowledge. The bridge captures the answer two pclk edges after the
+first pclk edge that samples the acknowledge. It drives apb_pready,
+apb_pslverr and apb_prdata from the third edge after the capture, so the
+transfer completes at the fourth. In the RTL of the 1 GHz stepping (release
+1.4), the core takes every request at the third clk edge and the bridge
+samples the acknowledge at the first pclk edge after P, whatever the phase of
+clk against pclk. The answer is therefore captured at the third pclk edge
+after P, apb_pready is high from the sixth, and the transfer completes at
+the 7th.
+
 A transfer ends with apb_pslverr high, no effect and read data 0 for any of
 these:
 
@@ -596,8 +609,24 @@ Requests that meet
    * - APB transfer overlapping a core reset
      - PSLVERR and read data 0. A write may or may not take effect (section
        Resets).
+   * - APB transfer and a core reset first sampled at the clk edge at which
+       the core answers
+     - PSLVERR and read data 0. A read, a write to CONTROL or an error
+       transfer completes at the 7th pclk edge after P. After a reset of the
+       minimum length the core takes the request again, so a configuration
+       write holds its new value and an error kind sets STATUS.ERROR
+       (section Resets).
+   * - APB transfer and a core reset first sampled by the bridge at the
+       completing pclk edge
+     - Normal completion with the read data. A write took effect before the
+       reset, which then clears what it wrote.
    * - APB transfer overlapping an APB reset
      - The transfer is abandoned. A write may or may not take effect.
+   * - APB reset first sampled at the first, second or third pclk edge after
+       P
+     - The transfer is abandoned without apb_pready. The core has already
+       taken the request, so a write takes effect. The next transfer
+       completes normally (section Resets).
    * - Error transfer and CONTROL.CLEAR (release 1.4)
      - Never in one clk cycle, since the core decodes one transfer at a
        time. STATUS.ERROR follows the later of the two.
@@ -682,6 +711,17 @@ reset. A transfer presented earlier waits in its access phase and then
 proceeds normally. No answer that belongs to an earlier transfer can complete
 it.
 
+A transfer is abandoned if presetn is first sampled low at the first, second
+or third pclk edge after P. The APB reset then takes effect at the third,
+fourth or fifth edge after P, before the bridge would drive apb_pready, so
+apb_pready and apb_pslverr stay low and the transfer never completes. The
+core has taken the request before the first pclk edge after P and executes
+it in full, so a write takes effect, a configuration write included, and an
+error transfer sets STATUS.ERROR. Counted from the first pclk edge that
+samples presetn high, the bridge can start the next transfer at the sixth
+edge, or later while the core is still closing the handshake of the
+abandoned one. That transfer completes normally with its own answer.
+
 The bridge watches rst_n through its own synchronizer on pclk and flags a
 transfer if a core reset is seen at any time during it. Let P be the pclk
 edge at which the transfer starts and C the edge at which the bridge
@@ -698,6 +738,28 @@ captures the core's answer, four pclk edges before the transfer completes.
 The first transfer that starts three or more pclk edges after rst_n has
 risen, and after the APB reset has ended as above, therefore completes
 normally.
+
+The outcome is decided by the bridge's own samples of rst_n on pclk. The
+transfer ends with PSLVERR if a pclk edge from one edge before P to one edge
+after C samples rst_n low, and it completes normally otherwise. A core reset
+first sampled by the bridge at the completing edge, four edges after C, thus
+leaves the transfer a normal one with its read data, and a write has taken
+effect before the reset, which then clears what it wrote.
+
+If the first clk edge that samples rst_n low is the edge at which the core
+answers, the core still answers, because the reset takes effect two edges
+later, and its acknowledge is then high for two clk cycles only. The bridge
+samples rst_n low before it captures that answer, so the transfer ends with
+PSLVERR and read data 0. A read, a write to CONTROL or an error transfer is
+still captured at the third pclk edge after P and completes at the 7th. A
+configuration write has already written its word. The bridge captures its
+shortened acknowledge only if a pclk edge falls within those two cycles, and
+otherwise keeps its request up until the core answers again. Counted from
+the first clk edge that samples rst_n high, the core takes a request that is
+still up at the third edge again at the fifth and executes it as a new
+transfer. After a reset of the minimum length this is always the case, so
+the configuration word holds the written value after the reset, and a
+transfer of an error kind sets STATUS.ERROR.
 
 Timing at the ports
 ===================
