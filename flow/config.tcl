@@ -17,6 +17,8 @@ set site_width 0.054
 set macro_halo 2.16
 # space between macros stacked in one column, so pins at a macro's top edge keep router access
 set macro_stack_gap 0.96
+# space between the plane-set buffer and the core's east edge
+set psb_east_channel 0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -71,10 +73,11 @@ foreach flavour {L R SL} {
 # cells kept from logic, setup repair and the tree: lvt alone, with rvt only for the wrapper's clock gate
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
-# steps of a level's own, sourced from flow/ at the end of the floorplan, after global placement and
-# after the sram clock step; none in release 1.0
+# steps of a level's own, sourced from flow/ at the end of the floorplan, after global placement, after
+# the port buffers are put in and after the sram clock step; none in release 1.0
 set floorplan_steps {}
 set place_steps {}
+set port_steps {}
 set cts_steps {}
 
 # another grade's settings, from a file of its own, replace those above

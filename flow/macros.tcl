@@ -53,7 +53,7 @@ foreach name [macros_of $block fakeregfile_128x64] {
 
 # plane-set buffer: one column flush with the north-east corner, pins west towards plane setup
 lassign [master_size fakeram7_64x256] psb_width psb_height
-set psb_x [expr {$core_urx - $psb_width}]
+set psb_x [expr {$core_urx - $psb_width - $psb_east_channel}]
 set top $core_ury
 foreach name [macros_of $block fakeram7_64x256] {
   set top [expr {[place_flush $name $psb_x [expr {$top - $psb_height}] R0] - $macro_stack_gap}]

@@ -18,6 +18,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # every port gets its own buffer, so no port meets logic directly
 buffer_ports -inputs -outputs
+foreach step $port_steps {
+  source $::env(FLOW_DIR)/$step
+}
 
 estimate_parasitics -placement
 repair_design

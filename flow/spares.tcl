@@ -38,7 +38,7 @@ for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {
     set gy [expr {round([$core yMin] + ($grid_row + 0.5) * $pitch_y)}]
 
     # a grid point on a macro or its halo has no standard cell around it
-    if {[spare_on_macro $gx $gy]} {
+    if {[spare_on_macro $gx $gy] || "$column,$grid_row" in $spare_skip} {
       lappend skipped "$column,$grid_row"
       continue
     }

@@ -148,10 +148,14 @@ if {$step eq "select"} {
     }
   }
 
-  # ties, taps, fill and decap
+  # ties, taps, fill and decap; spare cells stay in the flavour of their plan
   foreach inst [$block getInsts] {
     if {[regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [[$inst getMaster] getName]]} {
       keep [plain [$inst getName]] physical
+    } elseif {[string match spare_* [$inst getName]]} {
+      keep [plain [$inst getName]] spare
+    } elseif {[$inst isDoNotTouch]} {
+      keep [plain [$inst getName]] "dont touch"
     }
   }
 

@@ -642,10 +642,11 @@ def check_report(context, lines, utilization_setting, lef_macro_area):
     macro_area = context.report["macro_area_um2"][0]
     recomputed = (cell_area + macro_area) / (reported[0] * reported[1])
     figure = f"{stated:.4f}"
-    if abs(utilization_setting - UTILIZATION) > 1e-9:
-        result(lines, "FAIL", "outline.utilization", figure, f"config utilization is {utilization_setting}, target {UTILIZATION}")
-    elif abs(stated - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
-        result(lines, "FAIL", "outline.utilization", figure, f"floorplan utilization outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    target = context.utilization
+    if abs(utilization_setting - target) > 1e-9:
+        result(lines, "FAIL", "outline.utilization", figure, f"config utilization is {utilization_setting}, target {target}")
+    elif abs(stated - target) > UTILIZATION_TOLERANCE + 1e-9:
+        result(lines, "FAIL", "outline.utilization", figure, f"floorplan utilization outside {target} +- {UTILIZATION_TOLERANCE}")
     elif abs(recomputed - stated) > 0.0005:
         result(lines, "FAIL", "outline.utilization", figure, f"report areas give {recomputed:.4f}")
     elif abs(macro_area - lef_macro_area) > 0.5:
@@ -733,8 +734,9 @@ def check_macros(context, lines):
                 problems.append(f"{lower['name']} is not flush under {upper['name']}")
     if not 0 <= context.columns["vb"][0]["box"][0] - core[0] <= slack:
         problems.append("vertex buffer is not flush with the west edge")
-    if not 0 <= core[2] - context.columns["psb"][0]["box"][2] <= slack:
-        problems.append("plane-set buffer is not flush with the east edge")
+    channel = round(setting_number(context.settings, "psb_east_channel") * context.dbu)
+    if not 0 <= core[2] - context.columns["psb"][0]["box"][2] - channel <= slack:
+        problems.append(f"plane-set buffer does not stand {context.um(channel):.3f}um inside the east edge")
     figure = " ".join(f"{column}@x={context.um(macros[0]['box'][0]):.3f}" for column, macros in context.columns.items())
     if problems:
         result(lines, "FAIL", "macros.columns", figure.replace(" ", ","), "; ".join(problems))
@@ -1193,14 +1195,17 @@ def main():
     parser = argparse.ArgumentParser(description="placed design against the floorplan and scan plan")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+", help="the flow's settings, then a level's own, which replace them")
     parser.add_argument("--floorplan")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization of the level's outline")
     args = parser.parse_args()
 
     lines = []
     failed_read = False
     try:
-        settings = read_config(args.config)
+        settings = {}
+        for path in args.config:
+            settings.update(read_config(path))
         lef = Lef()
         for name in LEF_FILES:
             read_lef(os.path.join(args.lef_dir, name), lef)
@@ -1211,6 +1216,7 @@ def main():
             report, report_error = None, f"floorplan report unreadable: {error}"
         design = read_def(args.def_path)
         context = Context(design, lef, settings, report, report_error)
+        context.utilization = args.utilization
         find_bands(context)
     except (OSError, ReadError, ValueError, IndexError) as error:
         result(lines, "FAIL", "read", "-", str(error))

@@ -29,7 +29,7 @@ UNITS = {
 }
 BUFFERS = ("clock-tree, hold, repair and port buffers", 0xB4B4B4)
 NO_UNIT = ("gates that reach no unit", 0x000000)
-BUFFER_NAME = re.compile(r"(clkbuf_(leaf_)?|hold|rebuffer|input|output|load_slew)\d|sram_branch_")
+BUFFER_NAME = re.compile(r"(clkbuf_(leaf_)?|hold|rebuffer|input|output|load_slew)\d|sram_branch_|port_buffer_")
 # spare cells are drawn grown by this much on every side, so a cluster shows at the picture's scale
 SPARES = ("spare cells (drawn enlarged)", 0xFF0000)
 SPARE_NAME = re.compile(r"spare_")

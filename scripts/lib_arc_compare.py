@@ -103,6 +103,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--both-ways", action="store_true", help="also the largest rise and fall of each port group, candidate less reference")
     args = parser.parse_args()
     reference, reference_caps = read(args.reference)
     candidate, candidate_caps = read(args.candidate)
@@ -111,20 +112,30 @@ def main():
         sys.exit(f"FAIL lib_arc_compare: {len(missing)} arcs in one model only, first {missing[0]}")
     largest = {}
     by_port = {}
+    rises, falls = {}, {}
     for key, table in reference.items():
         other = candidate[key]
-        change = max(abs(lookup(table, *point) - lookup(other, *point)) for point in grid(table))
+        changes = [lookup(other, *point) - lookup(table, *point) for point in grid(table)]
+        change = max(abs(value) for value in changes)
         kind = "delay" if key[3].startswith("cell") else "transition" if key[3].endswith("transition") else "constraint"
         if kind not in largest or change > largest[kind][0]:
             largest[kind] = (change, key)
         group = "clock pins" if key[2] == "minimum_period" or key[2].startswith("min_pulse") else re.sub(r"(_.*|\[\d+\])$", "", key[0])
         if group not in by_port or change > by_port[group][0]:
             by_port[group] = (change, key)
+        if group not in rises or max(changes) > rises[group][0]:
+            rises[group] = (max(changes), key)
+        if group not in falls or min(changes) < falls[group][0]:
+            falls[group] = (min(changes), key)
     for kind, (change, key) in sorted(largest.items()):
         pin, related, timing_type, table, _ = key
         print(f"{kind}: largest change {change:.2f} ps, {table} of {pin} from {related} ({timing_type})")
     for group, (change, key) in sorted(by_port.items(), key=lambda item: -item[1][0]):
         print(f"  {group}: {change:.2f} ps, {key[3]} of {key[0]} from {key[1]} ({key[2]})")
+    if args.both_ways:
+        for group in sorted(by_port, key=lambda name: -by_port[name][0]):
+            (rise, up), (fall, down) = rises[group], falls[group]
+            print(f"  {group}: up {rise:.2f} ps ({up[3]} of {up[0]}, {up[2]}), down {-fall:.2f} ps ({down[3]} of {down[0]}, {down[2]})")
     cap_change = max(abs(reference_caps[pin] - candidate_caps.get(pin, 0.0)) for pin in reference_caps)
     print(f"pin capacitance: largest change {cap_change:.4f} fF over {len(reference_caps)} pins")
     print(f"arcs compared: {len(reference)} tables")

@@ -191,18 +191,22 @@ lp-function: eco-source
 # parasitics, against sign-off's, at SS in func for setup and at FF in both modes for hold; then the check
 # seen failing on a copy of the flow's table that reads 5 ps more than the timer did
 LP_GUARD := $(LP_BUILD)/guard
-.PHONY: lp-guard
-lp-guard: $(LP_FLOW)/final.odb
-	@mkdir -p $(LP_GUARD)
+# $(call guard_check,swapped flow folder,guard folder,sign-off folder)
+define guard_check
+	@mkdir -p $(2)
 	@for run in func:slow:SS:max shift:fast:FF:min func:fast:FF:min; do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; tag=$${rest%%:*}; delay=$${rest#*:}; \
-	  GUARD_DB=$(LP_FLOW)/final.odb GUARD_SPEF=$(LP_FLOW)/final.spef GUARD_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc \
-	    GUARD_OUT=$(LP_GUARD)/$${mode}_$$tag.tsv FLOW_BUILD=$(LP_GUARD) FLOW_CORNERS=$$corner $(PNR_CMD) scripts/vt_guard_reading.tcl \
-	    > $(LP_GUARD)/$${mode}_$$tag.log 2>&1 || { tail -20 $(LP_GUARD)/$${mode}_$$tag.log; exit 1; }; \
-	  python3 scripts/vt_guard_check.py --flow $(LP_GUARD)/$${mode}_$$tag.tsv --signoff $(BUILD)/signoff/tsu_lp/timing/$$mode/$$tag/sta.tsv \
+	  GUARD_DB=$(1)/final.odb GUARD_SPEF=$(1)/final.spef GUARD_SDC=$(CURDIR)/constraints/tsu_$$mode.sdc \
+	    GUARD_OUT=$(2)/$${mode}_$$tag.tsv FLOW_BUILD=$(2) FLOW_CORNERS=$$corner $(PNR_CMD) scripts/vt_guard_reading.tcl \
+	    > $(2)/$${mode}_$$tag.log 2>&1 || { tail -20 $(2)/$${mode}_$$tag.log; exit 1; }; \
+	  python3 scripts/vt_guard_check.py --flow $(2)/$${mode}_$$tag.tsv --signoff $(3)/timing/$$mode/$$tag/sta.tsv \
 	    --delay $$delay --within 100 --allowed 3 || exit 1; \
 	done
-	@awk -F'\t' -v OFS='\t' '{$$3 = $$3 + 5; print}' $(LP_GUARD)/func_SS.tsv > $(LP_GUARD)/func_SS_bad.tsv
-	@if python3 scripts/vt_guard_check.py --flow $(LP_GUARD)/func_SS_bad.tsv --signoff $(BUILD)/signoff/tsu_lp/timing/func/SS/sta.tsv \
-	  --delay max --within 100 --allowed 3 > $(LP_GUARD)/bad.log 2>&1; then echo "FAIL the guard check passed a table 5 ps above the timer"; exit 1; \
-	else echo "PASS the guard check refuses a table 5 ps above the timer: $$(grep -m1 FAIL $(LP_GUARD)/bad.log)"; fi
+	@awk -F'\t' -v OFS='\t' '{$$3 = $$3 + 5; print}' $(2)/func_SS.tsv > $(2)/func_SS_bad.tsv
+	@if python3 scripts/vt_guard_check.py --flow $(2)/func_SS_bad.tsv --signoff $(3)/timing/func/SS/sta.tsv \
+	  --delay max --within 100 --allowed 3 > $(2)/bad.log 2>&1; then echo "FAIL the guard check passed a table 5 ps above the timer"; exit 1; \
+	else echo "PASS the guard check refuses a table 5 ps above the timer: $$(grep -m1 FAIL $(2)/bad.log)"; fi
+endef
+.PHONY: lp-guard
+lp-guard: $(LP_FLOW)/final.odb
+	$(call guard_check,$(LP_FLOW),$(LP_GUARD),$(BUILD)/signoff/tsu_lp)

@@ -6,7 +6,7 @@ SPARE_SRC := $(SPARE_BUILD)/src
 SPARE_FLOW := $(SPARE_BUILD)/flow
 SPARE_SETTINGS := $(CURDIR)/flow/spare_1ghz.tcl
 SPARE_RUN = FLOW_BUILD=$(SPARE_FLOW) SDC_FUNC=$(GRADE_SDC) NETLIST=$(SPARE_BUILD)/synth/tsu.v FLOW_SETTINGS=$(SPARE_SETTINGS)
-SPARE_STEPS := flow/spare_1ghz.tcl flow/grade_1ghz.tcl flow/spare_lib.tcl
+SPARE_STEPS := flow/spare_1ghz.tcl flow/spare_cells.tcl flow/grade_1ghz.tcl flow/spare_lib.tcl
 
 .PHONY: spare-source spare-synth spare-floorplan spare-place spare-cts spare-route spare-route-setup spare-final
 

@@ -195,6 +195,8 @@ def main():
     for instance, component in start.components.items():
         if PHYSICAL.match(component["master"]):
             kept[instance] = "tie, tap, fill or decap"
+        elif instance.startswith("spare_"):
+            kept[instance] = "spare"
         elif lef.masters[component["master"]]["class"].startswith("BLOCK"):
             kept[instance] = "macro"
     for name, cells in (("synchronizer", synchronizers(netlist, args.rtl_dir)), ("clock tree", clock_tree(netlist)),
