@@ -33,6 +33,8 @@ include tools/meco.mk
 include scripts/meco.mk
 include tools/lp.mk
 include scripts/lp.mk
+include tools/compact.mk
+include scripts/compact.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 
@@ -198,6 +200,7 @@ signoff: final views
 	$(MAKE) lp-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) compact-signoff
 	$(MAKE) meco-signoff
 
 signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final equiv-rtl equiv-final
@@ -205,7 +208,7 @@ signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-st
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early spare-ci meco-function
+ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early spare-ci meco-function compact-ci
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)
