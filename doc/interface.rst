@@ -718,9 +718,9 @@ apb_pready and apb_pslverr stay low and the transfer never completes. The
 core has taken the request before the first pclk edge after P and executes
 it in full, so a write takes effect, a configuration write included, and an
 error transfer sets STATUS.ERROR. Counted from the first pclk edge that
-samples presetn high, the bridge can start the next transfer at the sixth
-edge, or later while the core is still closing the handshake of the
-abandoned one. That transfer completes normally with its own answer.
+samples presetn high, that edge being the first, the bridge can start the
+next transfer at the sixth edge (five edges after it), or later while the
+core is still closing the handshake of the abandoned one. That transfer completes normally with its own answer.
 
 The bridge watches rst_n through its own synchronizer on pclk and flags a
 transfer if a core reset is seen at any time during it. Let P be the pclk
