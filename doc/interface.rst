@@ -678,8 +678,9 @@ Resets.
    * - rst_n (core)
      - 8 clk cycles
      - every pipeline, the scoreboard, loaded bits, buffers, in-flight
-       triangles and plane sets, configuration words, counters,
-       STATUS.ERROR
+       triangles and plane sets, configuration words (but see below for a
+       configuration write that the reset meets at the core's answer),
+       counters, STATUS.ERROR
      - SRAM contents (don't-care, never read before rewritten), the APB
        bridge
    * - presetn (APB)
