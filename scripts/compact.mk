@@ -229,3 +229,10 @@ compact-check-placed: $(COMPACT_BASE)/place.odb
 	$(SPARE_CHECK) $(COMPACT_SPARE_STARTS) --def $(COMPACT_BASE)/place.def
 
 compact-ci: compact-function compact-check-placed
+
+# the pin positions of release 1.6 against release 1.1's, by group in pin order, for the integration notes
+.PHONY: compact-pin-table
+compact-pin-table: $(COMPACT_FLOW)/final.odb
+	python3 scripts/pin_table.py --old $(ECO_FLOW)/final.def --new $(COMPACT_FLOW)/final.def --old-name "Release 1.1" --new-name "Release 1.6" \
+	  > $(COMPACT_RELEASED)/pins.rst
+	@grep -c "^   \* - " $(COMPACT_RELEASED)/pins.rst
