@@ -79,6 +79,26 @@ tsu_1ghz_spare,strip_rate_share,0.9792
 tsu_1ghz_spare,synth_cells,59404
 tsu_1ghz_spare,timed_endpoints,51292
 tsu_1ghz_spare,wire_length_um,414236
+tsu_compact,bench_credit_latency_max,163
+tsu_compact,bench_credit_latency_mean,145
+tsu_compact,bench_inflight_max,25
+tsu_compact,bench_setup_cycles,6
+tsu_compact,bench_strip_cycles,2462
+tsu_compact,bench_strip_rate,0.1633
+tsu_compact,cell_area_um2,10350.6
+tsu_compact,core_area_um2,21036.2
+tsu_compact,die_area_um2,21676.3
+tsu_compact,excepted_endpoints,340
+tsu_compact,exceptions,16
+tsu_compact,hold_slack_ns,0.001931
+tsu_compact,max_delays_ns,1.111
+tsu_compact,period_ns,1.111
+tsu_compact,power_mw,45.4832
+tsu_compact,setup_slack_ns,0.012083
+tsu_compact,strip_rate_share,0.9798
+tsu_compact,synth_cells,60272
+tsu_compact,timed_endpoints,51292
+tsu_compact,wire_length_um,381893
 tsu_eco,bench_credit_latency_max,163
 tsu_eco,bench_credit_latency_mean,145
 tsu_eco,bench_inflight_max,25
