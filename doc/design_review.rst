@@ -595,3 +595,94 @@ pulse width. The reader also read 1.24 mW as release 1.1's standard-cell
 leakage in run R32; that is the 1 GHz grade's figure, and R32 gives 0.740 mW
 for release 1.1, as the plan says. The reader did not run the dry run with 8
 threads.
+
+Review of the compact derivative
+================================
+
+The plan of release 1.6 (specification, section Compact derivative) was read
+by a reader who had not written it, against the requirements, release
+1.1's sign-off reports and run records, and the trial layout R49 with its
+sign-off, on which it ran probes of its own (the port wire check, the spare
+check, the scoreboard loop's report, a parse of the supply wiring and of
+the M7 shapes, the channel's contents, the port arcs of the new models
+against the budgets). C1 to C6 are its cases, beside the cases it worked
+without a fault (below the table). The runs named are R50 (the recorded
+layout run after the fixes) and R51 (``make signoff`` from a clean
+checkout).
+
+.. list-table:: Compact derivative
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - IR drop: VSS dropped 3.68% at a clock leaf buffer in the channel
+       east of the plane-set buffer (170.8, 119.9), against the plan's
+       estimate of 2.4% and the limit of 3%. The core's M5 pair there fell
+       inside the macro's halo, and the stripes that the grid generator
+       drew in the 4.32 um channel lay inside the last M7 band, with no
+       stack to M8, so the channel's VSS was fed from 97 um away. VDD read
+       2.46% at the vertex-buffer macros, where the plan said the drop
+       would not change.
+     - high
+     - The channel grows by one M5 period to 9.12 um, so a core pair with
+       its stacks stands in the open part of the M7 period behind the
+       halo; the plan states the measured drops in place of the scaling
+       estimate.
+     - Sign-off's IR check on both rails (R50).
+   * - C2
+     - Spare reach: no grid point of the 11 x 8 grid fell in the channel,
+       and 964 cells there lay up to 63.9 um from a spare of some kind,
+       against the 25 um of the plan; the project's spare check failed.
+     - high
+     - A grid of 16 x 5 points with three left out puts clusters in the
+       wider channel and keeps 60 clusters; the reach is 22.1 um at
+       placement.
+     - ``make compact-spare-check`` on the final layout and the spare check
+       on the placed design in continuous integration.
+   * - C3
+     - Channel sizing: the plan gave the channel 409 um2 for the port
+       buffers, but behind the 2.16 um halo only 204 um2 could take cells,
+       and the placer put 737 other cells there (plane-set registers,
+       inverters, clock and hold buffers), 74.5% of the placeable area.
+     - medium
+     - The plan derives the channel's width from what must stand behind
+       the halo (buffers, a spare cluster row, the plane-set registers and
+       a supply pair).
+     - Global route and sign-off of R50.
+   * - C4
+     - Goals: the plan set the cell count, leakage and power goals, but the
+       sign-off configuration held only the outline goal; the leakage goal
+       of 0.938 mW stood 0.1 uW above R49's figure, and no goal held the
+       swap's guard band as in release 1.5.
+     - medium
+     - ``signoff/tsu_compact.toml`` holds the four goals; the leakage
+       allowance for pin states is the 0.0051 mW that R49 read above the
+       dry run, rounded up to 0.006 mW, and setup slack is held at 9 ps.
+     - Sign-off's goals check (R50).
+   * - C5
+     - Clock tree: the plan expected a shorter tree, but R49's mean arrival
+       was 277.3 ps at SS and 165.4 ps at FF against release 1.1's 258.0
+       and 156.6 ps, with about 1,030 hold buffers against about 670, and
+       the LVT layout kept 20.8 ps of setup against release 1.1's 32.3 ps.
+     - low
+     - The plan states the figures. The port budgets count from the mean
+       arrival and hold (9.7 ps of port skew in R49).
+     - Sign-off's slack and port skew (R50); ``make compact-reading``.
+   * - C6
+     - Unsupported statements: the channel table put the warped-vertex
+       store's pins in the channel west of the plane-set buffer, where the
+       LEF puts them on the macro's west edge, facing the warp lane; the
+       IR scaling took the ratio of core areas (82%) where the standard
+       cells' areas give 78.5%, and R49's worst standard-cell drop fell
+       (0.26% against 0.41%), so the model did not predict it; the leakage
+       aim was not attributed.
+     - low
+     - Corrected in the plan: the warped-vertex store's pins face the warp
+       lane's channel, the plane-set buffer's face plane setup's, the IR
+       section gives the measured drops, and the aim is the release's.
+     - Plan, section Compact derivative.

@@ -1097,3 +1097,109 @@ all of it from the extraction.
        0.316 mW, and its power on the workload from 45.50 mW to 45.27 mW
    * - Software
      - nothing changes; release 1.5 reads ID 0x54535502 as release 1.1 does
+
+Release 1.6, compact derivative
+===============================
+
+Release 1.6 is release 1.1's function in a smaller outline, for a GPU of the
+same family with a smaller slot for the TSU (TSU specification, section
+Compact derivative). It has release 1.1's ports, clocks, edges and pin
+order, the same pin layers and widths, the same M7 bands and supply pins on
+M9, and it meets the same port budgets. The revision field of ID sits on
+tie cells, as in release 1.3, and ID reads 0x54535502, so software cannot
+tell release 1.6 from release 1.1 by ID or by any register. Its views are
+in ``views/1.6/`` and in ``build/compact/views/`` after ``make
+compact-views``, timed with the parasitics that sign-off extracts.
+
+The abstract is new. It is 173.772 x 124.740 um (21,676 um2) against
+release 1.1's 191.916 x 137.700 um, with the 693 pins in the same order
+along the same edges: the vertex, triangle and credit ports on M4 on the
+west edge below the vertex buffer, the plane-set port on M6 on the east
+edge, and scan, resets, clocks and APB on M5 along the south edge. M1 to M6
+are closed over the die, and M7 is closed but for its 36 bands of 1.6 um
+every 4.8 um, one third of its width, which stay open for the top's
+routing. Every signal port's pin drives or is driven by one buffer within
+10 um of it (at most 1.62 um of wire in R50), so the wire between the
+top's driver and the block's first cell is the top's own.
+
+.. include:: ../views/1.6/pins.rst
+
+.. list-table:: Port arcs of release 1.6's models against release 1.1's, largest change by port group (R50)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - SS
+     - FF
+   * - ps
+     - clock to output up to 162.3 ps faster (ps_data[309]), up to
+       64.5 ps slower (ps_data[304])
+     - up to 88.0 ps faster, up to 31.9 ps slower; output transition
+       up to 154.5 ps sharper
+   * - vtx
+     - setup up to 128.9 ps lower, hold up to 114.6 ps higher
+       (vtx_pos[56])
+     - setup up to 63.3 ps lower, hold up to 54.7 ps higher
+   * - apb
+     - setup up to 121.8 ps lower, hold up to 119.4 ps higher
+       (apb_pwdata[1])
+     - setup up to 68.0 ps lower, hold up to 66.6 ps higher
+   * - scan_in, scan_out
+     - setup up to 107.1 ps lower, hold up to 97.5 ps higher (scan_in[2])
+     - setup up to 52.9 ps lower, hold up to 47.3 ps higher
+   * - ret
+     - clock to output up to 101.0 ps faster (ret_tag[10]), hold of
+       ret_ready up to 21.9 ps higher
+     - up to 51.5 ps faster, hold up to 18.2 ps higher
+   * - tri
+     - tri_ready up to 93.1 ps faster, setup of tri_valid up to 61.6 ps
+       higher
+     - up to 60.6 ps faster, setup up to 33.0 ps higher
+   * - rst_n, presetn
+     - up to 37.2 ps
+     - up to 22.9 ps
+   * - clock pins
+     - pclk's minimum period up to 66.8 ps longer, clk's tree path up to
+       15.3 ps longer
+     - up to 23.1 ps and 10.6 ps
+
+The changes follow from the port buffers. An input's buffer now stands at
+the pin and its wire to the logic lies inside the arc, so setup constraints
+fall and hold constraints rise, and an output's buffer at the pin drives
+only the pin, so clock to output and output transition fall where the
+buffer of release 1.1 drove a long wire to the pin. The pins'
+capacitance is up to 9.2 fF lower (ps_data[306]), since each pin now meets
+one buffer with almost no wire, and at most 0.2 fF higher. Every port meets the interface budgets at SS and FF in both
+modes at sign-off (R50).
+
+.. list-table:: What the top redoes for release 1.6
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or step
+     - For release 1.6
+   * - Abstract (LEF)
+     - new outline and pin positions, same pins, layers, widths, order and
+       M7 bands: the top places the block in its new slot, moves its pin
+       connections along the shorter edges and routes to them again
+   * - GDS
+     - replaced; the top's boundary DRC, LVS and supply connections to the
+       M9 straps are run again
+   * - Netlist
+     - replaced, release 1.1's function with the revision ties, spares and
+       port buffers; flat netlists and the top's LVS take the new file
+   * - Timing models and SPEF
+     - replaced and read again at SS and FF; the SPEF is the extraction
+       that sign-off reads
+   * - Flat timing and hold at the top
+     - run again, since arcs move by up to 162 ps at SS; the top's drivers
+       and wires to the pins are its own to time
+   * - Scan
+     - the same 16 chains and ports; the chains hold 802 or 803 flops on
+       clk and 129 on pclk as before, in a new order by clock leaf
+   * - Power grid and IR drop
+     - the same supply pins on M9 over a smaller die, with the block's
+       power on the workload at 45.48 mW and its standard cells' leakage at
+       SS at 0.322 mW; the top's bumps over the block are placed again
+   * - Software
+     - nothing changes; release 1.6 reads ID 0x54535502 as release 1.1 does

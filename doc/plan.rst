@@ -2110,3 +2110,291 @@ metal and via layer. It also carries the cells' threshold implants (LVTN,
 LVTP, RVTN and RVTP) as obstructions, and those follow the swap, so the
 file is not release 1.1's byte for byte. ``make lp-release-views``
 compares the two with those obstructions left out.
+
+Compact derivative
+==================
+
+Release 1.6 is release 1.1's function in a smaller outline, for a GPU of the
+same family whose slot for the TSU is smaller. It keeps release 1.1's clock,
+ports, edges and pin order, and it takes the revision patch of release 1.3,
+so that ID[7:0] sits on tie cells that metal alone can change. ID still
+reads 0x54535502, so software cannot tell the derivative from release 1.1 by
+ID. The level is ``tsu_compact``. Its limits are the 900 MHz block's, with
+the outline goal of at most 21,800 um2 of die in place of release 1.0's
+26,427 um2.
+
+The layout is new, not an ECO. It is built from release 1.1's sources with
+the revision patch, synthesized by release 1.0's script at 1,111 ps, and laid
+out by release 1.0's stages with the level's settings
+(``flow/compact.tcl``). The spare clusters and revision ties of release 1.3
+are placed as in that release. Every port buffer stands at its pin. The
+routed layout is then swapped from LVT to RVT by slack, as release 1.5 was.
+The RTL, the patches and the earlier stages are unchanged, so releases 1.0
+to 1.5 rebuild as before.
+
+Outline
+-------
+
+The outline follows release 1.0's derivation, in which the synthesized cell
+area after scan substitution and the seven macros make up the starting
+utilization of the core. The die edge lies 1.08 um outside the core on every
+side.
+
+.. list-table:: Outline of the derivative (synthesis and floorplan of run R49)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.6
+   * - Synthesized cell area after scan substitution
+     - 9,631.4 um2
+     - 9,658.7 um2
+   * - Macro area (seven macros)
+     - 3,980.4 um2
+     - 3,980.4 um2
+   * - Core (width x height)
+     - 189.756 x 135.540 um
+     - 171.612 x 122.580 um
+   * - Die
+     - 191.916 x 137.700 um, 26,427 um2
+     - 173.772 x 124.740 um, 21,676 um2
+   * - Starting utilization
+     - 52.9%
+     - 64.8%
+   * - Spare cells and revision ties
+     - none
+     - 1,148 cells, 126.3 um2
+   * - Port buffers
+     - placed by the placer
+     - 691, 50.4 um2, at the pins
+   * - Starting utilization with spares and port buffers
+     - 52.9%
+     - 65.7%
+
+The core height is the largest whole number of row pairs (0.54 um) whose
+die, at 1.4:1 on the site grid, stays at or under 21,800 um2. One more row
+pair gives 123.120 x 172.368 um of core and 21,865 um2 of die. The outline is
+set in the level's settings, as release 1.0's is frozen in its own. The
+spares and revision ties cost 0.6% of the core and the port buffers 0.24%,
+so the utilization that placement sees is 65.7%.
+
+Macros
+------
+
+The macros stand where the data flow of release 1.0 put them, scaled to the
+new core. The three vertex-buffer macros are one column flush with the
+north-west corner, pins east towards the input queue and the warp lane. The
+two warped-vertex-store macros are one column flush north at 0.58 of the
+core's width, pins west towards the warp lane. The two plane-set-buffer
+macros are one column at the north-east corner, pins west towards plane
+setup.
+
+The plane-set buffer no longer touches the east edge. Its port's 386 pins
+lie on that edge in front of the macro, and each needs its buffer within
+10 um, so a channel is left between the macro and the edge. Its width is
+set by what must stand in it, behind the macro's 2.16 um halo: the port
+buffers, a spare cluster row of 4.75 um so that the cells there keep the
+spares' reach, the plane-set registers that the placer draws towards their
+pins, and one M5 supply pair of the core grid with its via stacks to M8 in
+the open part of an M7 period. In the trial run R49 the channel was 4.32 um
+wide, which left 2.16 um to place. The placer put 386 port buffers and 737
+other cells there (74.5% of the placeable area), the nearest spares were
+63.9 um away, and the core's M5 pair fell inside the halo. The power grid
+generator filled the strip with stripes inside the last M7 band, which get
+no stack, so VSS in the channel was fed from the stripe's south end alone
+and dropped 3.68%. The M5 pairs repeat every 4.8 um, so the channel grows by
+one period to 9.12 um. That leaves 6.96 um to place, with the core pair at
+x = 168.5 um in the open part of the period, and room for spare clusters.
+
+.. list-table:: Channels (core coordinates)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Channel
+     - Width
+     - Demand
+   * - Vertex buffer to warped-vertex store
+     - 93.4 um
+     - the warp lane and input queue, and the pins of the warped-vertex
+       store on M4, which face west
+   * - Warped-vertex store to plane-set buffer
+     - 21.4 um
+     - plane setup, and the 523 pins of each plane-set-buffer macro on M4,
+       which face west
+   * - Plane-set buffer to the east edge
+     - 9.12 um, 6.96 um placeable
+     - the plane-set port's buffers and registers, spare clusters and one
+       M5 supply pair
+   * - Below the plane-set buffer
+     - 28.0 um
+     - plane setup's output registers and the plane-set buffer's logic
+   * - Below the vertex buffer
+     - 70.2 um
+     - the west port's buffers and registers
+
+The channel west of the plane-set buffer is 21.4 um against release 1.0's
+38.1 um. At 65% the placer spreads plane setup into the region below the
+store and the buffer, so the channel's demand is judged at global route and
+not set by rule. In R49 global route left no overflow, with seven gcell
+edges above the adjusted capacity (all with free tracks), over the second
+warped-vertex-store macro and at the plane-set buffer's pin edge.
+
+Pins and the M7 bands
+---------------------
+
+The pins keep release 1.1's edges, order, layers and widths: the west
+interface on M4 below the vertex buffer, the plane-set bus on M6 in front
+of the plane-set buffer, and the scan, reset, clock and APB pins on M5 along
+the south edge. Positions follow the shorter edges, with the same margins as
+release 1.0. The M7 bands keep release 1.0's period of 4.8 um and width of
+1.6 um, so one third of M7 is left to the top across the narrower die (36
+bands) and is open in the abstract. The bands' start stays clear of the M5
+supply pairs as before.
+
+Port buffers
+------------
+
+In release 1.1 the placer chose where each port buffer stood, and some
+inputs reach their first cell over up to 57.7 um of unbuffered wire
+(ret_ready, 55 um for tri_valid). That wire lies outside the timing model's
+port arcs and is the hand-off model's 2.2 ps gap at tri_valid. In release
+1.6 every signal port's pin drives or is driven by one cell within 10 um of
+it. After ``buffer_ports``, each port buffer is fixed at the free site
+nearest its pin, with the spare step's row search (``flow/port_buffers.tcl``),
+and the net between pin and buffer is dont-touch, so that no repair puts a
+cell between them. The scan enable and scan mode inputs, which case
+analysis hides from ``buffer_ports``, get their buffer by ``insert_buffer``.
+The buffers keep their LVT master and are kept from the threshold swap with
+the port boundary. ``scripts/port_wire_check.py`` reads the routed DEF and
+fails any signal port that meets more or fewer than one cell, whose cell
+stands more than 10 um from the pin, or whose wire is longer than 10 um. The
+clock ports feed the clock tree's root buffer and are reported apart.
+
+Power grid
+----------
+
+The grid is release 1.0's: M1 and M2 rails, M5 pairs in the open part of
+each M7 period, the M8 and M9 mesh, and the macros' own M5 pairs. Its
+pitches are set by the M7 bands, not by the core's size, so the denser core
+gets the same grid over a smaller area, and the macro powers are the
+specification's. The standard cells draw release 1.1's current over 78.5%
+of its standard-cell area, so their current density rises by about 27%. In
+release 1.5's sign-off the worst drop of a standard cell was 0.42% on VDD
+and the block's worst, 2.34%, was at the vertex-buffer macros, which are
+fed through their own M4 straps and M5 pairs. The trial run R49 read 2.46%
+on VDD at the same macros, and 3.68% on VSS in the channel east of the
+plane-set buffer, for the cause given under Macros. With the wider channel
+the drop is expected at the macros' level again, about 2.5% against the 3%
+limit, and sign-off's IR check on both rails is the measure.
+
+Clock tree
+----------
+
+The tree is built with release 1.0's settings (skew bound 25 ps, sink slew
+55 ps, clock wires on M5, the SRAM clock pins 40 ps ahead at FF). The skew
+target at the port registers is 5% of the period, 55.5 ps, from the mean
+arrival. The level takes no clock step of its own, because release 1.3's
+step served the 1 GHz grade's SRAM leaves and far clock gates, and release
+1.0's tree met the 900 MHz budgets without it. Hold at FF is repaired after
+the tree and again after routing, with the guard at the input ports, as in
+release 1.0. The trial's tree (R49) did not come out shorter than release
+1.1's. Its mean arrival was 277.3 ps at SS and 165.4 ps at FF (258.0 and
+156.6 ps in release 1.1), and hold took about 1,030 buffers against about
+670. The port budgets count from the mean arrival, so they hold, with 9.7 ps
+of port skew.
+
+Scan
+----
+
+The chains are release 1.0's: 15 chains on clk and one on pclk, swapped
+after the floorplan, stitched by place after global placement and ordered
+by clock leaf after the tree. With release 1.1's 12,168 flops that gives
+802 or 803 flops a chain on clk and 129 on pclk. The 120 spare flops are
+not in any chain, as in release 1.3.
+
+Spare cells
+-----------
+
+The spares are release 1.3's kinds and counts: 120 each of INVx2, BUFx2,
+NAND2x1, NOR2x1 and SDFHx1, 60 each of AOI21x1, OAI21x1, XOR2x1, AO22x1 and
+TIEHIx1, and 240 TIELOx1, in 60 clusters of two rows. The clusters stand on
+a grid over the core and skip the points on macros and their halos. The
+reach, the largest distance from any standard cell to the nearest spare of
+each kind, must stay at most 25 um, as in release 1.3. Release 1.3's grid of
+10 x 7 points leaves 58 free points in the smaller core, and the trial's 11
+x 8 grid put no cluster in the channel east of the plane-set buffer, whose
+cells lay up to 63.9 um from a spare (R49). The level takes a grid of 16 x 5
+points (10.7 x 24.5 um), which leaves 63 free points, four of them in that
+channel, and leaves out the three points whose absence raises the largest
+distance least, all in the second row west of the warped-vertex store. On
+the placed design the reach is 22.1 um. The revision ties stand beside
+their loads as in release 1.3.
+
+Threshold plan
+--------------
+
+The layout is built in LVT, as release 1.1 was, so that timing is closed
+once, and then swapped to RVT wherever timing allows by release 1.5's steps
+(``flow/vt_swap_list.tcl``, ``flow/vt_swap.tcl``), with the same guards (12
+ps of setup at SS, 5 ps of hold at FF) and the same kept classes. Two
+classes are added for this layout: the spare cells, which stay in the
+flavour of their plan, and every dont-touch cell, which holds the revision
+ties' loads. No SLVT cell is used, against the limit of 32%. Release 1.5's
+swap brought standard-cell leakage at SS from 0.740 to 0.316 mW. The
+derivative's own dry run reads about 0.75 mW before and 0.32 mW after, against
+the release's aim of at most 0.370 mW.
+
+Expected figures and goals
+--------------------------
+
+The goals of ``signoff/tsu_compact.toml`` are set here, from the trial run
+R49 and the dry run of the swap, before the recorded layout run.
+
+.. list-table:: Goals of the derivative
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - placed_cells
+     - at most 69,000
+     - 60,279 synthesized cells, 1,148 spares and revision ties, 691 port
+       buffers, 1,729 clock cells and about 4,300 from repair and hold
+       (68,122 in R49), with about 1.3% for the recorded run
+   * - leakage_power_mw
+     - at most 0.939
+     - the dry run's 0.933 mW at TT after the swap (0.031 mW of standard
+       cells and 0.902 mW of macros), with 0.006 mW for the workload's pin
+       states, which read 0.0051 mW above the dry run in R49
+   * - power_mw
+     - at most 45.49
+     - below release 1.1's 45.50 mW on the workload (45.41 mW in R49)
+   * - setup_slack_ns
+     - at least 0.009
+     - the swap's 12 ps guard in the layout tool's timer, less the 3 ps by
+       which sign-off may read lower, as in release 1.5
+   * - die_area_um2
+     - at most 21,800
+     - the specification's, 21,676 um2 here
+
+Port buffers at the pins move the wire between pin and first cell from
+outside the timing model's port arcs to inside them, so an input arc grows
+by that wire's delay. In R49 tri_valid's setup arc grew by 70.6 ps and still
+left about 97 ps of its budget.
+
+Sign-off
+--------
+
+``signoff/tsu_compact.toml`` includes the compact limits, whose only change
+from the 900 MHz block's is the outline goal. Its [frozen] table keeps
+release 1.1's ports and pin order. Its fault moves the buffer of ret_ready
+20 um from its pin, which the port wire check must refuse. Beside sign-off,
+``make compact-scripts`` runs scan shift through all 16 chains, the
+four-state check on the netlist, the scoreboard loop's own report, the
+equivalence of the routed netlist with the synthesis and of the synthesis
+with the RTL, the floorplan and scan check at the level's outline, the Vt
+share, the M7 bands of the abstract, the spare check with its faults, the
+swap check, the port wire check with its fault, and the guard check against
+sign-off's slack.

@@ -2,6 +2,90 @@
 TSU releases
 ============
 
+Release 1.6, compact derivative
+===============================
+
+Release 1.6 is release 1.1's function in a 1.4:1 outline of 21,676 um2 of
+die against release 1.0's 26,427 um2, for a GPU of the same family with a
+smaller slot for the TSU (TSU specification, section Compact derivative).
+It is a new layout of release 1.1's sources with release 1.3's revision
+patch, synthesized at 1,111 ps and laid out at 64.8% starting utilization,
+with release 1.3's spare cells and every port buffer at its pin, and then
+swapped from LVT to RVT by slack as release 1.5 was. Its ports, clocks,
+edges, pin order, pin layers, M7 bands and port budgets are release 1.1's,
+and its pins lie along the shorter edges (TSU integration notes, section
+Release 1.6, compact derivative). ID reads 0x54535502, as in release 1.1,
+so software cannot tell release 1.6 from release 1.1 by ID or by any
+register; a system tells them apart by the part it is built into. Releases
+1.0 to 1.5 stay as they were. Its figures are those that run R50 recorded.
+
+Changed against release 1.1
+---------------------------
+
+* A new layout, not an ECO: ``flow/compact.tcl`` sets the outline (171.612 x
+  122.580 um of core), a channel of 9.12 um between the plane-set buffer
+  and the east edge for that port's buffers, spare clusters and a supply
+  pair, release 1.3's spare clusters on a 16 x 5 grid, and the port-buffer
+  step ``flow/port_buffers.tcl``, over release 1.0's stages and settings.
+* Every signal port's pin drives or is driven by one buffer, fixed at the
+  free site nearest the pin; the longest pin-to-cell wire is 1.62 um where
+  release 1.1 had up to 57.74 um (``scripts/port_wire_check.py``).
+* 1,140 spare cells of release 1.3's kinds and counts in 60 clusters, and
+  the revision ties beside their loads; the reach is 22.1 um (plan 25 um).
+* Release 1.5's swap on the routed layout: 43,543 cells to RVT, with the
+  spares, the port boundary, the clock tree and the synchronizers kept.
+  SLVT 0%, LVT 34.4%, RVT 65.6%. Standard-cell leakage at SS 0.322 mW
+  (release 1.1: 0.740 mW), the whole block 1.224 mW.
+* 68,037 placed cells, placed utilization 68.1%, 381,893 um of wire. Setup
+  at SS +12.1 ps, hold at FF +1.9 ps and at SS +14.8 ps, scoreboard loop
+  +150.0 ps, port skew 14.3 ps, IR drop 2.46%, power on the workload
+  45.48 mW, leakage at TT 0.938 mW.
+* The views are built by ``make compact-views``, and the abstract and the
+  timing models are committed in ``views/1.6/`` with the pin position
+  table.
+
+Changed for every release
+-------------------------
+
+* The interface specification now states when the core takes and answers
+  reads, CONTROL writes and error transfers (at the third clk edge after
+  the bridge's request; captured at P+3 and complete at P+7 in the 1 GHz
+  stepping), what a core reset does when it is first sampled at the core's
+  answer or at the completing edge, and what an APB reset first sampled one
+  to three pclk edges after P does (section APB, section Resets and the
+  table of requests that meet). These are what the frozen RTL does; no RTL
+  changed.
+* The stepping's bench (``eco/meco_bench.patch``) checks each of them in its
+  registers, reset and APB reset runs, on the stepping's RTL and on its
+  routed netlist. Release 1.4's layout does not change.
+
+Known limitations
+-----------------
+
+* The port arcs differ from release 1.1's models by up to 162 ps at SS,
+  because each port's wire now lies behind its buffer, inside the arc. Every
+  port meets its budget, but the top's timing against release 1.1's views
+  does not carry over.
+* The clock tree is longer than release 1.1's: the mean arrival of clk is
+  266.2 ps at SS against 257.5 ps, port skew 14.3 ps against 8.9 ps, and
+  clock power 2.42 mW against 2.34 mW. The power goal (below release 1.1's
+  45.50 mW) passes by 7 uW.
+* Setup at SS keeps 12.1 ps, the swap's guard band, as in release 1.5.
+* As in every release, a configuration write whose answer meets a core
+  reset is taken again by the core after the reset, so the word holds the
+  written value, and the block can accept traffic with the reset value for
+  a few cycles before the repeated write closes the ports (interface
+  specification, section Resets).
+* The limitations of release 1.1 hold, but for the gap of its views at
+  tri_valid, whose cause, the unbuffered wire behind the pin, is gone.
+
+Not run
+-------
+
+* No top placed, routed or timed with release 1.6's views; no capture
+  mode, no ATPG.
+* No functional fix has been made on this layout's spares.
+
 Release 1.5, leakage recovery
 =============================
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26, R29, R33 to R35, R39 and R40 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29, R33 to R35, R39, R40, R44, R45, R49 and R50 in the working checkout. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -505,6 +505,26 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - as R46
      - 66,607
      - 10,200
+   * - R49
+     - f6bfad0 with the trial floorplan's flow uncommitted, working checkout, ``make compact-final compact-views``, then sign-off
+     - sign-off FAIL: IR (VSS 3.68% in the channel east of the plane-set buffer) and record; project spare check fails (reach 63.9 um)
+     - +12.2
+     - 0
+     - +2.5
+     - 0 (8 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 68,122
+     - 10,348
+   * - R50
+     - 83a0072, working checkout, ``make compact-final compact-views``, ``signoff run signoff/tsu_compact.toml --record``
+     - SIGNOFF PASS, 32 checks; project checks pass (guard, spare reach 22.1 um, port wire 1.62 um)
+     - +12.1
+     - 0
+     - +1.9
+     - 0 (29, then 16 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 68,037
+     - 10,351
 
 Records
 -------
@@ -562,3 +582,8 @@ Records
   layout with its leakage by unit and class and its figures against
   release 1.1 (R45), and the clean-checkout sign-off with its release bars
   and the views read back (R46 to R48).
+* ``r49_compact_derivative.rst``: release 1.6, the compact derivative: the
+  trial floorplan and its IR and spare-reach failures (R49), the channel and
+  spare grid that fixed them, the recorded layout with its figures against
+  release 1.1 and its pictures (R50), and the clean-checkout sign-off with
+  its release bars and the views read back (R51 to R53).

@@ -8,7 +8,8 @@ to signed 16.8 screen coordinates, culls, and sends one FP32 plane set per
 covered quadrant to the rasterizer. It is a flat ASAP7 hard macro at 900 MHz
 with seven SRAM macros, configured over APB, with a 1 GHz grade in the same
 footprint, a spare-cell base of that grade, the base's first metal-only
-stepping, and a low-leakage release of the 900 MHz block.
+stepping, a low-leakage release of the 900 MHz block, and a compact
+derivative of it in a smaller outline.
 
 ![Floorplan of the signed-off layout, runs R10 to R12](runs/images/floorplan.png)
 
@@ -27,7 +28,7 @@ and rerouted nets are in `runs/images/r40_meco_stepping.png`.
 
 ## Status
 
-Six releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
+Seven releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
 the layout that the GPU top integrates. Release 1.1 is an ECO on its routed
 layout: the eight event counters saturate at 0xFFFFFFFF, and ID reads
 0x54535502. Release 1.2 is the 1 GHz grade: release 1.1's function in a new
@@ -43,13 +44,18 @@ added, moved or changed and 22 nets routed again. Release 1.5 is release
 1.1 with 43,337 cells moved from LVT to RVT of the same cell and drive on
 its routed database, with every place, wire and metal mask of release 1.1
 and its function and ID, so that its standard cells leak 57% less at SS.
+Release 1.6 is the compact derivative: release 1.1's function with the
+revision ties, laid out anew in 21,676 um2 of die (at most 21,800; release
+1.0: 26,427) at 65% starting utilization, with release 1.3's spare cells,
+every port buffer at its pin and release 1.5's threshold swap.
 `make signoff` from a clean checkout
 rebuilds release 1.0 to GDS and signs it off with `signoff/tsu.toml`,
 applies the patches of `eco/` to a copy of the sources and signs release
 1.1's ECO off with `signoff/tsu_eco.toml`, swaps release 1.1's cells in
 `build/lp/` and judges the result with `signoff/tsu_lp.toml`, synthesizes and lays out the
 grade in `build/1ghz/` and judges it with `signoff/tsu_1ghz.toml`, then the
-spare-cell base in `build/spare/` with `signoff/tsu_1ghz_spare.toml`, and
+spare-cell base in `build/spare/` with `signoff/tsu_1ghz_spare.toml`, the
+compact derivative in `build/compact/` with `signoff/tsu_compact.toml`, and
 the stepping in `build/meco/` with `signoff/tsu_1ghz_meco.toml`, running
 the project's own checks on each layout.
 
@@ -88,37 +94,40 @@ in `views/1.1/`. The grade builds with `make grade-final grade-views` into
 `build/1ghz/`, with its views in `views/1.2/`, and the spare-cell base with
 `make spare-final spare-views` into `build/spare/`, with its views in
 `views/1.3/`, and the stepping with `make meco-final meco-views` into
-`build/meco/`, with its views in `views/1.4/`, and release 1.5 with `make
-lp-final lp-views` into `build/lp/`, with its views in `views/1.5/`. The
+`build/meco/`, with its views in `views/1.4/`, release 1.5 with `make
+lp-final lp-views` into `build/lp/`, with its views in `views/1.5/`, and
+release 1.6 with `make compact-final compact-views` into `build/compact/`,
+with its views and pin table in `views/1.6/`. The
 release note
 (`doc/release.rst`) lists for each release what changed, the known
 limitations and what was not run.
 
-| Target | Specification | Release 1.1 (900 MHz, ECO) | Release 1.2 (1 GHz grade) | Release 1.3 (spare-cell base) | Release 1.4 (metal-only stepping) | Release 1.5 (leakage recovery) |
-|---|---|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps; 1,000 ps for the grade | +32.3 ps setup slack (R15) | +26.6 ps setup slack at 1,000 ps (R26) | +29.8 ps at 1,000 ps (R35) | +29.8 ps at 1,000 ps (R40) | +12.2 ps (R45) |
-| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) (R15) | +1.8 ps (FF), +8.6 ps (SS) (R26) | +1.4 ps (FF), +10.1 ps (SS) (R35) | +1.4 ps (FF), +10.1 ps (SS) (R40) | +2.4 ps (FF), +15.1 ps (SS) (R45) |
-| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps (R15) | +206.1 ps at 1,000 ps (R26) | +193.1 ps at 1,000 ps (R35) | +193.1 ps at 1,000 ps (R40) | +165.6 ps (R45) |
-| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 (R15) | 0.1632 x 6 = 0.98 (R26) | 0.1632 x 6 = 0.98 (R35) | 0.1632 x 6 = 0.98 (R40) | 0.1633 x 6 = 0.98 (R45) |
-| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized) (R15) | 65,214 (59,678 synthesized) (R26) | 66,069, of them 1,148 spares (59,404 synthesized) (R35) | 66,069, the base's cells (59,557 synthesized from the patched copy) (R40) | 66,607, release 1.1's cells (R45) |
-| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% (R15) | SLVT 19.42%, largest in plane setup (33.1% of its cells) (R25) | SLVT 19.81%, no spare in SLVT (R35) | SLVT 19.81% (R40) | SLVT 0%, LVT 33.5%, RVT 66.5%; 43,337 cells swapped to RVT (R45) |
-| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) (R15) | 2.57% (VDD, 18.0 mV) (R26) | 2.57% (VDD, 18.0 mV) (R35) | 2.57% (VDD, 18.0 mV) (R40) | 2.34% (VDD, 16.4 mV) (R45) |
-| Power on the workload | not limited | 45.50 mW, leakage 0.99 mW (R15) | 49.48 mW, leakage 1.10 mW (R26); leakage at SS 2.14 mW against 1.64 mW for release 1.1 (R32) | 49.95 mW, clock 2.81 mW, leakage 1.10 mW (R35); leakage at SS 2.16 mW (R38) | 49.95 mW (R40) | 45.27 mW, leakage 0.94 mW (R45); leakage at SS 1.219 mW, standard cells 0.316 mW against 0.740 mW for release 1.1, 57% less (R45) |
-| Skew at the port registers | ≤ 5% of the period | 8.8 ps (R15) | 28.0 ps of 50 ps, from one warp-lane flop bank behind an SRAM clock branch; functional ports within 7.5 ps (R26, R32) | 11.4 ps of 50 ps (R35) | 11.4 ps of 50 ps (R40) | 9.1 ps (R45) |
-| Starting utilization, outline 1.4:1 | 53% | 52.92%, die 191.916 x 137.700 um (R15) | release 1.0's outline ([frozen] passes) (R26) | release 1.0's outline ([frozen] passes), 55.60% placed (R35) | release 1.3's cells in their places (R40) | release 1.1's outline and places ([frozen] passes) (R45) |
-| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 | 973, 904, 0, 0 (R15) | not an ECO | not an ECO | 0, 0, 0, 0 by the DEF; sign-off counts 2 added, a fault of the command, pending (R40) | 0, 0, 43,337 in threshold flavour only, 0 (R45) |
-| ECO size: nets rerouted | at most 2,500 | 2,443 (R15) | not an ECO | not an ECO | 22, at most 26 (R40) | 0 (R45) |
-| Frozen against release 1.0 | 1.1: ports, pins, pin order, outline, placement, clock tree; 1.2: ports, pins, pin order, outline | unchanged but the 904 swept gates (R15) | unchanged (R26) | unchanged (R35) | against release 1.3: ports, pins, pin order, outline, placement, base layers, clock tree unchanged; V0, M8, V8, M9 unchanged; M1 shapes unchanged in the GDS, sign-off counts its new V1 vias, pending (R40) | against release 1.1: ports, pins, pin order, outline, placement, clock tree, logic and every layer from V0 to M9 unchanged (R45) |
-| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF (R15) | the same 40 bands open in the LEF (R25) | the same 40 bands open in the LEF (R35) | the same 40 bands open in the LEF (R40) | the same 40 bands open in the LEF (R45) |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (R15) | 0 router violations, DRC and LVS pass (R26) | 0 router violations, DRC and LVS pass (R35) | 0 router violations, DRC and LVS pass (R40) | no net routed again; DRC and LVS pass (R45) |
-| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) | 15 x 802-803 on clk, chain 2 with the flag's flop at 803, 129 on pclk; shift passes (R40) | release 1.1's chains; shift passes (R45) |
-| Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) | equivalent, with both patches (R40) | equivalent to release 1.1's synthesis and to release 1.1's routed netlist (R45) |
-| Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL | the same RTL | the same RTL |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) |
-| Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) | 1 of 1: a clock buffer added to the swap list, refused by the swap check (R45) |
-| Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) | none |
-| Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) | constants, 0x02 as release 1.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) | SIGNOFF PASS, and the release bars (R45, R46, R47, 965d704) |
+| Target | Specification | Release 1.1 (900 MHz, ECO) | Release 1.2 (1 GHz grade) | Release 1.3 (spare-cell base) | Release 1.4 (metal-only stepping) | Release 1.5 (leakage recovery) | Release 1.6 (compact derivative) |
+|---|---|---|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps | 1,111 ps; 1,000 ps for the grade | +32.3 ps setup slack (R15) | +26.6 ps setup slack at 1,000 ps (R26) | +29.8 ps at 1,000 ps (R35) | +29.8 ps at 1,000 ps (R40) | +12.2 ps (R45) | +12.1 ps (R50) |
+| Hold at SS and FF, both modes | ≥ 0 | +1.5 ps (FF), +10.7 ps (SS) (R15) | +1.8 ps (FF), +8.6 ps (SS) (R26) | +1.4 ps (FF), +10.1 ps (SS) (R35) | +1.4 ps (FF), +10.1 ps (SS) (R40) | +2.4 ps (FF), +15.1 ps (SS) (R45) | +1.9 ps (FF), +14.8 ps (SS) (R50) |
+| Scoreboard loop slack at SS, no exception | ≥ 0 | +258.1 ps (R15) | +206.1 ps at 1,000 ps (R26) | +193.1 ps at 1,000 ps (R35) | +193.1 ps at 1,000 ps (R40) | +165.6 ps (R45) | +150.0 ps (R50) |
+| Strip throughput x SETUP_CYCLES | ≥ 0.9 | 0.1633 x 6 = 0.98 (R15) | 0.1632 x 6 = 0.98 (R26) | 0.1632 x 6 = 0.98 (R35) | 0.1632 x 6 = 0.98 (R40) | 0.1633 x 6 = 0.98 (R45) | 0.1633 x 6 = 0.98 (R50) |
+| Placed cells | about 50,000 (derived again: about 67,000) | 66,607 (60,384 synthesized) (R15) | 65,214 (59,678 synthesized) (R26) | 66,069, of them 1,148 spares (59,404 synthesized) (R35) | 66,069, the base's cells (59,557 synthesized from the patched copy) (R40) | 66,607, release 1.1's cells (R45) | 68,037, of them 1,148 spares and revision ties and 691 port buffers (60,272 synthesized) (R50) |
+| Vt mix | SLVT ≤ 32% | SLVT 0%, LVT 98.6%, RVT 1.4% (R15) | SLVT 19.42%, largest in plane setup (33.1% of its cells) (R25) | SLVT 19.81%, no spare in SLVT (R35) | SLVT 19.81% (R40) | SLVT 0%, LVT 33.5%, RVT 66.5%; 43,337 cells swapped to RVT (R45) | SLVT 0%, LVT 34.4%, RVT 65.6%; 43,543 cells swapped to RVT (R50) |
+| Static IR drop per rail | ≤ 3% | 2.34% (VDD, 16.4 mV) (R15) | 2.57% (VDD, 18.0 mV) (R26) | 2.57% (VDD, 18.0 mV) (R35) | 2.57% (VDD, 18.0 mV) (R40) | 2.34% (VDD, 16.4 mV) (R45) | 2.46% (VDD, 17.2 mV), VSS 2.17% (R50) |
+| Power on the workload | not limited | 45.50 mW, leakage 0.99 mW (R15) | 49.48 mW, leakage 1.10 mW (R26); leakage at SS 2.14 mW against 1.64 mW for release 1.1 (R32) | 49.95 mW, clock 2.81 mW, leakage 1.10 mW (R35); leakage at SS 2.16 mW (R38) | 49.95 mW (R40) | 45.27 mW, leakage 0.94 mW (R45); leakage at SS 1.219 mW, standard cells 0.316 mW against 0.740 mW for release 1.1, 57% less (R45) | 45.48 mW, leakage 0.94 mW (R50); leakage at SS 1.224 mW, standard cells 0.322 mW (R50) |
+| Skew at the port registers | ≤ 5% of the period | 8.8 ps (R15) | 28.0 ps of 50 ps, from one warp-lane flop bank behind an SRAM clock branch; functional ports within 7.5 ps (R26, R32) | 11.4 ps of 50 ps (R35) | 11.4 ps of 50 ps (R40) | 9.1 ps (R45) | 14.3 ps of 55.5 ps (R50) |
+| Starting utilization, outline 1.4:1 | 53%; release 1.6: about 65%, die at most 21,800 um2 | 52.92%, die 191.916 x 137.700 um (R15) | release 1.0's outline ([frozen] passes) (R26) | release 1.0's outline ([frozen] passes), 55.60% placed (R35) | release 1.3's cells in their places (R40) | release 1.1's outline and places ([frozen] passes) (R45) | 64.84%, 65.7% with spares and port buffers, die 173.772 x 124.740 um, 21,676 um2 against at most 21,800 (R50) |
+| ECO size: cells added, removed, resized, moved | at most 1,030, 904, 0, 0 | 973, 904, 0, 0 (R15) | not an ECO | not an ECO | 0, 0, 0, 0 by the DEF; sign-off counts 2 added, a fault of the command, pending (R40) | 0, 0, 43,337 in threshold flavour only, 0 (R45) | not an ECO |
+| ECO size: nets rerouted | at most 2,500 | 2,443 (R15) | not an ECO | not an ECO | 22, at most 26 (R40) | 0 (R45) | not an ECO |
+| Frozen against release 1.0 | 1.1: ports, pins, pin order, outline, placement, clock tree; 1.2: ports, pins, pin order, outline; 1.6: ports and pin order, against release 1.1 | unchanged but the 904 swept gates (R15) | unchanged (R26) | unchanged (R35) | against release 1.3: ports, pins, pin order, outline, placement, base layers, clock tree unchanged; V0, M8, V8, M9 unchanged; M1 shapes unchanged in the GDS, sign-off counts its new V1 vias, pending (R40) | against release 1.1: ports, pins, pin order, outline, placement, clock tree, logic and every layer from V0 to M9 unchanged (R45) | against release 1.1: ports and pin order unchanged (R50) |
+| M7 tracks left to the top | one third | 40 bands, 33.35% of the width, open in the LEF (R15) | the same 40 bands open in the LEF (R25) | the same 40 bands open in the LEF (R35) | the same 40 bands open in the LEF (R40) | the same 40 bands open in the LEF (R45) | 36 bands, 33.15% of the width, open in the LEF (R50) |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (R15) | 0 router violations, DRC and LVS pass (R26) | 0 router violations, DRC and LVS pass (R35) | 0 router violations, DRC and LVS pass (R40) | no net routed again; DRC and LVS pass (R45) | 0 router violations, DRC and LVS pass (R50) |
+| Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) | 15 x 802-803 on clk, chain 2 with the flag's flop at 803, 129 on pclk; shift passes (R40) | release 1.1's chains; shift passes (R45) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R50) |
+| Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) | equivalent, with both patches (R40) | equivalent to release 1.1's synthesis and to release 1.1's routed netlist (R45) | equivalent, with the revision patch (R50) |
+| Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL | the same RTL | the same RTL | the same RTL |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) | READBACK |
+| Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) | 1 of 1: a clock buffer added to the swap list, refused by the swap check (R45) | 1 of 1: a port buffer moved 20 um from its pin, refused by the port wire check (R50) |
+| Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) | none | 1,140 by kind as planned, reach 22.1 um (R50) |
+| Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) | constants, 0x02 as release 1.1 | 0x02 on eight ties, each beside a tie of the other value and its gate (R50) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) | SIGNOFF PASS, and the release bars (R45, R46, R47, 965d704) | SIGNOFF |
+| Longest pin-to-cell wire of a signal port | one cell within 10 um (release 1.6) | 57.74 um, ret_ready (R50's check on R15's layout) | not measured | not measured | not measured | release 1.1's | 1.62 um, each of 691 ports on one cell (R50) |
 
 The 50,000 placed cells of the original plan are not reachable with the
 sizing parameter: SETUP_CYCLES moves only plane setup, and 6, the value
@@ -143,7 +152,7 @@ apply: the block has one level.
 - `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts, cell samples).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
 - `doc/`: the specification, the interface, the integration notes, the design review and the release note.
-- `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`; the 1 GHz grade's in `views/1.2/`, by `make grade-views grade-release-views`; the spare-cell base's in `views/1.3/`, by `make spare-views spare-release-views`; the stepping's in `views/1.4/`, by `make meco-views meco-release-views`; the low-leakage release's in `views/1.5/`, by `make lp-views lp-release-views`.
+- `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`; the 1 GHz grade's in `views/1.2/`, by `make grade-views grade-release-views`; the spare-cell base's in `views/1.3/`, by `make spare-views spare-release-views`; the stepping's in `views/1.4/`, by `make meco-views meco-release-views`; the low-leakage release's in `views/1.5/`, by `make lp-views lp-release-views`; the compact derivative's in `views/1.6/`, by `make compact-views compact-release-views compact-pin-table`.
 - `eco/`: release 1.1's patches of the RTL, the reference model and the testbench, its design description, the registers it changes, and the proof of the counters' saturation; `eco/revision.patch`, the revision ties of release 1.3, applied on top of them; `eco/meco*.patch`, release 1.4's error flag and revision in the RTL, the model, the bench and the four-state check.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/`: everything that names the synthesis, layout, simulation and
@@ -157,8 +166,8 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF; for the spare-cell base, the same, and the spare check with its planted faults on the placed DEF; for the stepping, its sign-off lock, design and bench checks on the patched copy; for the low-leakage release, its sign-off lock and design checks |
-| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then release 1.5: the swap list's dry run, the swap, its views, its sign-off, the same checks, the swap check and its faults, the guard check against sign-off's slack and the GDS layers against release 1.1's; then the 1 GHz grade: its layout, views, sign-off and the same checks; then the spare-cell base: its layout, views, sign-off, the same checks and the spare check with its faults; then the stepping: its synthesis, edit list and dry run, layout, views, sign-off, the same checks, the spare check of the stepping, the comparison with the base and the kept GDS layers |
+| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF; for the spare-cell base, the same, and the spare check with its planted faults on the placed DEF; for the stepping, its sign-off lock, design and bench checks on the patched copy; for the low-leakage release, its sign-off lock and design checks; for the compact derivative, its sign-off lock and design checks, and synthesis through placement with the floorplan and spare checks on the placed DEF |
+| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then release 1.5: the swap list's dry run, the swap, its views, its sign-off, the same checks, the swap check and its faults, the guard check against sign-off's slack and the GDS layers against release 1.1's; then the 1 GHz grade: its layout, views, sign-off and the same checks; then the spare-cell base: its layout, views, sign-off, the same checks and the spare check with its faults; then the compact derivative: its layout, swap, views, sign-off, the same checks, the spare check, the port wire check and the guard check; then the stepping: its synthesis, edit list and dry run, layout, views, sign-off, the same checks, the spare check of the stepping, the comparison with the base and the kept GDS layers |
 | `make eco-source` | the sources of release 1.1 in `build/eco/src`: a copy with the patches of `eco/` applied, failing if one does not apply exactly |
 | `make eco-final eco-views` | the ECO on release 1.0's routed database (`flow/eco_patch.tcl`), its GDS, and the views of release 1.1 in `build/eco/views/` |
 | `make grade-final grade-views` | the 1 GHz grade: release 1.1's patched sources synthesized at 1,000 ps and laid out by the same scripts with `flow/grade_1ghz.tcl`, its GDS and its views in `build/1ghz/views/`; `make grade-release-views` copies the abstract and the models into `views/1.2/` |
@@ -180,6 +189,9 @@ which is the project's sign-off.
 | `make lp-final lp-views` | release 1.5: the swap on release 1.1's routed database (`flow/vt_swap.tcl`), its timing, its GDS and its views in `build/lp/views/`; `make lp-release-views` compares the abstract with release 1.1's and copies the abstract and the models into `views/1.5/` |
 | `make lp-signoff` | release 1.5's sign-off (`signoff/tsu_lp.toml`) and the project's checks on its layout |
 | `make lp-leakage lp-arcs lp-picture` | the leakage of releases 1.1 and 1.5 at SS by threshold, unit and class, the port arcs of release 1.5's models against release 1.1's, and the picture of the cells by threshold |
+| `make compact-final compact-views` | release 1.6: synthesis of release 1.1's sources with the revision patch, the layout with the level's settings (`flow/compact.tcl`) into `build/compact/base/`, the swap's dry run and the swap into `build/compact/flow/`, its GDS and its views; `make compact-release-views compact-pin-table` copies the abstract and the models into `views/1.6/` and writes the pin position table there |
+| `make compact-signoff` | release 1.6's sign-off (`signoff/tsu_compact.toml`) and the project's checks on its layout: release 1.1's, the floorplan check at the level's outline, the spare check with its faults, the swap check, the port wire check with its fault and the guard check |
+| `make compact-reading compact-pictures compact-views-readback` | the clock at the port registers and the leakage at SS of releases 1.6 and 1.1, the floorplan, congestion and routed pictures of release 1.6, and its views read back against its sign-off |
 | `make eco-unit eco-formal eco-bench` | release 1.1's configuration-unit bench, the proof of the counters' saturation, and the sign-off bench on the patched copy |
 | `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of both modes at each corner (`tsu_func_ss.sdc` and so on) |
 | `make views-readback` | the hand-off views read back in fresh sessions as the top reads them, and compared with the figures of a sign-off run (its slack group at least); outside CI |
