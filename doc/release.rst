@@ -17,7 +17,13 @@ and its pins lie along the shorter edges (TSU integration notes, section
 Release 1.6, compact derivative). ID reads 0x54535502, as in release 1.1,
 so software cannot tell release 1.6 from release 1.1 by ID or by any
 register; a system tells them apart by the part it is built into. Releases
-1.0 to 1.5 stay as they were. Its figures are those that run R50 recorded.
+1.0 to 1.5 stay as they were. Release 1.6 is commit 5e3b3eb. A clean
+checkout of it rebuilt releases 1.0 to 1.5 byte for byte as run R46 had
+built them and release 1.6 as run R50 did, and ``make signoff`` gave
+``SIGNOFF PASS`` for release 1.6 and the five other signed-off levels, with
+the project's own checks passing on every layout (run R51). Its release
+bars pass (run R52), and its views read back 54 of 54 (run R53). Its
+figures are those that run R50 recorded.
 
 Changed against release 1.1
 ---------------------------
@@ -77,7 +83,8 @@ Known limitations
   a few cycles before the repeated write closes the ports (interface
   specification, section Resets).
 * The limitations of release 1.1 hold, but for the gap of its views at
-  tri_valid, whose cause, the unbuffered wire behind the pin, is gone.
+  tri_valid: with the buffer at the pin the models agree with the netlist
+  within 0.8 ps at every port (run R53).
 
 Not run
 -------

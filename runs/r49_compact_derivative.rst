@@ -146,9 +146,39 @@ plane-set port's buffers, registers and wires to the M6 pins.
 
 .. image:: images/r50_compact_layout.png
 
+R51 to R53: from a clean checkout
+---------------------------------
+
+``make signoff`` on a clean checkout of 5e3b3eb (R51) rebuilt every level.
+Releases 1.0 to 1.5 came out byte for byte as R46 built them (36 files:
+the netlists, final DEFs, GDS, abstracts and SS and FF models, and release
+1.5's swap list), and release 1.6's synthesis, swap list, DEF and GDS as
+R50's. Sign-off read:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz_spare: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN tsu_1ghz_meco (not signed off): 30 passed; open: frozen, goals; not applicable: antenna, levels
+
+The stepping stays open on its two pending items alone (frozen layer/M1
+and goals cells_added, faults of the command at 1.6d, tried again here),
+and its bench passed 16 of 16 and its gate-level runs 24 of 24 with the
+new checks of the interface's timing points. The project's checks passed
+on every layout. R52 ran the release bars on R51's build: ``SIGNOFF PASS
+tsu_compact: 32 passed``. R53
+read release 1.6's views back against R51's sign-off: 54 of 54 checks
+pass, and the timing models agree with the netlist within 0.8 ps at every
+port (scan_out[9], setup at SS), where release 1.1's views missed by
+2.2 ps at tri_valid.
+
 Not run or open
 ---------------
 
-* The clean-checkout sign-off, its release bars and the views' read-back
-  are R51 to R53 below.
-* No top has placed or timed the derivative.
+* No top has placed or timed the derivative, and no functional fix has
+  been made on its spares.
+* The power goal passes by 7 uW.

@@ -525,6 +525,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 68,037
      - 10,351
+   * - R51
+     - 5e3b3eb, clean checkout, ``make signoff``
+     - SIGNOFF PASS for tsu, tsu_eco, tsu_lp, tsu_1ghz, tsu_1ghz_spare and tsu_compact; tsu_1ghz_meco OPEN on its two pending items; releases 1.0 to 1.5 byte for byte as R46 (36 files) and release 1.6 as R50; project checks pass
+     - +12.1
+     - 0
+     - +1.9
+     - as R50
+     - 0
+     - 68,037
+     - 10,351
+   * - R52
+     - R51's build, ``signoff run signoff/tsu_compact.toml --release``
+     - SIGNOFF PASS, 32 checks
+     - +12.1
+     - 0
+     - +1.9
+     - as R51
+     - as R51
+     - 68,037
+     - 10,351
+   * - R53
+     - R51's build, the views read back against R51's sign-off of tsu_compact
+     - views read back: 54 of 54, largest model gap 0.8 ps (scan_out[9], setup at SS)
+     - not timed
+     - not timed
+     - not timed
+     - as R51
+     - as R51
+     - 68,037
+     - 10,351
 
 Records
 -------

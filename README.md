@@ -59,13 +59,16 @@ compact derivative in `build/compact/` with `signoff/tsu_compact.toml`, and
 the stepping in `build/meco/` with `signoff/tsu_1ghz_meco.toml`, running
 the project's own checks on each layout.
 
-Releases 1.0 to 1.3 and 1.5 are signed off, and release 1.4 is not: its
-sign-off reads `SIGNOFF OPEN`. Release 1.5 is commit 965d704. `make
-signoff` from a clean checkout of it (run R46) rebuilt releases 1.0 to 1.4
-byte for byte as runs R30, R35 and R40 had built them and release 1.5 as
-run R45 had, gave `SIGNOFF PASS` for release 1.5 and the four levels of
-releases 1.0 to 1.3, and ran the project's own checks, which passed on every
-layout; release 1.5's release bars pass (run R47, record
+Releases 1.0 to 1.3, 1.5 and 1.6 are signed off, and release 1.4 is not:
+its sign-off reads `SIGNOFF OPEN`. Release 1.6 is commit 5e3b3eb, and its
+figures are those that run R50 recorded. `make signoff` from a clean
+checkout of it (run R51) rebuilt releases 1.0 to 1.5 byte for byte as run
+R46 had built them (36 files) and release 1.6 as run R50 had, gave `SIGNOFF
+PASS` for release 1.6 and the five levels of releases 1.0 to 1.3 and 1.5,
+and ran the project's own checks, which passed on every layout; release
+1.6's release bars pass (run R52) and its views read back 54 of 54 (run
+R53, record `runs/r49_compact_derivative.rst`). Release 1.5 is commit
+965d704, signed off from a clean checkout in runs R46 and R47 (record
 `runs/r44_leakage_recovery.rst`). Release 1.4 is commit 3a591e4, first
 built from a clean checkout in run R41. For release 1.4 the command's
 [frozen] check counts the stepping's new V1 vias as changes of M1 and the
@@ -76,13 +79,13 @@ GDS layers and of the DEF against the base in their place (record
 `runs/r40_meco_stepping.rst`). Everything else of its sign-off passes, and
 `make signoff` ends with a failure on that verdict. With the release bars,
 which take no pending item, its sign-off fails on the same two items (run
-R42); in R46 it again read `SIGNOFF OPEN` on those two alone. Release 1.3 was signed
+R42); in R46 and R51 it again read `SIGNOFF OPEN` on those two alone. Release 1.3 was signed
 off at commit 169ee34 (runs R36 and R37), release 1.2 at 91dfc90 (runs R30
 and R31), release 1.1 at 3c76f13 (runs R17 and R18) and release 1.0 at
-dbbcb4c (run R12). The stepping's plan and the leakage recovery's plan were
-each reviewed before their recorded layouts (design review, sections
-Review of the first metal-only stepping and Review of the leakage
-recovery).
+dbbcb4c (run R12). The plans of the stepping, the leakage recovery and the compact derivative
+were each reviewed before their recorded layouts (design review, sections
+Review of the first metal-only stepping, Review of the leakage recovery and
+Review of the compact derivative).
 The cell count stays open
 as before: the placed count is above the 50,000 of the original plan,
 though within the specification's derived size.
@@ -122,11 +125,11 @@ limitations and what was not run.
 | Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) | 15 x 802-803 on clk, chain 2 with the flag's flop at 803, 129 on pclk; shift passes (R40) | release 1.1's chains; shift passes (R45) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R50) |
 | Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) | equivalent, with both patches (R40) | equivalent to release 1.1's synthesis and to release 1.1's routed netlist (R45) | equivalent, with the revision patch (R50) |
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL | the same RTL | the same RTL | the same RTL |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) | READBACK |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) | 54 of 54 checks pass, largest model gap 0.8 ps (R50's build, and R53 on R51's) |
 | Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) | 1 of 1: a clock buffer added to the swap list, refused by the swap check (R45) | 1 of 1: a port buffer moved 20 um from its pin, refused by the port wire check (R50) |
 | Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) | none | 1,140 by kind as planned, reach 22.1 um (R50) |
 | Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) | constants, 0x02 as release 1.1 | 0x02 on eight ties, each beside a tie of the other value and its gate (R50) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) | SIGNOFF PASS, and the release bars (R45, R46, R47, 965d704) | SIGNOFF |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) | SIGNOFF PASS, and the release bars (R45, R46, R47, 965d704) | SIGNOFF PASS, and the release bars (R50, R51, R52, 5e3b3eb) |
 | Longest pin-to-cell wire of a signal port | one cell within 10 um (release 1.6) | 57.74 um, ret_ready (R50's check on R15's layout) | not measured | not measured | not measured | release 1.1's | 1.62 um, each of 691 ports on one cell (R50) |
 
 The 50,000 placed cells of the original plan are not reachable with the
