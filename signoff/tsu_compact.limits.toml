@@ -36,6 +36,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
 
+# scan capture, at the tester's clock of scan shift
+[[timing.clock]]
+name = ["clk", "pclk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.033]
+
 # port budgets, each way, from the mean clock arrival
 [[timing.port]]
 name = ["vtx_*", "tri_*"]
