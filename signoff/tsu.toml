@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 [files]
 synth = "build/synth/tsu.v"
 def = "build/flow/final.def"

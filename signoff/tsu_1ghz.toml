@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_1ghz_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.2, the 1 GHz grade: release 1.1's patched sources, synthesized and laid out anew
 [files]
 synth = "build/1ghz/synth/tsu.v"

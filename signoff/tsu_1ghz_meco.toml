@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_1ghz_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.4, the first metal-only stepping of the 1 GHz grade: the patched copy's synthesis, and release
 # 1.3's routed database after the stepping's edit list
 [files]

@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_1ghz_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.3, the spare-cell base of the 1 GHz grade: release 1.1's sources with the revision ties,
 # synthesized and laid out anew with spare cells
 [files]

@@ -35,7 +35,7 @@ output_ns = [0.0, 0.5]
 # every port in scan shift, at 10 ns
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 

@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.6, the compact derivative: release 1.1's sources with the revision ties, synthesized at release
 # 1.0's clock and laid out anew, then swapped to rvt by slack
 [files]

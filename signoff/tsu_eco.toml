@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.1: the patched copy's synthesis, and release 1.0's routed database after the functional eco
 [files]
 synth = "build/eco/synth/tsu.v"

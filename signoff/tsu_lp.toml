@@ -10,6 +10,10 @@ sdc = ["constraints/tsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsu_capture.sdc"]
+
 # release 1.5: release 1.1's synthesis with its patches, and release 1.1's routed database with the
 # threshold swap list applied
 [files]
