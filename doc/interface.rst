@@ -838,3 +838,128 @@ Chains 0 to 14 are timed against clk and chain 15 against pclk. In func,
 rst_n and presetn enter only the first stage of their synchronizers and of
 the bridge's rst_n synchronizer, and are bounded by a maximum delay of one
 clk period without a hold check.
+
+Scan test
+=========
+
+Every register of the block is a mux-D scan flop on one of 16 chains, and
+every clock gate takes scan_en as its test enable. Chains 0 to 14 hold the
+clk registers and chain 15 the pclk registers. The block has no on-chip clock
+controller, so every test clock pulse comes from the tester through the clk
+and pclk pins. Test runs at 100 MHz on both clocks.
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - Pin
+     - Through test
+     - Shift cycle
+     - Capture cycle
+   * - scan_mode
+     - 1
+     - 1
+     - 1
+   * - scan_en
+     - changes only in a cycle without a pulse
+     - 1
+     - 0
+   * - rst_n, presetn
+     - 1
+     - 1
+     - 1
+   * - clk, pclk
+     - 10 ns tester cycle, rising at the cycle's start
+     - both pulse
+     - one of the two pulses
+   * - functional inputs
+     - applied 0 to 3 ns into a cycle
+     - don't care
+     - the pattern's values
+   * - functional outputs
+     - strobed from 3 ns before a cycle's end
+     - not strobed
+     - strobed in the cycle before the pulse
+
+Capture procedure
+-----------------
+
+A pattern is applied in this order. Each step is one or more 10 ns tester
+cycles.
+
+1. Load. scan_en is 1, and every cycle pulses clk and pclk together. 803
+   cycles load the longest chain, and shorter chains take leading padding
+   bits. The unload of the previous pattern overlaps the load.
+2. Set-up cycle. No clock pulses. scan_en falls to 0 and the functional
+   inputs take the pattern's values, both within 3 ns of the cycle's start.
+   The functional outputs are strobed at the end of this cycle.
+3. Capture cycle. Exactly one clock pulses, clk for a clk pattern or pclk for
+   a pclk pattern.
+4. Recovery cycle. No clock pulses. scan_en rises to 1 within 3 ns of the
+   cycle's start.
+5. Unload. As the load, while the next pattern is shifted in.
+
+scan_mode stays at 1 from the first load to the last unload. It selects the
+reset bypass in both reset synchronizers, so the pins, which are held at 1,
+then reach the registers directly and keep both resets inactive. The reset
+that a capture applies is the loaded state of each synchronizer's second
+stage (u_core_reset.held, u_apb_reset.held), which drives the synchronous
+reset of its domain as in functional operation. A pattern that loads that
+stage with 1 therefore tests the reset of every register in the domain, and
+the tester never drives a reset pin during test. The pin path into the first
+synchronizer stage is not exercised, because both pins stay constant, and
+no reset path from a pin is timed in test.
+
+A capture pulses one clock only. The crossings between clk and pclk pass
+through two-flop synchronizers or are held by the handshake, and in
+functional operation each direction is bounded by a maximum delay of one clk
+period without a hold check. The two clock trees are not balanced against
+each other, so a pulse on both clocks in one cycle would need a hold check on
+every crossing, which the released layouts were not built for. With one
+clock per capture, the registers of the other domain last changed at the
+final load cycle, two tester cycles before the pulse, and no edge of their
+clock comes near it. Each crossing keeps its functional bound and needs no
+hold check. The captured value of a crossing's destination register is the
+value that the source register was loaded with, so a crossing is tested by a
+pattern of the destination's clock.
+
+Registers of the domain that does not pulse keep their loaded value through
+the capture cycle and are unloaded unchanged.
+
+SRAM macros
+-----------
+
+The seven SRAM macros have no scan access, and their clock is clk. Every
+load cycle can read or write them, because their enables, addresses and data
+come from registers that are shifting, so their contents and their read data
+are unknown at the capture pulse. A clk capture writes or reads them as in
+functional operation. In a clk pattern, MACRO_DEPENDENT scan flops capture a
+value whose combinational fan-in reaches a macro's read data (counted
+structurally on the netlist of each release, see the integration notes). The
+tester must treat the captured bits of these flops as unknown and mask them
+at unload. A pclk pattern captures no macro output. The macros' inputs are
+not observed by any scan flop, so their logic up to the macro pins is
+observed only through its other loads.
+
+scan_en
+-------
+
+Case analysis holds scan_en at 1 in shift and at 0 in capture, so neither
+mode times its own tree. The procedure changes scan_en only in a cycle
+without a clock pulse, at most 3 ns into the cycle, and the next pulse
+comes at the start of the following cycle. Its delay from the pin to every
+scan-enable pin of a scan flop and every test-enable pin of a clock gate must
+therefore meet the setup of that pin against the next edge of its clock,
+7 ns after the latest change, including the clock's insertion delay. The last
+pulse before a change came a full cycle earlier, so the change cannot reach
+a pin within that pulse's hold window. The project's scan-enable check times
+this on each routed layout at SS and FF from the pin (``make
+scan-enable-bound``), and fails if any such pin has no timed path from
+scan_en.
+
+At-speed test
+-------------
+
+Transition and path-delay faults at 900 MHz are not tested, and the block
+does not support at-speed capture. It has no on-chip clock controller, so it
+can't make a launch and a capture pulse 1,111 ps apart from the tester's
+100 MHz clock. Capture at 100 MHz detects stuck-at faults only.
