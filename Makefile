@@ -8,6 +8,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_BUILD := $(CURDIR)/$(BUILD)/flow
 export SDC_FUNC := $(CURDIR)/constraints/tsu_func.sdc
 export SDC_SHIFT := $(CURDIR)/constraints/tsu_shift.sdc
+export SDC_CAPTURE := $(CURDIR)/constraints/tsu_capture.sdc
 export NETLIST := $(CURDIR)/$(BUILD)/synth/tsu.v
 VIEWS := $(BUILD)/views
 
@@ -42,14 +43,14 @@ SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: cell-sample hold-table signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views release-views picture floorplan-picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
+.PHONY: cell-sample hold-table signoff release10-signoff signoff-scripts loop-slack-final all synth floorplan place cts route final views release-views picture floorplan-picture loop-slack equiv equiv-layout equiv-final equiv-rtl equiv-rtl-bad early function cases ci clean FORCE
 all: place
 
 # stages are redone when the content of their inputs changes, not their dates
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; cat $(filter-out FORCE,$^) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/synth.sum: rtl/files.f $(RTL) constraints/tsu_func.sdc tools/synth.tcl tools/tools.mk
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_reservation.tcl flow/pdn.tcl flow/scan_swap.tcl flow/checks.tcl tools/pnr_hooks.tcl
@@ -106,12 +107,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb tools/gds.tcl
 # the means that the constraint files state are measured in a session of sign-off's timer (flow/views_means.tcl)
 VIEWS_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEWS_TIMER_CMD="$(VIEWS_TIMER_CMD)" $(PNR_CMD) flow/views.tcl
 views: $(VIEWS)/tsu.gds
-$(VIEWS)/tsu.gds: $(FLOW_BUILD)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(VIEWS)/tsu.gds: $(FLOW_BUILD)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	FLOW_CORNERS=slow VIEWS_MODE=func $(VIEWS_RUN) > $(VIEWS)/func_ss.log 2>&1 || (tail -20 $(VIEWS)/func_ss.log; exit 1)
 	FLOW_CORNERS=fast VIEWS_MODE=func $(VIEWS_RUN) > $(VIEWS)/func_ff.log 2>&1 || (tail -20 $(VIEWS)/func_ff.log; exit 1)
 	FLOW_CORNERS=slow VIEWS_MODE=shift $(VIEWS_RUN) > $(VIEWS)/shift_ss.log 2>&1 || (tail -20 $(VIEWS)/shift_ss.log; exit 1)
 	FLOW_CORNERS=fast VIEWS_MODE=shift $(VIEWS_RUN) > $(VIEWS)/shift_ff.log 2>&1 || (tail -20 $(VIEWS)/shift_ff.log; exit 1)
+	FLOW_CORNERS=slow VIEWS_MODE=capture $(VIEWS_RUN) > $(VIEWS)/capture_ss.log 2>&1 || (tail -20 $(VIEWS)/capture_ss.log; exit 1)
+	FLOW_CORNERS=fast VIEWS_MODE=capture $(VIEWS_RUN) > $(VIEWS)/capture_ff.log 2>&1 || (tail -20 $(VIEWS)/capture_ff.log; exit 1)
 	cp $(FLOW_BUILD)/final.gds $(VIEWS)/tsu.gds
 	@ls $(VIEWS)
 
@@ -153,6 +156,27 @@ loop-slack-final: $(VIEWS)/tsu.gds
 	  $(PNR_CMD) scripts/loop_slack.tcl > $(FLOW_BUILD)/loop_final.log 2>&1 || (tail -20 $(FLOW_BUILD)/loop_final.log; exit 1)
 	@grep loop_slack_ps $(FLOW_BUILD)/loop_final.rpt
 
+# scan_en's tree on the final layout against the capture procedure, at SS and at FF; the bad runs let
+# scan_en change 9.99 ns into the cycle before the pulse, or tie one flop's scan enable low, and must fail
+SCAN_ENABLE_RUN = SE_DB=$(FLOW_BUILD)/final.odb SE_SPEF=$(CURDIR)/$(VIEWS)/tsu.spef SE_SDC=$(CURDIR)/constraints/tsu_capture.sdc $(PNR_CMD) scripts/scan_enable_bound.tcl
+.PHONY: scan-enable-bound scan-enable-bound-bad
+scan-enable-bound: $(VIEWS)/tsu.gds
+	@for corner in slow fast; do \
+	  FLOW_CORNERS=$$corner SE_CHANGE_PS=3000 SE_REPORT=$(FLOW_BUILD)/scan_enable_$$corner.rpt $(SCAN_ENABLE_RUN) > $(FLOW_BUILD)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/scan_enable_$$corner.log; echo "FAIL scan enable bound at $$corner"; exit 1; }; \
+	  grep '^scan enable bound' $(FLOW_BUILD)/scan_enable_$$corner.log; \
+	done
+
+scan-enable-bound-bad: $(VIEWS)/tsu.gds
+	@if FLOW_CORNERS=slow SE_CHANGE_PS=9990 SE_REPORT=$(FLOW_BUILD)/scan_enable_bad.rpt $(SCAN_ENABLE_RUN) > $(FLOW_BUILD)/scan_enable_bad.log 2>&1; then \
+	  echo "FAIL scan enable bound passed with scan_en changing 9.99 ns into the cycle"; exit 1; fi; \
+	grep -q 'scan enable bound: setup slack' $(FLOW_BUILD)/scan_enable_bad.log || { tail -5 $(FLOW_BUILD)/scan_enable_bad.log; echo "FAIL the bad run stopped for another reason"; exit 1; }; \
+	echo "PASS scan enable bound refuses a change 9.99 ns into the cycle"
+	@if FLOW_CORNERS=slow SE_CHANGE_PS=3000 SE_BAD_TIE='u_core_reset.held$$_DFF_P_' SE_REPORT=$(FLOW_BUILD)/scan_enable_tied.rpt $(SCAN_ENABLE_RUN) > $(FLOW_BUILD)/scan_enable_tied.log 2>&1; then \
+	  echo "FAIL scan enable bound passed with a functional flop's scan enable tied low"; exit 1; fi; \
+	grep -q 'tied scan-enable pins on cells that are not spares' $(FLOW_BUILD)/scan_enable_tied.log || { tail -5 $(FLOW_BUILD)/scan_enable_tied.log; echo "FAIL the tied run stopped for another reason"; exit 1; }; \
+	echo "PASS scan enable bound refuses a functional flop's scan enable tied low"
+
 # equivalence of the placed netlist with the rtl, in two proofs: synthesis to placement, rtl to synthesis
 equiv-layout: $(FLOW_BUILD)/place.odb
 	$(EQUIV_NETLISTS) $(BUILD)/synth/tsu.v $(FLOW_BUILD)/place.v $(BUILD)/equiv/place
@@ -186,29 +210,61 @@ cases:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code -- tests/cases
 
-# the whole sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks
-# then release 1.1: the eco on release 1.0's routed database, and its sign-off
-# then release 1.5: the threshold swap on release 1.1's routed database, its views and its sign-off
-# then release 1.2: the 1 GHz grade's layout, its views and its sign-off
-# then release 1.3: the spare-cell base's layout, its views and its sign-off
-# then release 1.4: the stepping on release 1.3's routed database, its views and its sign-off
-signoff: final views
-	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || true
+# the whole sign-off: every level rebuilt to GDS, its views, the sign-off command and the project's own checks
+# the levels go in two streams side by side, each in the order in which a level builds on the one before:
+# release 1.0, then 1.1 (the eco on 1.0's routed database), 1.5 (the swap on 1.1's) and 1.6 (from 1.1's sources)
+# beside release 1.2 (the 1 GHz grade), then 1.3 (the spare-cell base) and 1.4 (the stepping on 1.3's database)
+# the patched sources that both streams read are made first; layouts keep THREADS, and each sign-off run takes
+# SIGNOFF_THREADS, so that the two streams fill the machine without crowding it
+SIGNOFF_THREADS ?= $(THREADS)
+STREAM_SIGNOFF_THREADS ?= 6
+SIGNOFF_STREAMS := $(BUILD)/signoff/streams
+signoff:
+	$(MAKE) --no-print-directory eco-source spare-source meco-source
+	@mkdir -p $(SIGNOFF_STREAMS)
+	@echo "sign-off streams: logs in $(SIGNOFF_STREAMS)"
+	@status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) release10-signoff eco-signoff lp-signoff compact-signoff \
+	  > $(SIGNOFF_STREAMS)/first.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) grade-signoff spare-signoff meco-signoff \
+	  > $(SIGNOFF_STREAMS)/second.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(SIGNOFF_STREAMS)/first.log $(SIGNOFF_STREAMS)/second.log; \
+	grep -h "^sign-off verdict" $(SIGNOFF_STREAMS)/first.log $(SIGNOFF_STREAMS)/second.log; \
+	exit $$status
+
+# release 1.0: its layout, views, sign-off and the project's own checks
+.PHONY: release10-signoff
+release10-signoff: final views
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || true
 	$(MAKE) signoff-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
-	$(MAKE) eco-signoff
-	$(MAKE) lp-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) compact-signoff
-	$(MAKE) meco-signoff
 
-signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final equiv-rtl equiv-final
+signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-ci: cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early spare-ci meco-function compact-ci
+# continuous integration in three streams side by side, after the patched sources that they share
+CI_FIRST := cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad
+CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early
+CI_THIRD := spare-ci meco-function compact-ci
+CI_STREAMS := $(BUILD)/ci
+ci:
+	$(MAKE) --no-print-directory eco-source spare-source meco-source
+	@mkdir -p $(CI_STREAMS)
+	@status=0; start=$$(date +%s); \
+	for stream in first second third; do \
+	  case $$stream in first) goals="$(CI_FIRST)";; second) goals="$(CI_SECOND)";; third) goals="$(CI_THIRD)";; esac; \
+	  { $(MAKE) --no-print-directory $$goals > $(CI_STREAMS)/$$stream.log 2>&1; echo $$? > $(CI_STREAMS)/$$stream.status; } & \
+	done; \
+	wait; \
+	for stream in first second third; do \
+	  echo "== ci stream $$stream"; cat $(CI_STREAMS)/$$stream.log; \
+	  [ "$$(cat $(CI_STREAMS)/$$stream.status)" = 0 ] || { echo "FAIL ci stream $$stream"; status=1; }; \
+	done; \
+	echo "ci streams took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(STAMPS)

@@ -64,9 +64,10 @@ set_output_delay {*}$pclk_ports -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_ports -min 0 [get_ports {scan_out[15]}]
 
 # clk and pclk crossings
-# a capture pulses only one of the two clocks, so a crossing's launching register holds the value
-# that the last shift cycle left, at least two tester cycles before the capture pulse, and no edge
-# of the other clock comes near it; each direction keeps the functional bound and no hold check
+# a capture pulses only one of the two clocks, so a crossing is launched by the last shift pulse,
+# at least two tester cycles before the capture edge, and no edge of its own clock comes near that
+# edge; a hold check would compare the two trees at the same edge, which never happens, and each
+# direction keeps the functional bound of one clk period as a limit on the synchronizers' inputs
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -116,7 +116,7 @@ COMPACT_VIEWS := $(COMPACT_BUILD)/views
 
 .PHONY: compact-views compact-release-views compact-scripts compact-signoff compact-function compact-views-readback
 compact-views: $(COMPACT_VIEWS)/tsu.gds
-$(COMPACT_VIEWS)/tsu.gds: $(COMPACT_FLOW)/final.gds $(COMPACT_FLOW)/final.odb flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(COMPACT_VIEWS)/tsu.gds: $(COMPACT_FLOW)/final.gds $(COMPACT_FLOW)/final.odb flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(COMPACT_VIEWS)
 	$(COMPACT_MAKE) views
 
@@ -159,7 +159,7 @@ compact-spare-check: $(COMPACT_FLOW)/final.odb
 COMPACT_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --config flow/config.tcl flow/compact.tcl --utilization 0.65
 compact-scripts: $(COMPACT_VIEWS)/tsu.gds
 	$(COMPACT_MAKE) -o $(BUILD)/compact/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_FLOW)/final.def --floorplan $(COMPACT_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(COMPACT_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(COMPACT_VIEWS)/tsu.lef flow/config.tcl
@@ -169,7 +169,7 @@ compact-scripts: $(COMPACT_VIEWS)/tsu.gds
 # the sign-off of release 1.6; COMPACT_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 COMPACT_SIGNOFF_FLAGS ?=
 compact-signoff: $(COMPACT_VIEWS)/tsu.gds
-	signoff run signoff/tsu_compact.toml -j $(THREADS) $(COMPACT_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_compact || true
+	signoff run signoff/tsu_compact.toml -j $(SIGNOFF_THREADS) $(COMPACT_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_compact || true
 	$(MAKE) compact-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_compact/report.json
 

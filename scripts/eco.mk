@@ -80,7 +80,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 .PHONY: eco-views eco-release-views eco-scripts eco-signoff
 eco-views: $(ECO_VIEWS)/tsu.gds
 # the sub-make holds the layout as old, so its views must be taken away to be written anew
-$(ECO_VIEWS)/tsu.gds: $(ECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(ECO_VIEWS)/tsu.gds: $(ECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(ECO_VIEWS)
 	$(ECO_MAKE) views
 
@@ -98,7 +98,7 @@ eco-release-views: $(ECO_VIEWS)/tsu.gds
 # loop, equivalence with the patched rtl, floorplan and scan, the slvt share and the lef's m7 bands
 eco-scripts: $(ECO_VIEWS)/tsu.gds
 	$(ECO_MAKE) -o $(BUILD)/eco/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(ECO_FLOW)/final.def --floorplan $(ECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(ECO_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(ECO_VIEWS)/tsu.lef flow/config.tcl
@@ -106,7 +106,7 @@ eco-scripts: $(ECO_VIEWS)/tsu.gds
 # the sign-off of release 1.1; ECO_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 ECO_SIGNOFF_FLAGS ?=
 eco-signoff: $(ECO_VIEWS)/tsu.gds
-	signoff run signoff/tsu_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_eco || true
+	signoff run signoff/tsu_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_eco || true
 	$(MAKE) eco-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_eco/report.json
 

@@ -91,7 +91,7 @@ GRADE_VIEWS := $(GRADE_BUILD)/views
 # hand-off views of the grade, by release 1.0's views script; the sub-make holds the layout as old, so its
 # old views are taken away first
 grade-views: $(GRADE_VIEWS)/tsu.gds
-$(GRADE_VIEWS)/tsu.gds: $(GRADE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(GRADE_VIEWS)/tsu.gds: $(GRADE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(GRADE_VIEWS)
 	$(GRADE_MAKE) views
 
@@ -109,7 +109,7 @@ grade-release-views: $(GRADE_VIEWS)/tsu.gds
 # loop at 1,000 ps, equivalence with the patched rtl, floorplan and scan, the slvt share and the lef's m7 bands
 grade-scripts: $(GRADE_VIEWS)/tsu.gds
 	$(GRADE_MAKE) -o $(BUILD)/1ghz/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(GRADE_FLOW)/final.def --floorplan $(GRADE_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(GRADE_FLOW)/final.def 0.32
 	$(PYTHON_EXE) scripts/vt_units.py --def $(GRADE_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --out $(GRADE_FLOW)/vt_units.txt
@@ -118,7 +118,7 @@ grade-scripts: $(GRADE_VIEWS)/tsu.gds
 # the sign-off of the grade; GRADE_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 GRADE_SIGNOFF_FLAGS ?=
 grade-signoff: $(GRADE_VIEWS)/tsu.gds
-	signoff run signoff/tsu_1ghz.toml -j $(THREADS) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz || true
+	signoff run signoff/tsu_1ghz.toml -j $(SIGNOFF_THREADS) $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz || true
 	$(MAKE) grade-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_1ghz/report.json
 

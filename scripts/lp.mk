@@ -77,7 +77,7 @@ LP_MAKE = VIEWS_SPEF=$(LP_FLOW)/final.spef $(MAKE) --no-print-directory BUILD=$(
 LP_VIEWS := $(LP_BUILD)/views
 
 lp-views: $(LP_VIEWS)/tsu.gds
-$(LP_VIEWS)/tsu.gds: $(LP_FLOW)/final.gds $(LP_FLOW)/final.odb flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc
+$(LP_VIEWS)/tsu.gds: $(LP_FLOW)/final.gds $(LP_FLOW)/final.odb flow/views.tcl flow/views_means.tcl constraints/tsu_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(LP_VIEWS)
 	$(LP_MAKE) views
 
@@ -114,7 +114,7 @@ lp-layers: $(LP_FLOW)/final.gds
 # the swap list against the layout, the vt mix, and the stream's layers
 lp-scripts: $(LP_VIEWS)/tsu.gds
 	$(LP_MAKE) -o $(BUILD)/lp/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(EQUIV_NETLISTS) $(ECO_FLOW)/final.v $(LP_FLOW)/final.v $(BUILD)/lp/equiv/routed
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(LP_FLOW)/final.def --floorplan $(LP_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(LP_FLOW)/final.def 0.32
@@ -125,7 +125,7 @@ lp-scripts: $(LP_VIEWS)/tsu.gds
 # the sign-off of release 1.5; LP_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 LP_SIGNOFF_FLAGS ?=
 lp-signoff: $(LP_VIEWS)/tsu.gds
-	signoff run signoff/tsu_lp.toml -j $(THREADS) $(LP_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_lp || true
+	signoff run signoff/tsu_lp.toml -j $(SIGNOFF_THREADS) $(LP_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_lp || true
 	$(MAKE) lp-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_lp/report.json
 

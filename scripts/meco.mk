@@ -84,7 +84,7 @@ MECO_VIEWS := $(MECO_BUILD)/views
 
 .PHONY: meco-views meco-release-views
 meco-views: $(MECO_VIEWS)/tsu.gds
-$(MECO_VIEWS)/tsu.gds: $(MECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(MECO_VIEWS)/tsu.gds: $(MECO_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(MECO_VIEWS)
 	$(MECO_MAKE) views
 
@@ -124,7 +124,7 @@ meco-compare: $(MECO_FLOW)/final.odb
 # the project's own checks on the stepping: the grade's, then the edit list's, the spares' and the base's
 meco-scripts: $(MECO_VIEWS)/tsu.gds
 	EQUIV_RENAME='spare_2_0_flop_0=u_config.error_q$$_SDFFE_PP0P_' $(MECO_MAKE) -o $(BUILD)/meco/views/tsu.gds EQUIV_SCRIPT=$(MECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(MECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(MECO_FLOW)/final.def --floorplan $(MECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(MECO_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(MECO_VIEWS)/tsu.lef flow/config.tcl
@@ -133,7 +133,7 @@ meco-scripts: $(MECO_VIEWS)/tsu.gds
 # the sign-off of the stepping; MECO_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 MECO_SIGNOFF_FLAGS ?=
 meco-signoff: $(MECO_VIEWS)/tsu.gds
-	signoff run signoff/tsu_1ghz_meco.toml -j $(THREADS) $(MECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz_meco || true
+	signoff run signoff/tsu_1ghz_meco.toml -j $(SIGNOFF_THREADS) $(MECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz_meco || true
 	$(MAKE) meco-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_1ghz_meco/report.json
 

@@ -87,7 +87,7 @@ SPARE_VIEWS := $(SPARE_BUILD)/views
 
 .PHONY: spare-views spare-release-views spare-scripts spare-signoff spare-check spare-check-bad spare-function spare-early
 spare-views: $(SPARE_VIEWS)/tsu.gds
-$(SPARE_VIEWS)/tsu.gds: $(SPARE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc
+$(SPARE_VIEWS)/tsu.gds: $(SPARE_FLOW)/final.gds flow/views.tcl flow/views_means.tcl constraints/tsu_1ghz_func.sdc constraints/tsu_shift.sdc constraints/tsu_capture.sdc
 	rm -rf $(SPARE_VIEWS)
 	$(SPARE_MAKE) views
 
@@ -119,7 +119,7 @@ spare-check-bad: $(SPARE_FLOW)/final.odb
 # the project's own checks on the level's layout: the grade's, then the spares and the revision ties
 spare-scripts: $(SPARE_VIEWS)/tsu.gds
 	$(SPARE_MAKE) -o $(BUILD)/spare/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final equiv-rtl equiv-final
+	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(SPARE_FLOW)/final.def --floorplan $(SPARE_FLOW)/floorplan.txt
 	python3 scripts/spare_floorplan_bad.py $(SPARE_FLOW)/final.def $(SPARE_BUILD)/floorplan_bad $(FLOORPLAN_CHECK) --config flow/config.tcl \
 	  --floorplan $(SPARE_FLOW)/floorplan.txt
@@ -130,7 +130,7 @@ spare-scripts: $(SPARE_VIEWS)/tsu.gds
 # the sign-off of the level; SPARE_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 SPARE_SIGNOFF_FLAGS ?=
 spare-signoff: $(SPARE_VIEWS)/tsu.gds
-	signoff run signoff/tsu_1ghz_spare.toml -j $(THREADS) $(SPARE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz_spare || true
+	signoff run signoff/tsu_1ghz_spare.toml -j $(SIGNOFF_THREADS) $(SPARE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu_1ghz_spare || true
 	$(MAKE) spare-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu_1ghz_spare/report.json
 

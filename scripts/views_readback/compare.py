@@ -10,7 +10,7 @@ parser.add_argument("--readback", required=True, type=pathlib.Path)
 parser.add_argument("--signoff", required=True, type=pathlib.Path)
 args = parser.parse_args()
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
 SESSIONS = ["lef", "gds"] + [f"model_{corner}" for corner in CORNERS] + [
     f"{kind}_{mode}_{corner}" for kind in ("netlist", "project") for mode in MODES for corner in CORNERS

@@ -1,9 +1,10 @@
 # read-back of the hand-off views in fresh sessions, as the top reads them; outside ci
 
 READBACK := $(BUILD)/views_readback
+uppercase = $(subst func,FUNC,$(subst shift,SHIFT,$(subst capture,CAPTURE,$(1))))
 READBACK_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/tsu/report.json) $(BUILD)/signoff/slack/report.json)
 READBACK_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) READBACK_DIR=$(CURDIR)/$(READBACK) $(READBACK_CMD)
-READBACK_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(READBACK)/netlist_$(mode)_$(corner).txt $(READBACK)/project_$(mode)_$(corner).txt))
+READBACK_TIMING := $(foreach mode,func shift capture,$(foreach corner,ss ff,$(READBACK)/netlist_$(mode)_$(corner).txt $(READBACK)/project_$(mode)_$(corner).txt))
 READBACK_FILES := $(READBACK)/lef.txt $(READBACK)/gds.txt $(READBACK)/model_ss.txt $(READBACK)/model_ff.txt $(READBACK_TIMING)
 
 .PHONY: views-readback
@@ -27,5 +28,5 @@ $(READBACK)/netlist_%.txt $(READBACK)/project_%.txt: $(VIEWS)/tsu.gds scripts/vi
 	@mkdir -p $(READBACK)
 	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) $(READBACK_RUN) scripts/views_readback/netlist.tcl \
 	  > $(READBACK)/netlist_$*.log 2>&1 || (tail -20 $(READBACK)/netlist_$*.log; exit 1)
-	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) READBACK_SDC=$(if $(filter func,$(word 1,$(subst _, ,$*))),$(SDC_FUNC),$(SDC_SHIFT)) \
+	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) READBACK_SDC=$(SDC_$(call uppercase,$(word 1,$(subst _, ,$*)))) \
 	  $(READBACK_RUN) scripts/views_readback/netlist.tcl > $(READBACK)/project_$*.log 2>&1 || (tail -20 $(READBACK)/project_$*.log; exit 1)
