@@ -152,8 +152,7 @@ Ports
      - in
      - 1
      - static
-     - 1 in test, selects the raw reset pins in place of the reset
-       synchronizers
+     - 1 in test, adds each raw reset pin to its synchronizer's output
    * - scan_en
      - in
      - 1
@@ -170,8 +169,9 @@ Ports
      - clk, pclk
      - chain outputs, numbered as scan_in
 
-Every output comes from a flop, and no input reaches an output through logic
-alone. In the RTL, scan_in is unread and scan_out is tied to 0, because the
+Every output comes from a flop, and in functional operation (scan_mode 0) no
+input reaches an output through logic alone. With scan_mode at 1, rst_n
+reaches vtx_ready and tri_ready through the reset bypass. In the RTL, scan_in is unread and scan_out is tied to 0, because the
 chains are stitched after placement.
 
 Transfers
@@ -868,7 +868,7 @@ and pclk pins. Test runs at 100 MHz on both clocks.
      - 1
      - 1
    * - clk, pclk
-     - 10 ns tester cycle, rising at the cycle's start
+     - 10 ns tester cycle, a pulse high for the first 5 ns
      - both pulse
      - one of the two pulses
    * - functional inputs
@@ -879,6 +879,10 @@ and pclk pins. Test runs at 100 MHz on both clocks.
      - strobed from 3 ns before a cycle's end
      - not strobed
      - strobed in the cycle before the pulse
+   * - scan_out
+     - strobed from 3 ns before a cycle's end
+     - strobed before each pulse
+     - strobed in the cycle after the pulse
 
 Capture procedure
 -----------------
@@ -886,30 +890,38 @@ Capture procedure
 A pattern is applied in this order. Each step is one or more 10 ns tester
 cycles.
 
-1. Load. scan_en is 1, and every cycle pulses clk and pclk together. 803
-   cycles load the longest chain, and shorter chains take leading padding
-   bits. The unload of the previous pattern overlaps the load.
+1. Load. scan_en is 1, and every cycle pulses clk and pclk together. The
+   longest chain sets the number of cycles (803 in every release so far, see
+   the integration notes), and shorter chains take leading padding bits.
+   The unload of the previous pattern overlaps the load.
 2. Set-up cycle. No clock pulses. scan_en falls to 0 and the functional
    inputs take the pattern's values, both within 3 ns of the cycle's start.
    The functional outputs are strobed at the end of this cycle.
 3. Capture cycle. Exactly one clock pulses, clk for a clk pattern or pclk for
    a pclk pattern.
 4. Recovery cycle. No clock pulses. scan_en rises to 1 within 3 ns of the
-   cycle's start.
-5. Unload. As the load, while the next pattern is shifted in.
+   cycle's start. scan_out is strobed at the end of this cycle, because it
+   shows each chain's last flop from the capture pulse on.
+5. Unload. As the load, while the next pattern is shifted in. scan_out is
+   strobed at the end of every unload cycle but the last.
 
-scan_mode stays at 1 from the first load to the last unload. It selects the
-reset bypass in both reset synchronizers, so the pins, which are held at 1,
-then reach the registers directly and keep both resets inactive. The reset
-that a capture applies is the loaded state of each synchronizer's second
-stage (u_core_reset.held, u_apb_reset.held), which drives the synchronous
-reset of its domain as in functional operation. A pattern that loads that
-stage with 1 therefore tests the reset of every register in the domain, and
-the tester never drives a reset pin during test. The pin path into the first
-synchronizer stage is not exercised, because both pins stay constant, and
-no reset path from a pin is timed in test.
+scan_mode stays at 1 from the first load to the last unload. It adds each
+reset pin, through a bypass gate, to the output of its synchronizer, so a
+domain is in reset while its pin is low or its synchronizer's second stage is
+set. The tester holds both pins at 1, so the bypass is inactive, and the
+reset that a capture applies is the loaded state of the second stage
+(u_core_reset.held, u_apb_reset.held). It drives the synchronous reset of its
+domain as in functional operation. A pattern that loads that stage with 1
+therefore tests the reset of every register that has one, and the tester
+never drives a reset pin during test. Because both pins stay constant, the
+pin paths into the first stage of the two reset synchronizers and of the
+bridge's rst_n synchronizer (u_apb_bridge.u_core_reset_sync) are not
+exercised. A stuck-at fault on those inputs and on the bypass gates' pin
+inputs is therefore undetected, and no reset path from a pin is timed in
+test.
 
-A capture pulses one clock only. The crossings between clk and pclk pass
+A capture pulses one clock only, and the pattern generator's clock rules
+must never pulse clk and pclk in the same capture. The crossings between clk and pclk pass
 through two-flop synchronizers or are held by the handshake, and in
 functional operation each direction is bounded by a maximum delay of one clk
 period without a hold check. The two clock trees are not balanced against
@@ -918,9 +930,12 @@ every crossing, which the released layouts were not built for. With one
 clock per capture, the registers of the other domain last changed at the
 final load cycle, two tester cycles before the pulse, and no edge of their
 clock comes near it. Each crossing keeps its functional bound and needs no
-hold check. The captured value of a crossing's destination register is the
-value that the source register was loaded with, so a crossing is tested by a
-pattern of the destination's clock.
+hold check. A synchronizer's first stage captures the value that its source
+register was loaded with, and a register behind a clock gate does so when
+its gate is open, so a crossing is tested by a pattern of the destination's
+clock. At SS the pclk tree reaches its registers some 80 to 110 ps before
+the clk tree in the releases so far, so with both clocks pulsed a crossing's source could change before its
+destination samples it, and the captured value would not be the loaded one.
 
 Registers of the domain that does not pulse keep their loaded value through
 the capture cycle and are unloaded unchanged.
@@ -932,11 +947,13 @@ The seven SRAM macros have no scan access, and their clock is clk. Every
 load cycle can read or write them, because their enables, addresses and data
 come from registers that are shifting, so their contents and their read data
 are unknown at the capture pulse. A clk capture writes or reads them as in
-functional operation. In a clk pattern, MACRO_DEPENDENT scan flops capture a
-value whose combinational fan-in reaches a macro's read data (counted
-structurally on the netlist of each release, see the integration notes). The
-tester must treat the captured bits of these flops as unknown and mask them
-at unload. A pclk pattern captures no macro output. The macros' inputs are
+functional operation, and the flops behind them sample the read data that
+the last load cycle left. A scan flop whose combinational fan-in (to its D
+pin, or to the enable of the clock gate that clocks it) reaches a macro's
+read data captures an unknown value in a clk pattern. The tester must treat
+these bits as unknown and mask them at unload. The integration notes give
+their number for each release, and the build writes their chain and
+position. A pclk pattern captures no macro output. The macros' inputs are
 not observed by any scan flop, so their logic up to the macro pins is
 observed only through its other loads.
 
@@ -959,7 +976,10 @@ scan_en.
 At-speed test
 -------------
 
-Transition and path-delay faults at 900 MHz are not tested, and the block
-does not support at-speed capture. It has no on-chip clock controller, so it
-can't make a launch and a capture pulse 1,111 ps apart from the tester's
-100 MHz clock. Capture at 100 MHz detects stuck-at faults only.
+At-speed capture is not supported, so transition and path-delay faults at
+900 MHz are not tested. The block has no on-chip clock controller, and the
+procedure gives one pulse per capture from the tester's 100 MHz clock, so
+the patterns target stuck-at faults. A launch and a capture pulse 1,111 ps
+apart, from a clock controller at the top, would use paths that the
+functional mode times, but such a capture is neither specified nor signed
+off for this block.
