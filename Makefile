@@ -23,6 +23,7 @@ include scripts/cell_sample.mk
 include model/murphi/model.mk
 include scripts/four_state/four_state.mk
 -include scripts/scan_shift/scan_shift.mk
+-include scripts/scan_capture/scan_capture.mk
 include scripts/views_readback/readback.mk
 include tools/eco.mk
 include scripts/eco.mk
