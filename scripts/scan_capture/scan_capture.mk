@@ -6,6 +6,7 @@ SCAN_CAPTURE_CHAINS ?= $(BUILD)/flow/scan_chains_cts.txt
 SCAN_CAPTURE_RECORD ?= $(BUILD)/synth/stages/ladder.txt
 SCAN_CAPTURE_RTL ?= $(CURDIR)
 SCAN_CAPTURE_RANGES ?= scripts/scan_capture/ranges.txt
+SCAN_CAPTURE_RANGE_OPTION = $(if $(SCAN_CAPTURE_RANGES),--ranges $(SCAN_CAPTURE_RANGES))
 SCAN_CAPTURE_PATTERNS ?= --clk-patterns 20 --pclk-patterns 20 --seed 1000
 SCAN_CAPTURE_LATE_PATTERNS ?= --clk-patterns 1 --pclk-patterns 1 --seed 1000
 SCAN_CAPTURE_SWAP ?= 'u_warp_lane.u_mul_r.stage_valid$$_DFF_P_' 'u_plane_setup.u_position0.q[43]$$_DFF_P_'
@@ -47,7 +48,7 @@ define scan_capture_run
 endef
 
 scan-capture: $(SCAN_CAPTURE_DIR)/cells.v
-	$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/good,$(SCAN_CAPTURE_CHAINS),$(SCAN_CAPTURE_PATTERNS) --ranges $(SCAN_CAPTURE_RANGES))
+	$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/good,$(SCAN_CAPTURE_CHAINS),$(SCAN_CAPTURE_PATTERNS) $(SCAN_CAPTURE_RANGE_OPTION))
 	@dir=$(SCAN_CAPTURE_DIR)/good; grep -v '^  ' $$dir/run.log | grep -E '^(scan capture|macro cone|Spare|RTL|Registers|Macro|PASS|FAIL|[0-9]+ passed)'; \
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $$dir/run.log
 
@@ -58,9 +59,9 @@ scan-capture-bad: $(SCAN_CAPTURE_DIR)/cells.v
 	python3 scripts/scan_capture/swap_chain.py $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_DIR)/swapped_chains.txt $(SCAN_CAPTURE_SWAP) \
 	  --names $(SCAN_CAPTURE_DIR)/swapped.txt
 	$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/swapped,$(SCAN_CAPTURE_DIR)/swapped_chains.txt,$(SCAN_CAPTURE_PATTERNS) \
-	  --ranges $(SCAN_CAPTURE_RANGES),--watch $(SCAN_CAPTURE_DIR)/swapped.txt)
+	  $(SCAN_CAPTURE_RANGE_OPTION),--watch $(SCAN_CAPTURE_DIR)/swapped.txt)
 	$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/late_input,$(SCAN_CAPTURE_CHAINS),$(SCAN_CAPTURE_LATE_PATTERNS) \
-	  --ranges $(SCAN_CAPTURE_RANGES) --late-input)
+	  $(SCAN_CAPTURE_RANGE_OPTION) --late-input)
 	@status=0; log=$(SCAN_CAPTURE_DIR)/swapped/run.log; \
 	grep -E '^FAIL' $$log | cut -c 1-400; \
 	if grep -Eq '^[0-9]+ passed, 0 failed$$' $$log; then echo "FAIL the bench passed with two flops exchanged"; status=1; \
@@ -75,3 +76,30 @@ scan-capture-bad: $(SCAN_CAPTURE_DIR)/cells.v
 	elif grep -q '^FAIL run: .*protocol violations' $$log; then echo "PASS input change at a capture edge refused: $$(grep -m1 '^FAIL protocol' $(SCAN_CAPTURE_DIR)/late_input/gate/run.log)"; \
 	else echo "FAIL the late input failed for another cause"; grep -m3 '^FAIL' $$log; status=1; fi; \
 	exit $$status
+
+# every level in its own build folder, with the rtl copy that its synthesis read
+.PHONY: scan-capture-levels scan-capture-tsu scan-capture-eco scan-capture-lp scan-capture-1ghz scan-capture-spare \
+  scan-capture-meco scan-capture-compact
+scan-capture-levels: scan-capture-tsu scan-capture-eco scan-capture-lp scan-capture-1ghz scan-capture-spare \
+  scan-capture-meco scan-capture-compact
+
+scan-capture-tsu:
+	$(MAKE) --no-print-directory scan-capture scan-capture-bad
+
+scan-capture-eco:
+	$(ECO_MAKE) SCAN_CAPTURE_RTL=$(ECO_SRC) scan-capture scan-capture-bad
+
+scan-capture-lp:
+	$(LP_MAKE) SCAN_CAPTURE_RTL=$(ECO_SRC) scan-capture scan-capture-bad
+
+scan-capture-1ghz:
+	$(GRADE_MAKE) SCAN_CAPTURE_RTL=$(ECO_SRC) scan-capture scan-capture-bad
+
+scan-capture-spare:
+	$(SPARE_MAKE) SCAN_CAPTURE_RTL=$(SPARE_SRC) scan-capture scan-capture-bad
+
+scan-capture-meco:
+	EQUIV_RENAME='spare_2_0_flop_0=u_config.error_q$$_SDFFE_PP0P_' $(MECO_MAKE) SCAN_CAPTURE_RTL=$(MECO_SRC) scan-capture scan-capture-bad
+
+scan-capture-compact:
+	$(COMPACT_MAKE) SCAN_CAPTURE_RTL=$(SPARE_SRC) scan-capture scan-capture-bad
