@@ -7,15 +7,15 @@ import sys
 from pathlib import Path
 
 
-def plain(name):
-    return name.replace("\\[", "[").replace("\\]", "]")
+def register(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name.replace("\\[", "[").replace("\\]", "]"))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("first", help="instance name, as the netlist writes it")
+    parser.add_argument("first", help="register, as the synthesis names it, or instance")
     parser.add_argument("second")
     parser.add_argument("--names", help="write the two registers, as the capture bench names them, to this file")
     args = parser.parse_args()
@@ -29,21 +29,21 @@ def main():
             continue
         chain = int(fields[0])
         stages[chain] = stages.get(chain, 0) + 1
-        rows[plain(fields[1])] = (number, chain, stages[chain])
-    for name in (args.first, args.second):
+        rows[register(fields[1])] = (number, chain, stages[chain])
+    names = [register(name) for name in (args.first, args.second)]
+    for name in names:
         if name not in rows:
             sys.exit(f"swap_chain: {name} is on no chain of {args.source}")
-    first, second = rows[args.first], rows[args.second]
+    first, second = rows[names[0]], rows[names[1]]
     first_line, second_line = lines[first[0]].split(), lines[second[0]].split()
     lines[first[0]] = f"{first_line[0]} {second_line[1]}"
     lines[second[0]] = f"{second_line[0]} {first_line[1]}"
     Path(args.target).write_text("\n".join(lines) + "\n")
 
-    registers = [re.sub(r"\$_[A-Z0-9_]+_$", "", name) for name in (args.first, args.second)]
     if args.names:
-        Path(args.names).write_text("\n".join(registers) + "\n")
-    print(f"swap_chain: {registers[0]} (chain {first[1]} stage {first[2]}) and "
-          f"{registers[1]} (chain {second[1]} stage {second[2]}) exchanged")
+        Path(args.names).write_text("\n".join(names) + "\n")
+    print(f"swap_chain: {names[0]} (chain {first[1]} stage {first[2]}) and "
+          f"{names[1]} (chain {second[1]} stage {second[2]}) exchanged")
 
 
 if __name__ == "__main__":
