@@ -105,3 +105,11 @@ fails = "bench:run/test=apbreset,seed=8"
 name = "reset_tri_ready_ungated"
 patch = "tests/faults/reset_tri_ready_ungated.patch"
 fails = "bench:run/test=reset,seed=7"
+
+# two flops exchanged in the chain list, so the capture bench unloads each under the other's name
+[[fault]]
+name = "scan_chain_flops_exchanged"
+build = "python3 scripts/scan_capture/swap_chain.py build/flow/scan_chains_cts.txt build/flow/scan_chains_cts.txt u_warp_lane.u_mul_r.stage_valid u_plane_buffer.phase_q"
+command = "make scan-capture"
+says = "FAIL clk pattern 14 (seed 1014): 2 of 12168 flops differ: u_plane_buffer.phase_q (netlist 1, rtl 0)"
+needs = ["build/flow/final.v", "build/flow/scan_chains_cts.txt", "build/synth/stages/ladder.txt"]
