@@ -21,7 +21,7 @@ $(SCAN_CAPTURE_DIR)/cells.v: tools/cell_models.sh
 	$(CELL_MODELS_CMD) $@
 
 # one run: shape of the rtl's registers, benches, macro cone, gate run, rtl run, verdict
-# spare flops that stand for a register pair with it by EQUIV_RENAME, as in the equivalence job
+# a spare flop that stands for a register is named after it by EQUIV_RENAME, as for the equivalence job
 # usage: $(call scan_capture_run,FOLDER,CHAINS,OPTIONS,JUDGE OPTIONS)
 define scan_capture_run
 	@test -f $(SCAN_CAPTURE_NETLIST) || { echo "FAIL scan capture: $(SCAN_CAPTURE_NETLIST) is missing"; exit 1; }
