@@ -241,7 +241,7 @@ release10-signoff: final views
 	$(MAKE) signoff-scripts
 	python3 scripts/verdict.py $(BUILD)/signoff/tsu/report.json
 
-signoff-scripts: scan-shift scan-shift-bad four-state four-state-netlist four-state-bad loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+signoff-scripts: scan-shift scan-shift-bad scan-capture scan-capture-bad four-state four-state-netlist four-state-bad loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(FLOW_BUILD)/final.def --floorplan $(FLOW_BUILD)/floorplan.txt
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl

@@ -159,7 +159,7 @@ compact-spare-check: $(COMPACT_FLOW)/final.odb
 COMPACT_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --config flow/config.tcl flow/compact.tcl --utilization 0.65
 compact-scripts: $(COMPACT_VIEWS)/tsu.gds
 	$(COMPACT_MAKE) -o $(BUILD)/compact/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(SPARE_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_FLOW)/final.def --floorplan $(COMPACT_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(COMPACT_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(COMPACT_VIEWS)/tsu.lef flow/config.tcl

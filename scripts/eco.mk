@@ -98,7 +98,7 @@ eco-release-views: $(ECO_VIEWS)/tsu.gds
 # loop, equivalence with the patched rtl, floorplan and scan, the slvt share and the lef's m7 bands
 eco-scripts: $(ECO_VIEWS)/tsu.gds
 	$(ECO_MAKE) -o $(BUILD)/eco/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(ECO_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(ECO_FLOW)/final.def --floorplan $(ECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(ECO_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(ECO_VIEWS)/tsu.lef flow/config.tcl

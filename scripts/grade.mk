@@ -109,7 +109,7 @@ grade-release-views: $(GRADE_VIEWS)/tsu.gds
 # loop at 1,000 ps, equivalence with the patched rtl, floorplan and scan, the slvt share and the lef's m7 bands
 grade-scripts: $(GRADE_VIEWS)/tsu.gds
 	$(GRADE_MAKE) -o $(BUILD)/1ghz/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(ECO_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(GRADE_FLOW)/final.def --floorplan $(GRADE_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(GRADE_FLOW)/final.def 0.32
 	$(PYTHON_EXE) scripts/vt_units.py --def $(GRADE_FLOW)/final.def --lef-dir $(PLATFORM_DIR)/lef --out $(GRADE_FLOW)/vt_units.txt

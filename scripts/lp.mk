@@ -114,7 +114,7 @@ lp-layers: $(LP_FLOW)/final.gds
 # the swap list against the layout, the vt mix, and the stream's layers
 lp-scripts: $(LP_VIEWS)/tsu.gds
 	$(LP_MAKE) -o $(BUILD)/lp/views/tsu.gds EQUIV_SCRIPT=$(ECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(ECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(ECO_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(EQUIV_NETLISTS) $(ECO_FLOW)/final.v $(LP_FLOW)/final.v $(BUILD)/lp/equiv/routed
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(LP_FLOW)/final.def --floorplan $(LP_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(LP_FLOW)/final.def 0.32

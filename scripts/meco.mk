@@ -124,7 +124,7 @@ meco-compare: $(MECO_FLOW)/final.odb
 # the project's own checks on the stepping: the grade's, then the edit list's, the spares' and the base's
 meco-scripts: $(MECO_VIEWS)/tsu.gds
 	EQUIV_RENAME='spare_2_0_flop_0=u_config.error_q$$_SDFFE_PP0P_' $(MECO_MAKE) -o $(BUILD)/meco/views/tsu.gds EQUIV_SCRIPT=$(MECO_SRC)/tools/equiv.sh FOUR_STATE_TB=$(MECO_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(MECO_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(MECO_FLOW)/final.def --floorplan $(MECO_FLOW)/floorplan.txt
 	python3 scripts/vt_share.py $(MECO_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(MECO_VIEWS)/tsu.lef flow/config.tcl

@@ -119,7 +119,7 @@ spare-check-bad: $(SPARE_FLOW)/final.odb
 # the project's own checks on the level's layout: the grade's, then the spares and the revision ties
 spare-scripts: $(SPARE_VIEWS)/tsu.gds
 	$(SPARE_MAKE) -o $(BUILD)/spare/views/tsu.gds EQUIV_SCRIPT=$(SPARE_SRC)/tools/equiv.sh FOUR_STATE_TB=$(SPARE_SRC)/scripts/four_state/four_state_tb.sv \
-	  scan-shift scan-shift-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
+	  SCAN_CAPTURE_RTL=$(SPARE_SRC) scan-shift scan-shift-bad scan-capture scan-capture-bad four-state-netlist loop-slack-final scan-enable-bound scan-enable-bound-bad equiv-rtl equiv-final
 	$(FLOORPLAN_CHECK) --config flow/config.tcl --def $(SPARE_FLOW)/final.def --floorplan $(SPARE_FLOW)/floorplan.txt
 	python3 scripts/spare_floorplan_bad.py $(SPARE_FLOW)/final.def $(SPARE_BUILD)/floorplan_bad $(FLOORPLAN_CHECK) --config flow/config.tcl \
 	  --floorplan $(SPARE_FLOW)/floorplan.txt
