@@ -37,7 +37,7 @@ define scan_capture_run
 	    > $$dir/rtl/shape.log 2>&1 && \
 	  bench --shapes $$dir/rtl/shapes.txt && \
 	  python3 scripts/scan_capture/macro_cone.py --netlist $(SCAN_CAPTURE_NETLIST) --models $(SCAN_CAPTURE_GATE_FILES) \
-	    --out $$dir/macro_cone.txt; } > $$dir/run.log 2>&1 || { cat $$dir/run.log; echo "FAIL scan capture: no bench"; exit 1; }; \
+	    --out $$dir/macro_cone.txt --chains $(2) --mask $$dir/mask.txt; } > $$dir/run.log 2>&1 || { cat $$dir/run.log; echo "FAIL scan capture: no bench"; exit 1; }; \
 	$(SCAN_SIM_CMD) $$dir/gate scan_capture_tb $(SCAN_CAPTURE_GATE_FILES) $$dir/gate/physical_cells.v $$dir/gate/netlist.v \
 	  $$dir/gate/scan_capture_tb.sv > $$dir/gate/run.log 2>&1 && gate=0 || gate=$$?; \
 	$(SCAN_SIM_CMD) $$dir/rtl scan_capture_rtl_tb $$(cat $$dir/rtl/sources.txt) $$dir/rtl/scan_capture_rtl_tb.sv \
@@ -52,8 +52,8 @@ scan-capture: $(SCAN_CAPTURE_DIR)/cells.v
 	@dir=$(SCAN_CAPTURE_DIR)/good; grep -v '^  ' $$dir/run.log | grep -E '^(scan capture|macro cone|Spare|RTL|Registers|Macro|PASS|FAIL|[0-9]+ passed)'; \
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $$dir/run.log
 
-# two planted faults, each must fail: two flops exchanged in a copy of the chain list, and an input
-# that changes at a capture edge
+# planted faults, each must fail: a clock gate whose enable reads a macro output, two flops exchanged in
+# a copy of the chain list, and an input that changes at a capture edge
 scan-capture-bad: $(SCAN_CAPTURE_DIR)/cells.v
 	@mkdir -p $(SCAN_CAPTURE_DIR)
 	python3 scripts/scan_capture/swap_chain.py $(SCAN_CAPTURE_CHAINS) $(SCAN_CAPTURE_DIR)/swapped_chains.txt $(SCAN_CAPTURE_SWAP) \
@@ -62,6 +62,12 @@ scan-capture-bad: $(SCAN_CAPTURE_DIR)/cells.v
 	  $(SCAN_CAPTURE_RANGE_OPTION),--watch $(SCAN_CAPTURE_DIR)/swapped.txt)
 	$(call scan_capture_run,$(SCAN_CAPTURE_DIR)/late_input,$(SCAN_CAPTURE_CHAINS),$(SCAN_CAPTURE_LATE_PATTERNS) \
 	  $(SCAN_CAPTURE_RANGE_OPTION) --late-input)
+	@if python3 scripts/scan_capture/macro_cone.py --netlist $(SCAN_CAPTURE_NETLIST) --models $(SCAN_CAPTURE_GATE_FILES) \
+	  --out $(SCAN_CAPTURE_DIR)/planted_gate.txt --planted-gate > $(SCAN_CAPTURE_DIR)/planted_gate.log 2>&1; then \
+	  echo "FAIL the macro cone passed a clock gate whose enable reads a macro output"; exit 1; fi; \
+	grep -q 'clock gates have an enable behind a macro output' $(SCAN_CAPTURE_DIR)/planted_gate.log \
+	  || { cat $(SCAN_CAPTURE_DIR)/planted_gate.log; echo "FAIL the planted gate stopped the macro cone for another cause"; exit 1; }; \
+	echo "PASS macro cone refuses a clock gate whose enable reads a macro output"
 	@status=0; log=$(SCAN_CAPTURE_DIR)/swapped/run.log; \
 	grep -E '^FAIL' $$log | cut -c 1-400; \
 	if grep -Eq '^[0-9]+ passed, 0 failed$$' $$log; then echo "FAIL the bench passed with two flops exchanged"; status=1; \
