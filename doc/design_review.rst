@@ -686,3 +686,131 @@ checkout).
        lane's channel, the plane-set buffer's face plane setup's, the IR
        section gives the measured drops, and the aim is the release's.
      - Plan, section Compact derivative.
+
+Review of the scan capture
+==========================
+
+The capture procedure (interface specification, section Scan test) was read
+by a reader who had not written it, against the requirements, the three
+constraint files, the RTL, the macro models and the scan-enable check, with
+read-only probes of its own on release 1.0's routed netlist (a structural
+cone search from the macro outputs, the reset bypass's fan-out, the clock
+gates' enables and the ports' domains). K1 to K9 are its cases with a fault.
+The runs named are R54 (capture timing, the scan-enable check and the
+capture simulation on the layouts of R51) and R55 (``make signoff`` from a
+clean checkout).
+
+.. list-table:: Scan capture
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - No test: a clk pattern that loads u_core_reset.held with 1, then one
+       that loads it with 0 and the configuration unit in its decode state,
+       must unload the reset values and then the read value, but only the
+       scan shift simulation existed. The sign-off's [[inserted]] entry
+       holds scan_mode at 0, so equivalence never sees the reset bypass.
+     - high
+     - The capture simulation (``make scan-capture``) loads every chain at
+       random, captures on clk or on pclk, unloads, and compares every scan
+       flop with the next state of the level's RTL from the same deposited
+       state, 20 patterns of each clock. It runs on every level's routed
+       netlist without delays. No timing simulation with SDF was run.
+     - ``make scan-capture`` and ``scan-capture-bad`` on seven levels (R54,
+       R55); the sign-off fault scan_chain_flops_exchanged on tsu.
+   * - K2
+     - First unload bit: the capture pulse puts each chain's last flop on
+       scan_out, and the first unload pulse replaces it, while the
+       procedure strobed nothing in the recovery cycle.
+     - medium
+     - scan_out is strobed at the end of the recovery cycle and of every
+       unload cycle but the last.
+     - The capture simulation decodes all 803 bits of each chain (R54).
+   * - K3
+     - Masked flops: a count in the specification could not serve a
+       tester, which masks by chain position, and the count depends on the
+       release. The probe counted 1,460 flops whose data cone reaches a
+       macro's read data, none on pclk and no clock gate's enable among
+       them.
+     - medium
+     - The specification gives the rule (data pin or gate enable behind a
+       macro output) and the integration notes the count for each release.
+       The capture run writes the mask list by chain and position, and
+       stops if a clock gate's enable reads a macro output, which a planted
+       gate shows.
+     - The macro cone of every capture run (R54, R55).
+   * - K4
+     - The integration notes still said that capture is not timed, and the
+       test pin and views tables had no capture entries.
+     - medium
+     - Capture rows in both tables, the hand-off SDC of capture, the top's
+       test program and the figures of each release.
+     - Integration notes, sections Scan and Scan capture.
+   * - K5
+     - The scan-enable check took any tied scan-enable pin for a spare's. A
+       functional flop with its scan enable tied would still shift and pass
+       both the shift simulation and the check.
+     - medium
+     - Only a spare flop (spare_*_flop_*) may have a tied scan enable. A
+       second bad run ties release 1.0's u_core_reset.held in the session
+       and must fail.
+     - ``make scan-enable-bound-bad`` on every level (R54, R55).
+   * - K6
+     - The tester's pulse was given by its rising edge only, while the
+       constraints' waveform and the clock gates' latches assume a pulse
+       high for the first half of the cycle.
+     - low
+     - The test pin table gives the pulse as high for the first 5 ns.
+     - Specification, section Scan test.
+   * - K7
+     - The crossings' bound in tsu_capture.sdc gave no reason that fits a
+       mode in which the source last changed 20 ns before the capture, and
+       the hold false paths rested on a rule that nothing imposed. With both
+       clocks pulsed, the pclk tree (145.6 ps at SS) runs ahead of the clk
+       tree (257.3 ps), so a request could change before its synchronizer
+       samples it.
+     - low
+     - The constraint's comment gives the launch at the last shift pulse and
+       the bound as a limit on the synchronizers' inputs. The specification
+       makes one clock per capture a rule for the pattern generator and
+       gives the race as its reason.
+     - The capture simulation's protocol check, which requires one clock in
+       each capture cycle (its planted fault is an input change at a
+       capture edge, not a second clock) (R54).
+   * - K8
+     - Statements that the RTL does not bear out: scan_mode adds the pin to
+       the synchronizer's output rather than replacing it; with scan_mode
+       at 1, rst_n reaches vtx_ready and tri_ready through logic; a set
+       second stage resets only the registers that have a reset; a gated
+       destination captures only when its gate is open; the pin inputs of
+       the bridge's rst_n synchronizer are also left untested.
+     - low
+     - Each statement corrected in the specification (sections Ports and
+       Scan test).
+     - Specification.
+   * - K9
+     - At-speed reason: the capture paths of a clk pattern are the
+       functional paths signed off at 1,111 ps, so the missing part is a
+       procedure and a sign-off for two pulses, not only a clock controller.
+     - low
+     - The section states that at-speed capture is not supported, because
+       the block has no clock controller and the procedure gives one pulse
+       per capture, and that a two-pulse capture from the top is neither
+       specified nor signed off.
+     - Specification, section Scan test.
+
+The reader also worked these cases and found them handled: the reset
+synchronizer with its second stage loaded 1 or 0 and its first stage loaded
+1; the acknowledge's crossing into the bridge in a clk and in a pclk
+capture; a closed clock gate, whose registers keep their loaded bits; an
+SRAM read or write in the capture cycle; the ports' clocks, each of which
+reaches only registers of the clock that its constraint names; scan_en
+changing 3 ns into the set-up cycle, whose furthest pin (a clock gate in the
+warp lane) keeps 5,441.9 ps of setup slack at SS; and the functional outputs
+at the set-up strobe, which show loaded flops. Hold in capture at FF was
+read from an unfinished run and is taken from R54 instead.
