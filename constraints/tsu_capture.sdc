@@ -1,7 +1,6 @@
 # scan capture mode: times in ps, capacitance in fF
-# the procedure is the interface specification's, section Scan test: chains loaded by shift,
-# scan_en falls in a cycle without a clock pulse, one capture pulse on one clock, scan_en rises
-# again in a cycle without a pulse, and the chains are unloaded by shift
+# the chains are loaded by shift, scan_en falls in a cycle without a clock pulse, one clock pulses
+# once, scan_en rises in the next cycle without a pulse, and the chains are unloaded by shift
 
 source /opt/signoff/sdc.tcl
 
