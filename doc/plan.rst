@@ -959,7 +959,7 @@ windows are given in the interface specification, section Resets.
 Modes
 =====
 
-The block has two modes, each with its own constraints:
+The block has three modes, each with its own constraints:
 
 .. list-table:: Modes
    :header-rows: 1
@@ -976,6 +976,11 @@ The block has two modes, each with its own constraints:
      - 1
      - 1
      - clk and pclk 10 ns, rst_n and presetn held high
+   * - capture
+     - 1
+     - 0
+     - one pulse of clk or of pclk in a 10 ns cycle, rst_n and presetn held
+       high
 
 Design for test
 ===============
@@ -994,11 +999,156 @@ takes back the derate and the step meets hold without a buffer. No chain ends
 on the first stage of a synchronizer, to avoid a metastable value at a scan
 output.
 
-scan_mode is static in test. It selects the raw reset pins in place of the
-reset synchronizers' outputs, so the reset is controllable from the pins.
+scan_mode is static in test. It adds each raw reset pin to its
+synchronizer's output, so the reset is controllable from the pins.
 scan_en drives the test enable of every clock gate, so every register bank
 shifts. Clock gates (``tsu_clock_gate`` around ICGx1_ASAP7_75t_R) sit on every
 register bank of 16 or more bits that loads on an enable or a stage valid.
+
+Scan test
+=========
+
+Every register of the block is a mux-D scan flop on one of 16 chains, and
+every clock gate takes scan_en as its test enable. Chains 0 to 14 hold the
+clk registers and chain 15 the pclk registers. The block has no on-chip clock
+controller, so every test clock pulse comes from the tester through the clk
+and pclk pins. Test runs at 100 MHz on both clocks.
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - Pin
+     - Through test
+     - Shift cycle
+     - Capture cycle
+   * - scan_mode
+     - 1
+     - 1
+     - 1
+   * - scan_en
+     - changes only in a cycle without a pulse
+     - 1
+     - 0
+   * - rst_n, presetn
+     - 1
+     - 1
+     - 1
+   * - clk, pclk
+     - 10 ns tester cycle, a pulse high for the first 5 ns
+     - both pulse
+     - one of the two pulses
+   * - functional inputs
+     - applied 0 to 3 ns into a cycle
+     - don't care
+     - the pattern's values
+   * - functional outputs
+     - strobed from 3 ns before a cycle's end
+     - not strobed
+     - strobed in the cycle before the pulse
+   * - scan_out
+     - strobed from 3 ns before a cycle's end
+     - strobed before each pulse
+     - strobed in the cycle after the pulse
+
+Capture procedure
+-----------------
+
+A pattern is applied in this order. Each step is one or more 10 ns tester
+cycles.
+
+1. Load. scan_en is 1, and every cycle pulses clk and pclk together. The
+   longest chain sets the number of cycles (803 in every release so far, see
+   the integration notes), and shorter chains take leading padding bits.
+   The unload of the previous pattern overlaps the load.
+2. Set-up cycle. No clock pulses. scan_en falls to 0 and the functional
+   inputs take the pattern's values, both within 3 ns of the cycle's start.
+   The functional outputs are strobed at the end of this cycle.
+3. Capture cycle. Exactly one clock pulses, clk for a clk pattern or pclk for
+   a pclk pattern.
+4. Recovery cycle. No clock pulses. scan_en rises to 1 within 3 ns of the
+   cycle's start. scan_out is strobed at the end of this cycle, because it
+   shows each chain's last flop from the capture pulse on.
+5. Unload. As the load, while the next pattern is shifted in. scan_out is
+   strobed at the end of every unload cycle but the last.
+
+scan_mode stays at 1 from the first load to the last unload. It adds each
+reset pin, through a bypass gate, to the output of its synchronizer, so a
+domain is in reset while its pin is low or its synchronizer's second stage is
+set. The tester holds both pins at 1, so the bypass is inactive, and the
+reset that a capture applies is the loaded state of the second stage
+(u_core_reset.held, u_apb_reset.held). It drives the synchronous reset of its
+domain as in functional operation. A pattern that loads that stage with 1
+therefore tests the reset of every register that has one, and the tester
+never drives a reset pin during test. Because both pins stay constant, the
+pin paths into the first stage of the two reset synchronizers and of the
+bridge's rst_n synchronizer (u_apb_bridge.u_core_reset_sync) are not
+exercised. A stuck-at fault on those inputs and on the bypass gates' pin
+inputs is therefore undetected, and no reset path from a pin is timed in
+test.
+
+A capture pulses one clock only, and the pattern generator's clock rules
+must never pulse clk and pclk in the same capture. The crossings between clk and pclk pass
+through two-flop synchronizers or are held by the handshake, and in
+functional operation each direction is bounded by a maximum delay of one clk
+period without a hold check. The two clock trees are not balanced against
+each other, so a pulse on both clocks in one cycle would need a hold check on
+every crossing, which the released layouts were not built for. With one
+clock per capture, the registers of the other domain last changed at the
+final load cycle, two tester cycles before the pulse, and no edge of their
+clock comes near it. Each crossing keeps its functional bound and needs no
+hold check. A synchronizer's first stage captures the value that its source
+register was loaded with, and a register behind a clock gate does so when
+its gate is open, so a crossing is tested by a pattern of the destination's
+clock. At SS the pclk tree reaches its registers some 80 to 110 ps before
+the clk tree in the releases so far, so with both clocks pulsed a crossing's source could change before its
+destination samples it, and the captured value would not be the loaded one.
+
+Registers of the domain that does not pulse keep their loaded value through
+the capture cycle and are unloaded unchanged.
+
+SRAM macros
+-----------
+
+The seven SRAM macros have no scan access, and their clock is clk. Every
+load cycle can read or write them, because their enables, addresses and data
+come from registers that are shifting, so their contents and their read data
+are unknown at the capture pulse. A clk capture writes or reads them as in
+functional operation, and the flops behind them sample the read data that
+the last load cycle left. A scan flop whose combinational fan-in (to its D
+pin, or to the enable of the clock gate that clocks it) reaches a macro's
+read data captures an unknown value in a clk pattern. The tester must treat
+these bits as unknown and mask them at unload. The integration notes give
+their number for each release, and the build writes their chain and
+position. A pclk pattern captures no macro output. The macros' inputs are
+not observed by any scan flop, so their logic up to the macro pins is
+observed only through its other loads.
+
+scan_en
+-------
+
+Case analysis holds scan_en at 1 in shift and at 0 in capture, so neither
+mode times its own tree. The procedure changes scan_en only in a cycle
+without a clock pulse, at most 3 ns into the cycle, and the next pulse
+comes at the start of the following cycle. Its delay from the pin to every
+scan-enable pin of a scan flop and every test-enable pin of a clock gate must
+therefore meet the setup of that pin against the next edge of its clock,
+7 ns after the latest change, including the clock's insertion delay. The last
+pulse before a change came a full cycle earlier, so the change cannot reach
+a pin within that pulse's hold window. The project's scan-enable check times
+this on each routed layout at SS and FF from the pin (``make
+scan-enable-bound``), and fails if any such pin has no timed path from
+scan_en.
+
+At-speed test
+-------------
+
+At-speed capture is not supported, so transition and path-delay faults at
+900 MHz are not tested. The block has no on-chip clock controller, and the
+procedure gives one pulse per capture from the tester's 100 MHz clock, so
+the patterns target stuck-at faults. A launch and a capture pulse 1,111 ps
+apart, from a clock controller at the top, would use paths that the
+functional mode times, but such a capture is neither specified nor signed
+off for this block.
 
 Floorplan
 =========
