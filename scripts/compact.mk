@@ -228,7 +228,12 @@ compact-check-placed: $(COMPACT_BASE)/place.odb
 	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_BASE)/place.def --floorplan $(COMPACT_BASE)/floorplan.txt
 	$(SPARE_CHECK) $(COMPACT_SPARE_STARTS) --def $(COMPACT_BASE)/place.def
 
-compact-ci: compact-function compact-check-placed
+# sign-off's early checks on the placed design, every mode at every corner
+.PHONY: compact-early
+compact-early: $(COMPACT_BASE)/place.odb
+	signoff run signoff/tsu_compact.toml --early $(COMPACT_BASE)/place.def -j $(THREADS) --out $(BUILD)/signoff/compact_early
+
+compact-ci: compact-function compact-check-placed compact-early
 
 # the pin positions of release 1.6 against release 1.1's, by group in pin order, for the integration notes
 .PHONY: compact-pin-table
