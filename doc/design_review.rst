@@ -690,7 +690,7 @@ checkout).
 Review of the scan capture
 ==========================
 
-The capture procedure (interface specification, section Scan test) was read
+The capture procedure (TSU specification, section Scan test) was read
 by a reader who had not written it, against the requirements, the three
 constraint files, the RTL, the macro models and the scan-enable check, with
 read-only probes of its own on release 1.0's routed netlist (a structural
@@ -766,7 +766,7 @@ clean checkout).
        high for the first half of the cycle.
      - low
      - The test pin table gives the pulse as high for the first 5 ns.
-     - Specification, section Scan test.
+     - TSU specification, section Scan test.
    * - K7
      - The crossings' bound in tsu_capture.sdc gave no reason that fits a
        mode in which the source last changed 20 ns before the capture, and
@@ -790,8 +790,9 @@ clean checkout).
        destination captures only when its gate is open; the pin inputs of
        the bridge's rst_n synchronizer are also left untested.
      - low
-     - Each statement corrected in the specification (sections Ports and
-       Scan test).
+     - Each statement corrected in the TSU specification (sections Design
+       for test and Scan test) and the interface specification (section
+       Ports).
      - Specification.
    * - K9
      - At-speed reason: the capture paths of a clk pattern are the
@@ -802,7 +803,7 @@ clean checkout).
        the block has no clock controller and the procedure gives one pulse
        per capture, and that a two-pulse capture from the top is neither
        specified nor signed off.
-     - Specification, section Scan test.
+     - TSU specification, section Scan test.
 
 The reader also worked these cases and found them handled: the reset
 synchronizer with its second stage loaded 1 or 0 and its first stage loaded

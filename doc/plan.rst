@@ -1087,21 +1087,21 @@ inputs is therefore undetected, and no reset path from a pin is timed in
 test.
 
 A capture pulses one clock only, and the pattern generator's clock rules
-must never pulse clk and pclk in the same capture. The crossings between clk and pclk pass
-through two-flop synchronizers or are held by the handshake, and in
-functional operation each direction is bounded by a maximum delay of one clk
-period without a hold check. The two clock trees are not balanced against
-each other, so a pulse on both clocks in one cycle would need a hold check on
-every crossing, which the released layouts were not built for. With one
-clock per capture, the registers of the other domain last changed at the
-final load cycle, two tester cycles before the pulse, and no edge of their
-clock comes near it. Each crossing keeps its functional bound and needs no
-hold check. A synchronizer's first stage captures the value that its source
-register was loaded with, and a register behind a clock gate does so when
-its gate is open, so a crossing is tested by a pattern of the destination's
-clock. At SS the pclk tree reaches its registers some 80 to 110 ps before
-the clk tree in the releases so far, so with both clocks pulsed a crossing's source could change before its
-destination samples it, and the captured value would not be the loaded one.
+must never pulse clk and pclk in the same capture. The crossings between clk
+and pclk pass through two-flop synchronizers or are held by the handshake,
+and in functional operation each direction is bounded by a maximum delay of
+one clk period without a hold check. The two clock trees are not balanced
+against each other. At SS the pclk tree reaches its registers some 80 to
+110 ps before the clk tree in the releases so far, so with both clocks
+pulsed in one cycle a crossing's source could change before its destination
+samples it, and every crossing would need a hold check that the released
+layouts were not built for. With one clock per capture, the registers of the
+other domain last changed at the final load cycle, two tester cycles before
+the pulse, and no edge of their clock comes near it. Each crossing keeps its
+functional bound and needs no hold check. A synchronizer's first stage
+captures the value that its source register was loaded with, and a register
+behind a clock gate does so when its gate is open, so a crossing is tested
+by a pattern of the destination's clock.
 
 Registers of the domain that does not pulse keep their loaded value through
 the capture cycle and are unloaded unchanged.
@@ -1134,10 +1134,10 @@ scan-enable pin of a scan flop and every test-enable pin of a clock gate must
 therefore meet the setup of that pin against the next edge of its clock,
 7 ns after the latest change, including the clock's insertion delay. The last
 pulse before a change came a full cycle earlier, so the change cannot reach
-a pin within that pulse's hold window. The project's scan-enable check times
-this on each routed layout at SS and FF from the pin (``make
-scan-enable-bound``), and fails if any such pin has no timed path from
-scan_en.
+a pin within that pulse's hold window. The bound is timed on each routed
+layout at SS and FF from the pin (``make scan-enable-bound``), and the check
+fails if any such pin has no timed path from scan_en or is tied, other than
+a spare flop's.
 
 At-speed test
 -------------
