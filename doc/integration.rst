@@ -578,17 +578,109 @@ through all 16 chains (run R11).
      - 1
      - held at 1
      - clk and pclk 10 ns (100 MHz), from their own pins
+   * - capture
+     - 1
+     - 0
+     - held at 1
+     - one pulse of clk or of pclk in a 10 ns cycle, never both
 
 scan_en also drives the test enable of every clock gate, so every register
-bank shifts. The constraints define only these two modes, so a capture cycle
-(scan_mode 1, scan_en 0) is not timed by the block's sign-off.
+bank shifts. The capture procedure is the TSU specification's, section
+Scan test. From release 1.7 on, the block's sign-off times the capture mode
+(constraints/tsu_capture.sdc) at SS and FF on the layout of every release,
+and a capture simulation checks it on every routed netlist (section Scan
+capture below).
+
+Scan capture
+------------
+
+The top's test program must keep to the procedure of the TSU
+specification, section Scan test. In particular it must:
+
+* hold scan_mode, rst_n and presetn at 1 from the first load to the last
+  unload;
+* change scan_en only in a cycle without a clock pulse, within 3 ns of its
+  start, with one such cycle before and after every capture pulse;
+* pulse exactly one of clk and pclk in a capture cycle, and never both, so
+  its pattern generator needs a clock rule that keeps the two apart;
+* treat every flop that the mask list names as unknown at unload in a clk
+  pattern, because its captured value comes from an SRAM macro's read data;
+* strobe scan_out at the end of the recovery cycle and of every unload cycle
+  but the last;
+* apply no at-speed pattern, because the block has no on-chip clock
+  controller and no capture at the functional period is signed off.
+
+The pattern generator can model the seven macros as sources of unknown
+values in place of the mask list, which then keeps the faults in front of
+the masked flops that do not depend on the read data. The block ships no
+patterns, and no fault coverage has been computed.
+
+.. list-table:: Capture figures of each release (R54 on the layouts of R51)
+   :header-rows: 1
+
+   * - Release (level)
+     - Setup at SS
+     - Hold at FF, SS
+     - scan_en delay at SS, setup slack
+     - Masked flops
+   * - 1.0 (tsu)
+     - +967.3 ps
+     - +1.5 ps, +10.7 ps
+     - 1,576.0 ps, +5,441.9 ps
+     - 1,460
+   * - 1.1 (tsu_eco)
+     - +967.4 ps
+     - +1.5 ps, +10.7 ps
+     - 1,592.4 ps, +5,425.5 ps
+     - 1,460
+   * - 1.2 (tsu_1ghz)
+     - +974.8 ps
+     - +1.8 ps, +8.6 ps
+     - 1,001.1 ps, +6,079.6 ps
+     - 1,460
+   * - 1.3 (tsu_1ghz_spare)
+     - +976.2 ps
+     - +1.4 ps, +10.1 ps
+     - 1,070.4 ps, +5,970.3 ps
+     - 1,460
+   * - 1.4 (tsu_1ghz_meco)
+     - +976.2 ps
+     - +1.4 ps, +10.1 ps
+     - 1,071.1 ps, +5,969.5 ps
+     - 1,460
+   * - 1.5 (tsu_lp)
+     - +945.6 ps
+     - +2.4 ps, +15.1 ps
+     - 1,550.1 ps, +5,470.1 ps
+     - 1,460
+   * - 1.6 (tsu_compact)
+     - +931.4 ps
+     - +1.9 ps, +14.8 ps
+     - 1,362.3 ps, +5,642.7 ps
+     - 1,460
+
+Every release meets the capture mode at both corners, so no layout was
+changed for it. The worst setup path of capture is a crossing, held to the
+bound of one clk period, and its worst hold path at FF is a scan path with
+the slack of the functional mode (on release 1.6 the same cell pair in all
+three modes), because the timer keeps the scan input's hold check whatever
+scan_en is. The scan-enable check reaches all 12,389
+scan-enable and test-enable pins of each release (12,390 in release 1.4,
+whose stepping uses one spare flop), and the spare flops' tied enables are
+the only tied ones. The capture simulation (``make scan-capture``, which
+``make signoff`` runs on every level's routed netlist) passes 40 of 40
+patterns on every release, 20 on each clock, and writes the mask list of the
+netlist into the level's ``scan_capture/good/mask.txt`` (chain, position
+from scan_in, instance) beside its log. Every chain is 802
+or 803 flops long on clk and 129 on pclk in every release, so a load takes
+803 cycles.
 
 Views
 =====
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-routed layout after its ECO stage. It runs four layout sessions, one for
-each mode at SS and at FF. The first session writes the netlist, the SPEF
+routed layout after its ECO stage. It runs six layout sessions, one for
+each of the three modes at SS and at FF. The first session writes the netlist, the SPEF
 and the abstract, and every session reads that SPEF back before it times,
 so the timing models and the clock arrivals stated in the SDC include the
 wires. ``make release-views`` copies the abstract and the two timing models
@@ -651,12 +743,17 @@ commit's scripts write from this layout.
      - the shift constraints in the same form
      - one file each
      - shift
+   * - SDC
+     - tsu_capture_ss.sdc, tsu_capture_ff.sdc
+     - the capture constraints in the same form
+     - one file each
+     - capture
 
 The timing models are written without the ``set_driving_cell`` lines,
 because a driver on clk would count into every arc of the model. The
 hand-off SDC keeps the drivers and loads of the interface, so the top's
 timer applies them at the model's pins. The project's own constraints
-(constraints/tsu_func.sdc and constraints/tsu_shift.sdc) take the port
+(constraints/tsu_func.sdc, tsu_shift.sdc and tsu_capture.sdc) take the port
 reference from a register through the sign-off installation's
 ``sdc.tcl`` and are not for the top.
 
@@ -685,7 +782,8 @@ The top times the functional mode with the Liberty models, with propagated
 clocks and the hand-off SDC of the same corner (tsu_func_ss.lib with
 tsu_func_ss.sdc, tsu_func_ff.lib with tsu_func_ff.sdc), whose derates apply
 to the model as to any cell. Scan shift is timed on the netlist with its
-SPEF and tsu_shift_ss.sdc or tsu_shift_ff.sdc. For shift, the kit's
+SPEF and tsu_shift_ss.sdc or tsu_shift_ff.sdc, and scan capture in the same
+way with tsu_capture_ss.sdc or tsu_capture_ff.sdc. For shift, the kit's
 sequential libraries must be read from a run-time copy in which the clock
 gates' arcs lose their when condition (``(ENA) + (!ENA * SE)``). With
 scan_en held at 1, the timer otherwise passes no clock edge through the
