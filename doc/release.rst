@@ -2,6 +2,92 @@
 TSU releases
 ============
 
+Release 1.7, scan capture
+=========================
+
+Release 1.7 adds the scan capture mode to every release of the block. The
+procedure is the TSU specification's, section Scan test: the chains
+are loaded by shift, scan_en falls in a cycle without a pulse, one pulse of
+clk or of pclk captures, scan_en rises in the next cycle without a pulse,
+and the chains are unloaded, with scan_mode, rst_n and presetn held at 1
+throughout. No layout, netlist, RTL or register changes, so releases 1.0 to
+1.6 keep their masks, function and IDs, and every figure of their own
+release notes stands. Release 1.7 is commit 3c2550f. A clean checkout of it
+rebuilt releases 1.0 to 1.6 byte for byte as run R51 had built them (43
+files), and ``make signoff`` gave ``SIGNOFF PASS``, with the capture mode
+timed, for the six signed-off levels and ``SIGNOFF OPEN`` for release 1.4 on
+its two pending items, with the capture simulation and the project's other
+checks passing on every layout (run R55). The release bars of releases 1.5
+and 1.6 pass (run R56), and release 1.6's views, with the capture files,
+read back 68 of 68 checks against R55's sign-off (run R57). The capture figures are those that run R54 recorded. The commits
+after 3c2550f add release 1.6's early check to continuous integration and
+change documents only.
+
+Changed for every release
+-------------------------
+
+* The TSU specification, section Scan test, gives the capture
+  procedure with the reasons for its choices, what the macros do in
+  capture, the bound on scan_en's tree and the statement that at-speed
+  capture is not supported.
+* ``constraints/tsu_capture.sdc`` and a [[mode]] ``capture`` in the
+  sign-off configuration of every level: clk and pclk at 10 ns from their
+  pins, scan_mode at 1 and scan_en at 0, both reset pins at 1, and the
+  crossings bound as in the other modes. Every level meets it at SS and FF
+  (integration notes, table Capture figures of each release): setup at
+  least +931.4 ps, hold at least +1.4 ps at FF, in every case the same
+  worst hold slack as the functional mode.
+* The scan-enable check (``make scan-enable-bound``) times scan_en from the
+  pin to all 12,389 scan-enable and clock-gate test-enable pins on every
+  routed layout, from a change 3 ns into the cycle before the pulse. The
+  longest delay is 1,592.4 ps at SS (release 1.1), with at least
+  5,425.5 ps of setup slack.
+* The capture simulation (``make scan-capture``) runs 20 clk and 20 pclk
+  patterns on every level's routed netlist and compares every scan flop
+  with the next state of that level's RTL. It passes 40 of 40 on every
+  level, and refuses two flops exchanged in the chain list, an input change
+  at a capture edge and a clock gate whose enable would read a macro
+  output. The first of these is also a sign-off fault of tsu.
+* ``make views`` writes ``tsu_capture_ss.sdc`` and ``tsu_capture_ff.sdc`` for
+  every level, in the form of the shift files.
+* ``make signoff`` runs its seven levels in two streams side by side, and
+  ``make ci`` its checks in three, at pinned thread counts. ``make signoff``
+  took 145 minutes (run R55) and continuous integration 9 min 53 s, where
+  release 1.6's took 198 minutes and 19.7 min.
+
+Known limitations
+-----------------
+
+* In a clk pattern, 1,460 scan flops capture the SRAM macros' read data,
+  which the load has left unknown, so the tester must mask them (the mask
+  list of each netlist gives chain and position). A pclk pattern captures no
+  macro output.
+* A capture pulses one clock only. Patterns that pulse clk and pclk in the
+  same cycle are not allowed, because the crossings have no hold check and
+  the pclk tree runs about 80 to 110 ps ahead of the clk tree at SS.
+* Both reset pins stay at 1 in test, so stuck-at faults on the pin inputs of
+  the three reset synchronizers and of the bypass gates are not detected.
+* At-speed capture (transition faults at 900 MHz) is not supported, because
+  the block has no on-chip clock controller and the procedure gives one
+  pulse per capture.
+* The capture simulation loads three pointer registers
+  (u_sequencer.class_ptr_q, u_sequencer.fill_ptr_q,
+  u_scoreboard.queue_read_q) within the ranges that the RTL can reach,
+  because the RTL reads a table past its end as unknown for the others,
+  which no functional state reaches. With them loaded freely, 2 of 40
+  patterns of release 1.0 differ in the RTL's unknown bits alone.
+* No capture miss was found on any layout, so no pending item and no
+  layout fix was needed.
+
+Not run
+-------
+
+* No ATPG and no fault coverage; the block ships no patterns.
+* No capture simulation with delays (SDF); the simulation is zero-delay on
+  the routed netlist, and the timing rests on sign-off's capture mode.
+* No simulation of a capture that pulses both clocks.
+* The views of the capture mode were read back for release 1.6 only.
+
 Release 1.6, compact derivative
 ===============================
 
