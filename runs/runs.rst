@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26, R29, R33 to R35, R39, R40, R44, R45, R49 and R50 in the working checkout. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29, R33 to R35, R39, R40, R44, R45, R49 and R50 in the working checkout, and R54 there on R51's build. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -553,6 +553,46 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - not timed
      - as R51
      - as R51
+     - 68,037
+     - 10,351
+   * - R54
+     - d575fc0 to 5c3f144, working checkout, R51's layouts: ``signoff run --only timing --record`` on every level, one checkout a level; the scan-enable check and the capture simulation on every level
+     - timing group passes on all seven levels with the capture mode (capture setup at least +931.4 ps, hold at FF at least +1.4 ps); scan_en at most 1,592.4 ps at SS; capture simulation 40 of 40 on every level, planted faults refused
+     - as R51
+     - 0
+     - as R51
+     - as R51
+     - 0
+     - as R51
+     - as R51
+   * - R55
+     - 3c2550f, clean checkout, ``make signoff`` in two streams (145 min)
+     - SIGNOFF PASS with the capture mode for tsu, tsu_eco, tsu_lp, tsu_1ghz, tsu_1ghz_spare and tsu_compact; tsu_1ghz_meco OPEN on its two pending items; releases 1.0 to 1.6 byte for byte as R51 (43 files); capture simulation 40 of 40 and project checks pass on every level
+     - +12.1
+     - 0
+     - +1.9
+     - as R51
+     - 0
+     - 68,037
+     - 10,351
+   * - R56
+     - R55's build, ``signoff run --release`` for tsu_lp and tsu_compact
+     - SIGNOFF PASS for both, 32 checks each
+     - as R55
+     - 0
+     - as R55
+     - as R55
+     - as R55
+     - as R55
+     - as R55
+   * - R57
+     - R55's build, release 1.6's views read back against R55's sign-off of tsu_compact
+     - views read back: 68 of 68 (54 before, with 14 new for capture); capture hand-off SDC equal to sign-off at SS and FF
+     - not timed
+     - not timed
+     - not timed
+     - as R55
+     - as R55
      - 68,037
      - 10,351
 
