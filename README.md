@@ -28,7 +28,8 @@ and rerouted nets are in `runs/images/r40_meco_stepping.png`.
 
 ## Status
 
-Seven releases build from this checkout. Release 1.0 (`rtl/`, 900 MHz) is
+Seven releases build from this checkout, and release 1.7 adds the scan
+capture mode to each of them without changing a layout. Release 1.0 (`rtl/`, 900 MHz) is
 the layout that the GPU top integrates. Release 1.1 is an ECO on its routed
 layout: the eight event counters saturate at 0xFFFFFFFF, and ID reads
 0x54535502. Release 1.2 is the 1 GHz grade: release 1.1's function in a new
@@ -58,6 +59,21 @@ spare-cell base in `build/spare/` with `signoff/tsu_1ghz_spare.toml`, the
 compact derivative in `build/compact/` with `signoff/tsu_compact.toml`, and
 the stepping in `build/meco/` with `signoff/tsu_1ghz_meco.toml`, running
 the project's own checks on each layout.
+
+Release 1.7 is commit 3c2550f. Its capture mode
+(`constraints/tsu_capture.sdc`, TSU specification, section Scan test)
+is timed at SS and FF in the sign-off of every level, the scan-enable check
+bounds scan_en's tree on every layout, and the capture simulation passes 40
+of 40 patterns on every routed netlist (runs R54 and R55, record
+`runs/r54_scan_capture.rst`). The figures in the capture row come from R54,
+recorded at f8f0a1f. `make signoff` from a clean checkout of 3c2550f (run
+R55, 145 minutes in two streams) rebuilt releases 1.0 to 1.6 byte for byte as
+run R51 had built them (43 files) and gave `SIGNOFF PASS` with the capture
+mode timed for the six signed-off levels and `SIGNOFF OPEN` for release 1.4
+on its two pending items; the release bars of releases 1.5 and 1.6 pass (run
+R56), and release 1.6's views, with the capture files, read back 68 of 68
+(run R57). The commits after 3c2550f add release 1.6's early check to continuous
+integration and change documents only.
 
 Releases 1.0 to 1.3, 1.5 and 1.6 are signed off, and release 1.4 is not:
 its sign-off reads `SIGNOFF OPEN`. Release 1.6 is commit 5e3b3eb, and its
@@ -125,11 +141,12 @@ limitations and what was not run.
 | Scan | 16 chains, full scan | 15 x 802-803 on clk, 129 on pclk; shift passes (R15) | 15 x 803 on clk, 129 on pclk; shift passes (R25) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R35) | 15 x 802-803 on clk, chain 2 with the flag's flop at 803, 129 on pclk; shift passes (R40) | release 1.1's chains; shift passes (R45) | 15 x 802-803 on clk, 129 on pclk, the 120 spare flops apart; shift passes (R50) |
 | Equivalence, patched RTL to routed netlist | proved | equivalent (R15) | equivalent (R25, R26) | equivalent, with the revision patch (R35) | equivalent, with both patches (R40) | equivalent to release 1.1's synthesis and to release 1.1's routed netlist (R45) | equivalent, with the revision patch (R50) |
 | Counter saturation | stops at 0xFFFFFFFF, clear wins | unit bench from deposits and a proof on the unit (`make eco-unit`, `make eco-formal`) | the same RTL | the same RTL | the same RTL | the same RTL | the same RTL |
-| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) | 54 of 54 checks pass, largest model gap 0.8 ps (R50's build, and R53 on R51's) |
+| Hand-off views read back as the top reads them | agree with sign-off | 52 of 54 checks pass (R15's views) | see `runs/views_readback.rst` (R25's views) | 52 of 54 checks pass, the stated clk mean at SS 0.1 ps off in both modes (R38); 54 of 54 with the means corrected in release 1.4 (R43) | 54 of 54 checks pass (R43) | 53 of 54 checks pass, the miss release 1.1's at tri_valid (R48) | 54 of 54 checks pass, largest model gap 0.8 ps (R50's build, and R53 on R51's); 68 of 68 with the capture files (R57) |
 | Planted faults | caught | 5 of 5, the reset fault with the new logic's four (release 1.0: 15 of 15) (R30) | 1 of 1, tri_ready not gated by the reset (R30) | 2 of 2: the reset fault and a revision tie flipped (R35) | 3 of 3: the flag not cleared, set by a good transfer, the revision kept (R40) | 1 of 1: a clock buffer added to the swap list, refused by the swap check (R45) | 1 of 1: a port buffer moved 20 um from its pin, refused by the port wire check (R50) |
 | Spare cells by kind, reach | the plan's 1,140 in 60 clusters, reach at most 25 um | none | none | 1,140 by kind as planned, reach 23.5 um (R35) | 7 spares and a revision tie in use; reach of the free spares 28.7 um at most (R40) | none | 1,140 by kind as planned, reach 22.1 um (R50) |
 | Revision field ID[7:0] on tie cells | each bit changeable in metal alone | constants | constants | 0x02 on eight ties, each fixed beside a tie of the other value and its gate (R35) | 0x03, bit 0 on its spare high tie (R40) | constants, 0x02 as release 1.1 | 0x02 on eight ties, each beside a tie of the other value and its gate (R50) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, releases 1.0 and 1.1, from one clean checkout (R30, 91dfc90; first R17, 3c76f13) | SIGNOFF PASS, and the release bars (R30, R31, 91dfc90) | SIGNOFF PASS, and the release bars (R36, R37, 169ee34) | SIGNOFF OPEN: the two pending items of the [frozen] check, faults of the command (R40, R41); the release bars fail on the same two (R42) | SIGNOFF PASS, and the release bars (R45, R46, R47, 965d704) | SIGNOFF PASS, and the release bars (R50, R51, R52, 5e3b3eb) |
+| Scan capture (release 1.7): setup at SS, hold at FF, simulation | timed at SS and FF, ≥ 0; capture simulation passes; scan_en within the cycle | +967.4 ps, +1.5 ps; 40 of 40; scan_en 1,592.4 ps, +5,425.5 ps (R54) | +974.8 ps, +1.8 ps; 40 of 40; scan_en 1,001.1 ps (R54) | +976.2 ps, +1.4 ps; 40 of 40; scan_en 1,070.4 ps (R54) | +976.2 ps, +1.4 ps; 40 of 40; scan_en 1,071.1 ps (R54) | +945.6 ps, +2.4 ps; 40 of 40; scan_en 1,550.1 ps (R54) | +931.4 ps, +1.9 ps; 40 of 40; scan_en 1,362.3 ps (R54) |
 | Longest pin-to-cell wire of a signal port | one cell within 10 um (release 1.6) | 57.74 um, ret_ready (R50's check on R15's layout) | not measured | not measured | not measured | release 1.1's | 1.62 um, each of 691 ports on one cell (R50) |
 
 The 50,000 placed cells of the original plan are not reachable with the
@@ -150,9 +167,9 @@ apply: the block has one level.
 - `tb/`: the top-level testbench (twelve runs), the macro models and unit benches.
 - `model/`: the bit-exact Python reference model, the case generator and the Murphi models.
 - `tests/cases/`: generated bench cases and the floorplan check's bad inputs.
-- `constraints/`: SDC for the functional and scan-shift modes.
+- `constraints/`: SDC for the functional, scan-shift and scan-capture modes.
 - `flow/`: floorplan, macros, pins, M7 reservation, power grid, scan and placement scripts, and the cell sample.
-- `scripts/`: the project's own checks (floorplan and scan, loop slack, unit counts, cell samples).
+- `scripts/`: the project's own checks (floorplan and scan, scan shift and capture simulation, scan_en's bound, loop slack, unit counts, cell samples).
 - `signoff/`: the sign-off configuration and the specification's locked limits.
 - `doc/`: the specification, the interface, the integration notes, the design review and the release note.
 - `views/`: release 1.0's LEF abstract and timing models, generated by `make views` and copied by `make release-views`; release 1.1's in `views/1.1/`, by `make eco-views eco-release-views`; the 1 GHz grade's in `views/1.2/`, by `make grade-views grade-release-views`; the spare-cell base's in `views/1.3/`, by `make spare-views spare-release-views`; the stepping's in `views/1.4/`, by `make meco-views meco-release-views`; the low-leakage release's in `views/1.5/`, by `make lp-views lp-release-views`; the compact derivative's in `views/1.6/`, by `make compact-views compact-release-views compact-pin-table`.
@@ -169,8 +186,8 @@ which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF; for the spare-cell base, the same, and the spare check with its planted faults on the placed DEF; for the stepping, its sign-off lock, design and bench checks on the patched copy; for the low-leakage release, its sign-off lock and design checks; for the compact derivative, its sign-off lock and design checks, and synthesis through placement with the floorplan and spare checks on the placed DEF |
-| `make signoff` | release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then release 1.5: the swap list's dry run, the swap, its views, its sign-off, the same checks, the swap check and its faults, the guard check against sign-off's slack and the GDS layers against release 1.1's; then the 1 GHz grade: its layout, views, sign-off and the same checks; then the spare-cell base: its layout, views, sign-off, the same checks and the spare check with its faults; then the compact derivative: its layout, swap, views, sign-off, the same checks, the spare check, the port wire check and the guard check; then the stepping: its synthesis, edit list and dry run, layout, views, sign-off, the same checks, the spare check of the stepping, the comparison with the base and the kept GDS layers |
+| `make ci` | the test command of continuous integration, in three streams side by side after the patched sources are made (log of each in `build/ci/`): the cases against their generator, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis through placement with its stage checks, the scoreboard loop slack, the floorplan and scan check and its bad inputs, equivalence of the synthesized netlist with the RTL and of the placed netlist with the synthesized one, the RTL job's bad input, sign-off's early checks on the placed DEF, and the four-state reset check; for release 1.1, the patches applied to the copy, the configuration-unit bench, the saturation proof and its bad input, and the sign-off lock, design and bench checks of the ECO; for the 1 GHz grade, its sign-off lock, design and bench checks at 1,000 ps, and synthesis through placement with sign-off's early checks on the placed DEF; for the spare-cell base, the same, and the spare check with its planted faults on the placed DEF; for the stepping, its sign-off lock, design and bench checks on the patched copy; for the low-leakage release, its sign-off lock and design checks; for the compact derivative, its sign-off lock and design checks, and synthesis through placement with the floorplan and spare checks and sign-off's early checks on the placed DEF; every early check holds the functional, shift and capture modes |
+| `make signoff` | the seven levels in two streams side by side (logs in `build/signoff/streams/`), each level after the one its layout builds on; for every level the checks below include the capture mode, the scan-enable check with its two bad runs and the capture simulation with its planted faults; release 1.0: every stage to GDS and the hand-off views, the sign-off command and the project's own checks, with the equivalence of the RTL, the synthesized and the routed netlists; then release 1.1: the ECO, its views, its sign-off and the same checks on its layout; then release 1.5: the swap list's dry run, the swap, its views, its sign-off, the same checks, the swap check and its faults, the guard check against sign-off's slack and the GDS layers against release 1.1's; then the 1 GHz grade: its layout, views, sign-off and the same checks; then the spare-cell base: its layout, views, sign-off, the same checks and the spare check with its faults; then the compact derivative: its layout, swap, views, sign-off, the same checks, the spare check, the port wire check and the guard check; then the stepping: its synthesis, edit list and dry run, layout, views, sign-off, the same checks, the spare check of the stepping, the comparison with the base and the kept GDS layers |
 | `make eco-source` | the sources of release 1.1 in `build/eco/src`: a copy with the patches of `eco/` applied, failing if one does not apply exactly |
 | `make eco-final eco-views` | the ECO on release 1.0's routed database (`flow/eco_patch.tcl`), its GDS, and the views of release 1.1 in `build/eco/views/` |
 | `make grade-final grade-views` | the 1 GHz grade: release 1.1's patched sources synthesized at 1,000 ps and laid out by the same scripts with `flow/grade_1ghz.tcl`, its GDS and its views in `build/1ghz/views/`; `make grade-release-views` copies the abstract and the models into `views/1.2/` |
@@ -196,7 +213,9 @@ which is the project's sign-off.
 | `make compact-signoff` | release 1.6's sign-off (`signoff/tsu_compact.toml`) and the project's checks on its layout: release 1.1's, the floorplan check at the level's outline, the spare check with its faults, the swap check, the port wire check with its fault and the guard check |
 | `make compact-reading compact-pictures compact-views-readback` | the clock at the port registers and the leakage at SS of releases 1.6 and 1.1, the floorplan, congestion and routed pictures of release 1.6, and its views read back against its sign-off |
 | `make eco-unit eco-formal eco-bench` | release 1.1's configuration-unit bench, the proof of the counters' saturation, and the sign-off bench on the patched copy |
-| `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of both modes at each corner (`tsu_func_ss.sdc` and so on) |
+| `make final views` | the routed layout after its ECO stage, its GDS, and the hand-off views in `build/views/`: GDS, LEF abstract, netlist, SPEF, the Liberty models of the functional mode at SS and FF (`tsu_func_ss.lib`, `tsu_func_ff.lib`), and stand-alone SDC of the three modes at each corner (`tsu_func_ss.sdc`, `tsu_shift_ss.sdc`, `tsu_capture_ss.sdc` and so on) |
+| `make scan-capture scan-capture-bad` | the capture simulation of the routed netlist (20 clk and 20 pclk patterns, every scan flop against the RTL's next state, the mask list of flops behind a macro output), and its planted faults; `make scan-capture-levels` runs it on all seven levels |
+| `make scan-enable-bound scan-enable-bound-bad` | scan_en's tree on the final layout timed from a change 3 ns into the cycle before the pulse, at SS and FF, and its two bad runs |
 | `make views-readback` | the hand-off views read back in fresh sessions as the top reads them, and compared with the figures of a sign-off run (its slack group at least); outside CI |
 | `make release-views` | copies the LEF abstract and the two Liberty models into `views/` and reads the copies back |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
