@@ -18,7 +18,7 @@ for vt in LVT RVT SLVT; do
          "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
          "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
 done
-for macro in fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256; do
+for macro in fakeregfile_32x46 fakeregfile_128x64 "${PSB_MACRO:-fakeram7_64x256}"; do
   libs+=("$lib_dir/$macro.lib")
 done
 

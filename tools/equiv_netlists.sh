@@ -32,7 +32,7 @@ for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_$group")
   done
 done
-for macro in fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256; do
+for macro in fakeregfile_32x46 fakeregfile_128x64 "${PSB_MACRO:-fakeram7_64x256}"; do
   libs+=("$lib_dir/$macro.lib")
 done
 lib_list=$(printf "'%s', " "${libs[@]}")

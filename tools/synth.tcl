@@ -17,7 +17,9 @@ foreach vt $vts {
   }
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+# the plane-set buffer's macro is the 64-entry one unless PSB_MACRO names another
+set psb_macro [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]
+foreach macro [list fakeregfile_32x46 fakeregfile_128x64 $psb_macro] {
   read_liberty $lib_dir/$macro.lib
 }
 
