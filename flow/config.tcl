@@ -19,6 +19,13 @@ set macro_halo 2.16
 set macro_stack_gap 0.96
 # space between the plane-set buffer and the core's east edge
 set psb_east_channel 0
+# the plane-set buffer's macro master, the 64-entry one unless PSB_MACRO names another, and its macros in
+# one column (column) or side by side with their pins facing each other across a channel of this width (pair)
+set psb_macro [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]
+set psb_arrangement column
+set psb_middle_channel 0
+# the warped-vertex store's west edge, as a share of the core's width from its west edge
+set wvs_position 0.58
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

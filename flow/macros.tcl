@@ -45,20 +45,35 @@ set vb_bottom [expr {$top + $macro_stack_gap}]
 
 # warped-vertex store: one column flush north between warp lane and plane setup, pins west towards the warp lane
 lassign [master_size fakeregfile_128x64] wvs_width wvs_height
-set wvs_x [expr {$site_width * round(($core_margin + 0.58 * $core_width) / $site_width)}]
+set wvs_x [expr {$site_width * round(($core_margin + $wvs_position * $core_width) / $site_width)}]
 set top $core_ury
 foreach name [macros_of $block fakeregfile_128x64] {
   set top [expr {[place_flush $name $wvs_x [expr {$top - $wvs_height}] R0] - $macro_stack_gap}]
 }
 
-# plane-set buffer: one column flush with the north-east corner, pins west towards plane setup
-lassign [master_size fakeram7_64x256] psb_width psb_height
+# plane-set buffer: one column flush with the north-east corner, pins west towards plane setup; or a pair
+# flush north, the first macro mirrored with its pins east and the second with its pins west, facing each
+# other across the channel that holds the buffer's registers
+lassign [master_size $psb_macro] psb_width psb_height
 set psb_x [expr {$core_urx - $psb_width - $psb_east_channel}]
-set top $core_ury
-foreach name [macros_of $block fakeram7_64x256] {
-  set top [expr {[place_flush $name $psb_x [expr {$top - $psb_height}] R0] - $macro_stack_gap}]
+if {$psb_arrangement eq "pair"} {
+  set psb_names [macros_of $block $psb_macro]
+  if {[llength $psb_names] != 2} {
+    error "macros: the pair arrangement takes two $psb_macro macros, the netlist has [llength $psb_names]"
+  }
+  lassign $psb_names psb_west psb_east
+  set psb_west_x [expr {$psb_x - $psb_middle_channel - $psb_width}]
+  set psb_bottom [place_flush $psb_east $psb_x [expr {$core_ury - $psb_height}] R0]
+  set psb_bottom [expr {min($psb_bottom, [place_flush $psb_west $psb_west_x [expr {$core_ury - $psb_height}] MY])}]
+} elseif {$psb_arrangement eq "column"} {
+  set top $core_ury
+  foreach name [macros_of $block $psb_macro] {
+    set top [expr {[place_flush $name $psb_x [expr {$top - $psb_height}] R0] - $macro_stack_gap}]
+  }
+  set psb_bottom [expr {$top + $macro_stack_gap}]
+} else {
+  error "macros: psb_arrangement is column or pair, not $psb_arrangement"
 }
-set psb_bottom [expr {$top + $macro_stack_gap}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -30,6 +30,6 @@ proc macro_grid {name cells offset} {
 }
 macro_grid vertex_buffer fakeregfile_32x46 0.4
 macro_grid warped_store fakeregfile_128x64 0.4
-macro_grid plane_buffer fakeram7_64x256 0.4
+macro_grid plane_buffer $psb_macro 0.4
 
 pdngen

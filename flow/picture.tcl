@@ -6,7 +6,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro [list fakeregfile_32x46 fakeregfile_128x64 [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]] {
   read_lef $lef_dir/$macro.lef
 }
 read_def $::env(PICTURE_DEF)

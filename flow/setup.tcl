@@ -7,7 +7,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro [list fakeregfile_32x46 fakeregfile_128x64 $psb_macro] {
   read_lef $lef_dir/$macro.lef
 }
 
@@ -28,7 +28,7 @@ foreach corner $corners {
   }
   # the macros have a typical view only, which both corners take; the second corner reads a
   # renamed run-time copy, because a library name can be read only once in a session
-  foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+  foreach macro [list fakeregfile_32x46 fakeregfile_128x64 $psb_macro] {
     set view $lib_dir/$macro.lib
     if {$corner ne [lindex $corners 0]} {
       file mkdir $build/libs

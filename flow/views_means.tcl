@@ -11,7 +11,7 @@ set libs $::env(VIEWS_MEAN_LIBS)
 
 set lef_dir $::env(PLATFORM_DIR)/lef
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set macros {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256}
+set macros [list fakeregfile_32x46 fakeregfile_128x64 [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]]
 # the macros' LEF makes them blocks, which mean_clock_arrival leaves out of the registers
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {

@@ -7,7 +7,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro [list fakeregfile_32x46 fakeregfile_128x64 [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]] {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(EXTRACT_DEF)

@@ -31,6 +31,7 @@ LEF_FILES = [
     "fakeregfile_32x46.lef",
     "fakeregfile_128x64.lef",
     "fakeram7_64x256.lef",
+    "fakeram7_256x256.lef",
 ]
 
 SPECIAL_OPTIONS = ("USE", "SHAPE", "MASK", "STYLE", "SOURCE", "WEIGHT", "VOLTAGE", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP", "PROPERTY")
@@ -723,6 +724,11 @@ def check_macros(context, lines):
     slack = round(0.048 * context.dbu)
     problems = []
     for column, macros in context.columns.items():
+        if column == "psb" and context.psb_pair:
+            for macro in macros:
+                if not 0 <= core[3] - macro["box"][3] <= slack:
+                    problems.append(f"{macro['name']} is {context.um(core[3] - macro['box'][3]):.3f}um below the north edge")
+            continue
         xs = {m["box"][0] for m in macros}
         if len(xs) != 1:
             problems.append(f"{column} macros are not in one column")
@@ -734,9 +740,15 @@ def check_macros(context, lines):
                 problems.append(f"{lower['name']} is not flush under {upper['name']}")
     if not 0 <= context.columns["vb"][0]["box"][0] - core[0] <= slack:
         problems.append("vertex buffer is not flush with the west edge")
+    psb_east = max(context.columns["psb"], key=lambda m: m["box"][2])
     channel = round(setting_number(context.settings, "psb_east_channel") * context.dbu)
-    if not 0 <= core[2] - context.columns["psb"][0]["box"][2] - channel <= slack:
+    if not 0 <= core[2] - psb_east["box"][2] - channel <= slack:
         problems.append(f"plane-set buffer does not stand {context.um(channel):.3f}um inside the east edge")
+    if context.psb_pair:
+        psb_west = min(context.columns["psb"], key=lambda m: m["box"][0])
+        middle = round(setting_number(context.settings, "psb_middle_channel") * context.dbu)
+        if psb_west is psb_east or not 0 <= psb_east["box"][0] - psb_west["box"][2] - middle <= slack:
+            problems.append(f"plane-set macros do not stand {context.um(middle):.3f}um apart")
     figure = " ".join(f"{column}@x={context.um(macros[0]['box'][0]):.3f}" for column, macros in context.columns.items())
     if problems:
         result(lines, "FAIL", "macros.columns", figure.replace(" ", ","), "; ".join(problems))
@@ -752,7 +764,13 @@ def check_macros(context, lines):
             problems.append(f"{master} pins are not on one edge in its LEF ({','.join(sorted(sides))})")
             continue
         side = next(iter(sides))
+        west_x = min(m["box"][0] for m in context.columns[column])
         for macro in context.columns[column]:
+            # a pair faces each other: the west macro mirrored with its pins east
+            if column == "psb" and context.psb_pair and macro["box"][0] == west_x:
+                orient, facing = "FN", "E"
+            elif column == "psb" and context.psb_pair:
+                orient, facing = "N", "W"
             faces = SIDE_MAP[macro["orient"]][side]
             seen.append(f"{column}:{macro['orient']}")
             if macro["orient"] != orient or faces != facing:
@@ -1198,7 +1216,9 @@ def main():
     parser.add_argument("--config", required=True, nargs="+", help="the flow's settings, then a level's own, which replace them")
     parser.add_argument("--floorplan")
     parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization of the level's outline")
+    parser.add_argument("--psb-master", default=MACROS["psb"][0], help="the plane-set buffer's macro master")
     args = parser.parse_args()
+    MACROS["psb"] = (args.psb_master,) + MACROS["psb"][1:]
 
     lines = []
     failed_read = False
@@ -1217,6 +1237,7 @@ def main():
         design = read_def(args.def_path)
         context = Context(design, lef, settings, report, report_error)
         context.utilization = args.utilization
+        context.psb_pair = settings.get("psb_arrangement", "column") == "pair"
         find_bands(context)
     except (OSError, ReadError, ValueError, IndexError) as error:
         result(lines, "FAIL", "read", "-", str(error))

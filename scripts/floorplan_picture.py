@@ -41,7 +41,7 @@ PHYSICAL_NAME = re.compile(r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_")
 MACROS = {
     "VB": (re.compile(r"u_vertex_buffer\.u_sram\.u_macro(\d+)$"), "fakeregfile_32x46", 3),
     "WVS": (re.compile(r"u_wvs\.u_macro(\d+)$"), "fakeregfile_128x64", 2),
-    "PSB": (re.compile(r"u_plane_buffer\.u_psb\.u_macro(\d+)$"), "fakeram7_64x256", 2),
+    "PSB": (re.compile(r"u_plane_buffer\.u_psb\.u_macro(\d+)$"), ("fakeram7_64x256", "fakeram7_256x256"), 2),
 }
 MACRO_ROLES = "VB vertex buffer, WVS warped-vertex store, PSB plane-set buffer"
 
@@ -107,8 +107,9 @@ def name_macros(macros):
         for name, component in macros.items():
             match = pattern.match(name)
             if match:
-                if component["master"] != master:
-                    fail(f"{name} is a {component['master']}, not a {master}")
+                masters = master if isinstance(master, tuple) else (master,)
+                if component["master"] not in masters:
+                    fail(f"{name} is a {component['master']}, not a {' or '.join(masters)}")
                 found[name] = f"{role}{match.group(1)}"
         if len(found) != count:
             fail(f"{len(found)} {role} macros found, {count} expected")

@@ -7,10 +7,11 @@ set out $::env(READING_OUT)
 set_thread_count 4
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+set macros [list fakeregfile_32x46 fakeregfile_128x64 [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]]
 foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 foreach vt {LVT RVT SLVT} {
@@ -19,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 # the macros have a typical view only
-foreach macro {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256} {
+foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(READING_DB)

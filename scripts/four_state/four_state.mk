@@ -11,7 +11,7 @@ FOUR_STATE_RTL_FILES = grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f
 
 four-state:
 	@mkdir -p $(FOUR_STATE_BUILD)/rtl
-	@{ $(FOUR_STATE_RTL_FILES); ls tb/models/*.sv tb/cells/*.v; echo $(FOUR_STATE_TB); } > $(FOUR_STATE_BUILD)/rtl/files.f
+	@{ $(FOUR_STATE_RTL_FILES); ls $(MACRO_MODEL_DIR)/*.sv tb/cells/*.v; echo $(FOUR_STATE_TB); } > $(FOUR_STATE_BUILD)/rtl/files.f
 	$(FOUR_STATE_CMD) rtl $(FOUR_STATE_BUILD)/rtl/files.f $(FOUR_STATE_BUILD)/rtl/sim.log
 
 # fill, decap and tap cells have no function and get no model, so they leave the copy
@@ -21,7 +21,7 @@ four-state-netlist:
 	$(CELL_MODELS_CMD) $(FOUR_STATE_BUILD)/netlist/cells.v
 	grep -Ev '^\s*(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ .*\(\);$$' $(FOUR_STATE_NETLIST) > $(FOUR_STATE_BUILD)/netlist/tsu.v
 	@{ echo $(FOUR_STATE_BUILD)/netlist/tsu.v; echo $(FOUR_STATE_BUILD)/netlist/cells.v; echo tb/cells/ICGx1_ASAP7_75t_R.v; \
-	  ls tb/models/*.sv; echo $(FOUR_STATE_TB); } > $(FOUR_STATE_BUILD)/netlist/files.f
+	  ls $(MACRO_MODEL_DIR)/*.sv; echo $(FOUR_STATE_TB); } > $(FOUR_STATE_BUILD)/netlist/files.f
 	$(FOUR_STATE_CMD) netlist $(FOUR_STATE_BUILD)/netlist/files.f $(FOUR_STATE_BUILD)/netlist/sim.log
 
 # copies of the rtl in which one clock gate leaves out the reset must be refused
@@ -39,7 +39,7 @@ four-state-bad:
 	  if cmp -s rtl/tsu_config.sv $$dir/rtl/tsu_config.sv; then \
 	    echo "FAIL $$gate gate: the copy is unchanged"; status=1; continue; \
 	  fi; \
-	  { $(FOUR_STATE_RTL_FILES) | sed "s|^rtl/|$$dir/rtl/|"; ls tb/models/*.sv tb/cells/*.v; echo $(FOUR_STATE_TB); } > $$dir/files.f; \
+	  { $(FOUR_STATE_RTL_FILES) | sed "s|^rtl/|$$dir/rtl/|"; ls $(MACRO_MODEL_DIR)/*.sv tb/cells/*.v; echo $(FOUR_STATE_TB); } > $$dir/files.f; \
 	  if $(FOUR_STATE_CMD) rtl $$dir/files.f $$dir/sim.log > $$dir/result.txt; then \
 	    echo "FAIL $$gate gate without reset was accepted"; status=1; \
 	  else \

@@ -12,7 +12,7 @@ PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
 MODULE = re.compile(r"^module\s+(\w+)\b(.*?)^endmodule", re.M | re.S)
 OUTPUT = re.compile(r"\boutput\b(?:\s+(?:reg|wire|logic))?(?:\s*\[[^]]*\])?\s*(\w+(?:\s*,\s*\w+)*)")
 KEYWORDS = {"input", "output", "inout"}
-MACROS = ("fakeram7_64x256", "fakeregfile_32x46", "fakeregfile_128x64")
+MACROS = ("fakeram7_64x256", "fakeram7_256x256", "fakeregfile_32x46", "fakeregfile_128x64")
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "ASYNC")
 
 

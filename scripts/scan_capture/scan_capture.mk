@@ -12,7 +12,7 @@ SCAN_CAPTURE_LATE_PATTERNS ?= --clk-patterns 1 --pclk-patterns 1 --seed 1000
 SCAN_CAPTURE_SWAP ?= u_warp_lane.u_mul_r.stage_valid u_plane_buffer.phase_q
 CELL_MODELS_CMD ?= tools/cell_models.sh
 SCAN_SIM_CMD ?= tools/scan_sim.sh
-SCAN_CAPTURE_GATE_FILES = $(SCAN_CAPTURE_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tb/models/*.sv)
+SCAN_CAPTURE_GATE_FILES = $(SCAN_CAPTURE_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard $(MACRO_MODEL_DIR)/*.sv)
 
 .PHONY: scan-capture scan-capture-bad
 

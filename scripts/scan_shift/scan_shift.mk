@@ -6,7 +6,7 @@ SCAN_SHIFT_CHAINS ?= $(BUILD)/flow/scan_chains_cts.txt
 SCAN_SHIFT_BROKEN ?= 3
 CELL_MODELS_CMD ?= tools/cell_models.sh
 SCAN_SIM_CMD ?= tools/scan_sim.sh
-SCAN_SHIFT_LIBRARY = $(SCAN_SHIFT_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tb/models/*.sv)
+SCAN_SHIFT_LIBRARY = $(SCAN_SHIFT_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard $(MACRO_MODEL_DIR)/*.sv)
 SCAN_SHIFT_BENCH = python3 scripts/scan_shift/make_bench.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS)
 
 .PHONY: scan-shift scan-shift-bad

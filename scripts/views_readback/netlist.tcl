@@ -20,7 +20,7 @@ proc result {name passed detail} {
 # kit views of the corner, and the macros' typical views
 set lef_dir $::env(PLATFORM_DIR)/lef
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set macros {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256}
+set macros [list fakeregfile_32x46 fakeregfile_128x64 [expr {[info exists ::env(PSB_MACRO)] ? $::env(PSB_MACRO) : "fakeram7_64x256"}]]
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
