@@ -12,6 +12,8 @@ export SDC_CAPTURE := $(CURDIR)/constraints/tsu_capture.sdc
 export NETLIST := $(CURDIR)/$(BUILD)/synth/tsu.v
 VIEWS := $(BUILD)/views
 
+# the bench models of the macros; a derivative with another macro names its patched copy's
+MACRO_MODEL_DIR ?= tb/models
 MURPHI_BUILD := $(CURDIR)/$(BUILD)/murphi
 STAMPS := $(BUILD)/stamps
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
@@ -37,6 +39,8 @@ include tools/lp.mk
 include scripts/lp.mk
 include tools/compact.mk
 include scripts/compact.mk
+include tools/deep.mk
+include scripts/deep.mk
 include eco/formal/formal.mk
 include eco/bench.mk
 
@@ -214,20 +218,27 @@ cases:
 # the whole sign-off: every level rebuilt to GDS, its views, the sign-off command and the project's own checks
 # the levels go in two streams side by side, each in the order in which a level builds on the one before:
 # release 1.0, then 1.1 (the eco on 1.0's routed database), 1.5 (the swap on 1.1's) and 1.6 (from 1.1's sources)
-# beside release 1.2 (the 1 GHz grade), then 1.3 (the spare-cell base) and 1.4 (the stepping on 1.3's database)
+# beside release 1.2 (the 1 GHz grade), then 1.3 (the spare-cell base), 1.4 (the stepping on 1.3's database)
+# and 1.8 (from 1.1's sources); release 1.8's sign-off compares its pins with release 1.1's layout, so the
+# second stream builds 1.8's layout and views and then waits for the first stream's mark that 1.1 is signed off
 # the patched sources that both streams read are made first; layouts keep THREADS, and each sign-off run takes
 # SIGNOFF_THREADS, so that the two streams fill the machine without crowding it
 SIGNOFF_THREADS ?= $(THREADS)
 STREAM_SIGNOFF_THREADS ?= 6
 SIGNOFF_STREAMS := $(BUILD)/signoff/streams
 signoff:
-	$(MAKE) --no-print-directory eco-source spare-source meco-source
-	@mkdir -p $(SIGNOFF_STREAMS)
+	$(MAKE) --no-print-directory eco-source spare-source meco-source deep-source
+	@mkdir -p $(SIGNOFF_STREAMS) && rm -f $(SIGNOFF_STREAMS)/release11.done
 	@echo "sign-off streams: logs in $(SIGNOFF_STREAMS)"
 	@status=0; \
-	$(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) release10-signoff eco-signoff lp-signoff compact-signoff \
+	{ $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) release10-signoff eco-signoff \
+	    && touch $(SIGNOFF_STREAMS)/release11.done; \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) lp-signoff compact-signoff; } \
 	  > $(SIGNOFF_STREAMS)/first.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) grade-signoff spare-signoff meco-signoff \
+	{ $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) grade-signoff spare-signoff meco-signoff deep-views; \
+	  while [ ! -e $(SIGNOFF_STREAMS)/release11.done ] && kill -0 $$first 2> /dev/null; do sleep 30; done; \
+	  [ -e $(SIGNOFF_STREAMS)/release11.done ] || { echo "FAIL release 1.1 was not signed off, so release 1.8's sign-off cannot run"; exit 1; }; \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) deep-signoff; } \
 	  > $(SIGNOFF_STREAMS)/second.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	cat $(SIGNOFF_STREAMS)/first.log $(SIGNOFF_STREAMS)/second.log; \
@@ -248,11 +259,11 @@ signoff-scripts: scan-shift scan-shift-bad scan-capture scan-capture-bad four-st
 
 # continuous integration in three streams side by side, after the patched sources that they share
 CI_FIRST := cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad
-CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early
+CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early deep-ci
 CI_THIRD := spare-ci meco-function compact-ci
 CI_STREAMS := $(BUILD)/ci
 ci:
-	$(MAKE) --no-print-directory eco-source spare-source meco-source
+	$(MAKE) --no-print-directory eco-source spare-source meco-source deep-source
 	@mkdir -p $(CI_STREAMS)
 	@status=0; start=$$(date +%s); \
 	for stream in first second third; do \
