@@ -529,8 +529,12 @@ stepping may change the revision and nothing else of ID.
      - LOOKAHEAD
      - 12
    * - 31:24
-     -
-     - zero
+     - PSB_LOG2
+     - zero (64 entries); 8 in release 1.8
+
+PSB_LOG2 is log2 of the plane-set buffer's macro entries in release 1.8,
+whose buffer holds 256 (TSU specification, section Deep-buffer
+derivative). Earlier releases read zero there, for 64 entries.
 
 Error flag
 ----------

@@ -2548,3 +2548,314 @@ with the RTL, the floorplan and scan check at the level's outline, the Vt
 share, the M7 bands of the abstract, the spare check with its faults, the
 swap check, the port wire check with its fault, and the guard check against
 sign-off's slack.
+
+Deep-buffer derivative
+======================
+
+Release 1.8 is release 1.6's recipe for a rasterizer that stops taking plane
+sets for up to 1,000 clk cycles at a time, and for at most half of the time.
+The plane-set buffer grows from 64 to 256 entries on two fakeram7_256x256
+macros behind the same wrapper, still written on even cycles and read on odd
+ones. The level is ``tsu_deep``. Its limits are the 900 MHz block's, with
+2.0 mW of IR power for each fakeram7_256x256 (the kit's Liberty gives it the
+access power and leakage of the 64-entry macro), at most 25,600 um2 of die,
+and the goal that ``bench_stall_rate * bench_setup_cycles`` is at least 0.9.
+
+The sources are release 1.1's with the revision patch, as in release 1.6,
+and ``eco/deep.patch`` on top: ``PSB_DEPTH`` = 256, the 8-bit address and the
+new macros in ``tsu_sram_psb``, the PARAMS field below, and the buffer's
+place count formed with and without a pop (see Timing below). The model's
+PARAMS value follows the package, and the bench's changes are a patch of
+their own (``eco/deep_bench.patch``). Every other
+interface rule is release 1.1's: credits, ordering, the 24-triangle limit,
+configuration writes and resets. ID reads 0x54535502 as in releases 1.1 and
+1.6.
+
+.. list-table:: PARAMS (0x108) in release 1.8
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Value
+   * - 3:0
+     - SETUP_CYCLES
+     - 6
+   * - 7:4
+     -
+     - zero
+   * - 15:8
+     - N_TRI
+     - 24
+   * - 23:16
+     - LOOKAHEAD
+     - 12
+   * - 31:24
+     - PSB_LOG2
+     - 8: log2 of the plane-set buffer's macro entries
+
+Releases 1.0 to 1.7 define PARAMS[31:24] as zero, and their buffer has 64
+entries, so a PSB_LOG2 of zero stands for 64 entries. One read of PARAMS
+tells the derivative from every earlier release. Releases 1.1 and 1.6
+still read the same PARAMS and ID.
+
+Buffer arithmetic
+-----------------
+
+The buffer holds 258 plane sets: 256 in the macros and one each in the
+output and skid registers. Plane setup reserves a place for every emission
+that it accepts and gives it back when the plane set leaves the port or is
+culled, so with ps_ready low it keeps emitting until all 258 places are
+taken. The macros are read on alternate cycles, so with ps_ready high the
+buffer drains at up to one plane set every two cycles while plane setup
+fills it at one every ``SETUP_CYCLES``.
+
+.. list-table:: Plane-set buffer with ps_ready low and high for 1,000 cycles each
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 66 places, 6 cycles (1.1)
+     - 258 places, 6 cycles
+     - 258 places, 3 cycles
+   * - Fill time from empty with ps_ready low
+     - 396 cycles
+     - 1,548 cycles
+     - 774 cycles
+   * - Plane sets written in each stall
+     - 66 in 396 cycles, then plane setup stops
+     - 167
+     - from the 91 left by the last period to 258 in 501 cycles, then
+       plane setup stops
+   * - Net drain with ps_ready high (0.5 out less the fill)
+     - 0.33 a cycle
+     - 0.33 a cycle
+     - 0.17 a cycle
+   * - Backlog left after each ready period
+     - none, drained in 198 cycles
+     - none, drained in 500 cycles
+     - 91 of 258
+   * - Plane sets a period, and the share of plane setup's rate
+     - 233, 0.70
+     - 333, 1.0
+     - 500 (the port's limit), 0.75
+   * - Longest stall ridden out from empty without stopping plane setup
+     - about 390 cycles
+     - about 1,540 cycles
+     - about 770 cycles
+
+At the released ``SETUP_CYCLES`` of 6, a stall of 1,000 cycles leaves 167 plane
+sets in the buffer, and the next 1,000 cycles with ps_ready high drain them
+in about 500, so plane setup never stops and the rate over each 2,000-cycle
+period stays at plane setup's own, one plane set every six cycles. The goal
+of 0.9 leaves room for the cycles at which the scoreboard has no emission
+ready. Release 1.1's 66 places fill in 396 cycles, after which plane setup
+stops for the rest of the stall, so each period carries about 66 + 167 =
+233 plane sets instead of 333, 0.70 of plane setup's rate before upstream
+effects. The bench's stall run measures both releases.
+
+The goal holds only for the released build. The port moves at most 0.5
+plane sets a cycle while ps_ready is high, so at most 500 plane sets in a
+period of 2,000 cycles whatever the depth. At five setup cycles a stall
+writes 200 and the ready period drains them in 667 cycles. At four the
+share reaches 1.0 only with the port at its limit and 250 places in use. At
+three the share is at most 0.75, below the goal, as the table shows.
+
+The rasterizer's pattern matters as well as its share of stall cycles.
+Plane setup at six cycles never stops as long as every stretch of L
+stalled and H ready cycles meets L/6 - H/3 <= 258, that is L - 2H <= 1,548.
+Two 1,000-cycle stalls with one ready cycle between them break this, and
+plane setup then stops for about 450 cycles of the second. The bench runs
+the regular pattern of 1,000 and 1,000 only.
+
+Full buffer and reset
+---------------------
+
+With all 258 places taken, plane setup accepts no emission, and with it
+credits, configuration writes and vertex writes to slots in use stop
+(ordering rule 12). Upstream can still send triangles until 24 are in
+flight. When ps_ready rises, the output register leaves at once, the skid
+register follows, and the macros drain at one plane set every two cycles in
+the order written. Each pop frees a place, plane setup resumes, and a
+triangle's credit leaves once plane setup has finished its last emission
+(rule 11), so upstream resumes long before the buffer is empty.
+
+A core reset with the buffer full clears the write and read pointers, the
+phase flop, the holding, output and skid valid bits and the place count, so
+the 258 plane sets are dropped and ps_valid falls at the reset's clearing
+edge. Their triangles have mostly been credited already (rule 11), so only
+the triangles still ahead of plane setup, at most 24, lose their credit.
+Upstream treats every slot as free and every triangle as dropped after a
+core reset (section Core reset alone), and no plane set of a triangle sent
+before the reset reaches the port after it. The clear acts on the pointers and counts alone, not
+on the macro entries, so it takes the same time at any depth, and release
+1.1's minimum rst_n length of 8 clk cycles (section Resets) stands. After
+the reset the pointers start at zero, and the first plane set after it is
+read from entry 0 whatever the buffer held. The pointers are one bit wider
+than the address, so the wrap after 256 writes keeps full and empty apart.
+
+Timing
+------
+
+ps_ready arrives at 555 ps, half the clk period, and decides the pop. In
+release 1.1 the place count ``used_q + reserve - release - pop`` is 7 bits
+wide. At 9 bits its ripple adder put ps_ready 29.5 ps short of
+``used_q[8]`` at placement in the first run, R58. The patch forms the count
+and its bound of 258 both with and without a pop, and ps_ready only selects
+between them. Placement of the trial layout R59 then met setup with
+38.0 ps. ``make deep-count-equiv`` proves the derivative's buffer equal,
+register by register, to release 1.1's buffer built at 256 entries, and
+``make deep-count-equiv-bad`` sees the proof fail with the bound after a pop
+set to 257.
+
+Outline
+-------
+
+.. list-table:: Outline of the derivative (synthesis and floorplan of run R59)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.6
+     - Release 1.8
+   * - Synthesized cell area after scan substitution
+     - 9,658.7 um2
+     - 9,643.3 um2
+   * - Macro area (seven macros)
+     - 3,980.4 um2
+     - 6,454.2 um2
+   * - Core (width x height)
+     - 171.612 x 122.580 um
+     - 185.976 x 132.840 um
+   * - Die
+     - 173.772 x 124.740 um, 21,676 um2
+     - 188.136 x 135.000 um, 25,398 um2
+   * - Starting utilization
+     - 64.8%
+     - 65.2%
+   * - Spare cells and revision ties
+     - 1,148 cells, 126.3 um2
+     - 1,148 cells, 126.3 um2
+   * - Port buffers
+     - 691, 50.4 um2, at the pins
+     - 691, 50.4 um2, at the pins
+   * - Starting utilization with spares and port buffers
+     - 65.7%
+     - 65.9%
+
+The core height is the largest whole number of row pairs (0.54 um) whose
+die stays at or under 25,600 um2, with the core's width 1.4 times its
+height on the site grid and the die 1.08 um outside the core (1.394:1 for
+the die). One more row pair gives 186.732 x 133.380 um of core and
+25,602 um2 of die. The macros take 26.1% of the core, against 18.9% in
+release 1.6.
+
+Floorplan
+---------
+
+Each fakeram7_256x256 is 33.25 x 84 um, with its 523 pins on M4 along one
+84 um edge. Two of them stacked need 168 um, more than the core's 132.84,
+so they stand side by side, flush with the north edge, and leave 48.8 um of
+core below them. The east macro (PSB1, bits 383:192) keeps release 1.6's
+place, 9.12 um inside the east edge, in its own orientation (R0) with its
+pins west. The west macro (PSB0, bits 191:0) is mirrored (MY) with its pins
+east, so the two pin edges face each other across a 20.16 um channel. Both
+macros' read data reach the output and skid registers in that channel, and
+ps_data runs from there over PSB1 and the east channel to its pins, about
+42 um, as from the west of the column in release 1.6. The write data come
+from plane setup through the channel's open south end, or over PSB0 on M5
+and M6, which the macros leave free. Facing both pin edges west instead
+would put PSB0's registers west of it, and the lower half of ps_data would
+run about 96 um over both macros and the channel to its pins.
+
+The channel's width is four M5 periods and 0.96 um. Each macro's own M5
+pairs start 0.4 um from its west edge in either orientation, so PSB0 at
+x = 91.276 um (die) has its pairs at 0.48 and 1.20 um past a 4.8 um period
+and PSB1 at x = 144.686 um at 1.09 and 1.81 um, both clear of the M7 bands
+from 2.5 to 4.1 um of each period, as the core pairs at 1.58 and 2.30 um
+are. The width leaves 15.84 um to place behind the halos: the 1,152 output, skid and holding flops with their multiplexers,
+about 600 um2, and both macros' pin escapes. The warped-vertex store moves
+west to 0.325 of the core's width, so that plane setup keeps release 1.6's
+21.4 um between the store and the buffer.
+
+.. list-table:: Channels (run R59)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Channel
+     - Width
+     - Demand
+   * - Vertex buffer to warped-vertex store (x = 61.506 um, die)
+     - 54.35 um
+     - the quadrant sequencer, scoreboard and input queue, and the store's
+       pins on M4, which face west
+   * - Warped-vertex store to PSB0
+     - 21.4 um
+     - plane setup, and the write data that pass PSB0
+   * - PSB0 to PSB1
+     - 20.16 um, 15.84 um placeable
+     - both macros' 1,046 pins on M4, the buffer's output, skid and
+       holding registers
+   * - PSB1 to the east edge
+     - 9.12 um, 6.96 um placeable
+     - the plane-set port's buffers, spare clusters and one M5 supply pair,
+       as in release 1.6
+   * - Below the plane-set buffer
+     - 48.8 um
+     - plane setup's datapath and the warp lane
+   * - Below the vertex buffer
+     - 80.5 um
+     - the warp lane and the west port's buffers and registers
+
+Pins keep release 1.6's edges, order, layers and margins. The plane-set bus
+lies on M6 along the east edge in front of the pair's 84 um span, at a
+0.21 um step. The M7 bands keep their period of 4.8 um and width of 1.6 um,
+39 bands across the wider die that block 33.2% of it (floorplan check), and
+are open to the top in the abstract. The
+power grid is release 1.6's, with each plane-set macro fed through its own
+M5 pairs and M4 straps. A fakeram7_256x256 draws the 2.0 mW of the 64-entry
+macro over 1.8 times its area, so the drop at the plane-set buffer is
+expected below release 1.6's, and the worst rail stays at the vertex-buffer
+macros (2.46% in release 1.6, limit 3%). The macro powers are the
+specification's estimates, since the kit gives the larger macro the smaller
+one's Liberty, and sign-off's IR check is the measure.
+
+Spares, ports, scan and thresholds
+----------------------------------
+
+The spares and revision ties are release 1.3's kinds and counts, 60
+clusters. A 16 x 6 grid leaves 67 free points: four in the middle channel,
+four in the east channel, and the rest around the macros. The seven left
+out are columns 1, 3, 5, 7, 9, 11 and 13 of the south row, where the grid is
+densest. On the placed design of R59 the reach is 23.2 um, within the 25 um of release
+1.3. The revision ties stand beside their loads as in release 1.3. Every
+port buffer stands at its pin as in release 1.6.
+
+The 12,174 scan flops (six more than release 1.1's, in the wider pointers
+and place count) form 15 chains of 803 on clk and one of 129 on pclk, so the
+longest chain and the shift time are release 1.6's.
+
+The layout is built in LVT and swapped to RVT by slack with release 1.5's
+guards (12 ps of setup at SS, 5 ps of hold at FF) and classes, as in release
+1.6. No SLVT cell is used. The swap's dry run in R59 reads standard-cell
+leakage at SS of 0.754 mW before and 0.326 mW after, and 0.933 mW for the
+block at TT, of which 0.902 mW is the macros'.
+
+Sign-off
+--------
+
+``signoff/tsu_deep.toml`` includes the derivative's limits and takes the
+func, shift and capture modes, with [frozen] ports and pin order against
+release 1.1 as in release 1.6. Beside sign-off, ``make deep-scripts`` runs
+release 1.6's checks on the level: scan shift and capture, the scan-enable
+bound, the four-state check, the scoreboard loop, equivalence, the
+floorplan and scan check with the pair of plane-set macros, the Vt share,
+the M7 bands, the spares, the swap, the port wires and the guard bands.
+
+Continuous integration runs the level's lock, design and bench checks on
+the patched copy, and its synthesis, floorplan and placement with sign-off's
+early checks and the floorplan and spare checks. Synthesis takes about 20 s
+and placement about 10 s on eight threads (R59), so the level adds a few
+minutes to one of the three streams, and CI stays within 20 minutes.
+``make signoff`` builds the level in the second stream after release 1.4,
+once the first stream has built release 1.1's layout that [frozen] compares
+against.
