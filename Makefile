@@ -43,6 +43,7 @@ include tools/deep.mk
 include scripts/deep.mk
 include eco/formal/formal.mk
 include eco/bench.mk
+include eco/deep_bench.mk
 
 SIGNOFF := signoff run signoff/tsu.toml
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
