@@ -184,7 +184,7 @@ deep-scripts: $(DEEP_VIEWS)/tsu.gds | $(DEEP_SRC)/applied
 	python3 scripts/vt_share.py $(DEEP_FLOW)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(DEEP_VIEWS)/tsu.lef flow/config.tcl
 	$(DEEP_SWAP_CHECK) --list $(DEEP_LIST) --final-def $(DEEP_FLOW)/final.def
-	$(MAKE) deep-spare-check deep-port-wire deep-port-wire-bad deep-guard
+	$(MAKE) deep-spare-check deep-port-wire deep-port-wire-bad deep-guard deep-stall-before deep-count-equiv deep-count-equiv-bad deep-check-floorplan-bad
 
 # the sign-off of release 1.8; DEEP_SIGNOFF_FLAGS=--record writes its figures into runs/signoff.csv
 DEEP_SIGNOFF_FLAGS ?=
@@ -254,12 +254,12 @@ deep-check-placed: $(DEEP_BASE)/place.odb
 deep-early: $(DEEP_BASE)/place.odb
 	signoff run signoff/tsu_deep.toml --early $(DEEP_BASE)/place.def -j $(THREADS) --out $(BUILD)/signoff/deep_early
 
-deep-ci: deep-function deep-count-equiv deep-count-equiv-bad deep-check-placed deep-early
+deep-ci: deep-function deep-bench deep-bench-bad deep-stall-before deep-count-equiv deep-count-equiv-bad deep-check-placed deep-check-floorplan-bad deep-early
 
 # the pin positions of release 1.8 against release 1.6's, by group in pin order, for the integration notes
 .PHONY: deep-pin-table
 deep-pin-table: $(DEEP_FLOW)/final.odb
-	python3 scripts/pin_table.py --old $(COMPACT_FLOW)/final.def --new $(DEEP_FLOW)/final.def --old-name "Release 1.6" --new-name "Release 1.8" \
+	python3 scripts/pin_table.py --old $(COMPACT_FLOW)/final.def --new $(DEEP_FLOW)/final.def --old-name "Release 1.6" --new-name "Release 1.8" --target deep-pin-table \
 	  > $(DEEP_RELEASED)/pins.rst
 	@grep -c "^   \* - " $(DEEP_RELEASED)/pins.rst
 
@@ -299,3 +299,20 @@ deep-count-equiv-bad: deep-source
 	@grep -q "Found 1 unproven .equiv cells in 'equiv_status -assert'" $(DEEP_COUNT)/bad/equiv.log \
 	  || { tail -5 $(DEEP_COUNT)/bad/equiv.log; echo "FAIL deep-count-equiv-bad: the proof stopped for another cause"; exit 1; }
 	@echo "PASS deep-count-equiv-bad: $$(grep -m1 'are proven and 1 are unproven' $(DEEP_COUNT)/bad/equiv.log | sed 's/^ *//')"
+
+# the floorplan check on two copies of the placed design: PSB0 turned to face west, and PSB0 moved 0.48 um
+# west so that the channel between the pair is wider than planned; each must fail on its item
+.PHONY: deep-check-floorplan-bad
+deep-check-floorplan-bad: $(DEEP_BASE)/place.odb
+	@mkdir -p $(DEEP_BUILD)/floorplan_bad
+	@sed 's/^\(    - u_plane_buffer.u_psb.u_macro0 fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' $(DEEP_BASE)/place.def > $(DEEP_BUILD)/floorplan_bad/turned.def
+	@awk '/^    - u_plane_buffer.u_psb.u_macro0 fakeram7_256x256 \+ FIXED/ {$$7 = $$7 - 480} {print}' $(DEEP_BASE)/place.def > $(DEEP_BUILD)/floorplan_bad/moved.def
+	@for case in turned:macros.orientation moved:macros.columns; do \
+	  name=$${case%%:*}; item=$${case#*:}; \
+	  ! cmp -s $(DEEP_BASE)/place.def $(DEEP_BUILD)/floorplan_bad/$$name.def || { echo "FAIL deep-check-floorplan-bad: the $$name copy is unchanged"; exit 1; }; \
+	  if $(DEEP_FLOORPLAN_CHECK) --def $(DEEP_BUILD)/floorplan_bad/$$name.def --floorplan $(DEEP_BASE)/floorplan.txt > $(DEEP_BUILD)/floorplan_bad/$$name.log; then \
+	    echo "FAIL deep-check-floorplan-bad: the check passed the $$name copy"; exit 1; fi; \
+	  grep -q "^FAIL $$item " $(DEEP_BUILD)/floorplan_bad/$$name.log || { cat $(DEEP_BUILD)/floorplan_bad/$$name.log; echo "FAIL deep-check-floorplan-bad: the $$name copy failed for another cause"; exit 1; }; \
+	  echo "PASS the floorplan check refuses the $$name copy: $$(grep "^FAIL $$item " $(DEEP_BUILD)/floorplan_bad/$$name.log | cut -c 1-160)"; \
+	done
+	@rm -f $(DEEP_BUILD)/floorplan_bad/*.def
