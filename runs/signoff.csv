@@ -99,6 +99,28 @@ tsu_compact,strip_rate_share,0.9798
 tsu_compact,synth_cells,60272
 tsu_compact,timed_endpoints,76936
 tsu_compact,wire_length_um,381893
+tsu_deep,bench_credit_latency_max,163
+tsu_deep,bench_credit_latency_mean,145
+tsu_deep,bench_inflight_max,25
+tsu_deep,bench_setup_cycles,6
+tsu_deep,bench_stall_rate,0.1666
+tsu_deep,bench_strip_cycles,2462
+tsu_deep,bench_strip_rate,0.1633
+tsu_deep,cell_area_um2,10381
+tsu_deep,core_area_um2,24705.1
+tsu_deep,die_area_um2,25398.4
+tsu_deep,excepted_endpoints,504
+tsu_deep,exceptions,24
+tsu_deep,hold_slack_ns,0.003055
+tsu_deep,max_delays_ns,1.111
+tsu_deep,period_ns,1.111
+tsu_deep,power_mw,45.7138
+tsu_deep,setup_slack_ns,0.012347
+tsu_deep,stall_rate_share,0.9996
+tsu_deep,strip_rate_share,0.9798
+tsu_deep,synth_cells,60144
+tsu_deep,timed_endpoints,76984
+tsu_deep,wire_length_um,386184
 tsu_eco,bench_credit_latency_max,163
 tsu_eco,bench_credit_latency_mean,145
 tsu_eco,bench_inflight_max,25
