@@ -815,3 +815,159 @@ changing 3 ns into the set-up cycle, whose furthest pin (a clock gate in the
 warp lane) keeps 5,441.9 ps of setup slack at SS; and the functional outputs
 at the set-up strobe, which show loaded flops. Hold in capture at FF was
 read from an unfinished run and is taken from R54 instead.
+
+Review of the deep-buffer derivative
+====================================
+
+The plan of release 1.8 (TSU specification, section Deep-buffer derivative)
+was read by a reader who had not written it and who had only the
+requirements, the section and the level's limits. It worked the cases
+below with numbers, without running any tool. The review was made after
+the first placement (R58) and the trial layout (R59) had been built, not
+before the first layout as planned, and before the recorded layout run.
+D1 to D13 are its faults, and the cases it found handled follow the table.
+
+.. list-table:: Deep-buffer derivative
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Case
+     - Failing case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Stall goal at three setup cycles: the port moves at most 0.5 plane
+       sets a cycle for 1,000 cycles of every 2,000, so at most 500 a
+       period, 0.25 a cycle, whatever the depth. At three setup cycles the
+       share is at most 0.75, and each stall starts from the 91 places that
+       the last ready period left, so it fills in 501 cycles, not the 774
+       that the table gave.
+     - medium
+     - The table gives the periodic figures at three cycles and the 0.75
+       ceiling, and the section states that the goal holds for the
+       released build of six cycles (and at five), with four at the port's
+       limit. The limit's range of setup cycles stays as the
+       specification's, since the level is built at six.
+     - Specification; the stall run at six cycles (R59).
+   * - D2
+     - Stall pattern: "up to 1,000 cycles at a time, at most half of the
+       time" allows two 1,000-cycle stalls with one ready cycle between,
+       which fill the 258 places about 550 cycles into the second stall.
+     - medium
+     - The section gives the condition under which plane setup never
+       stops, L - 2H <= 1,548 over every stretch of L stalled and H ready
+       cycles, and states that the bench runs the regular pattern only.
+     - Specification; not covered by a run (listed).
+   * - D3
+     - Place count: the equivalence of the RTL with the netlist proves
+       only that the netlist matches the patched RTL, not that the
+       rewritten count equals release 1.1's form. The miss and the pass
+       were credited to one run, and both are placement slacks.
+     - medium
+     - ``make deep-count-equiv`` proves the derivative's plane-set buffer
+       equal to release 1.1's built at 256 entries, register by register
+       (3,668 equivalences), and its bad run with the bound after a pop at
+       257 fails. The first placement is R58 and the trial layout R59.
+       The routed sign-off slack at SS is +161.6 ps into the reservation
+       flag and +282.1 ps from ps_ready into the count (R59).
+     - ``make deep-count-equiv`` and its bad run, in continuous
+       integration.
+   * - D4
+     - M5 pairs of the mirrored macro: the reader could not tell from
+       which edge the macro grid's 0.4 um offset counts once PSB0 is
+       mirrored, and either way found the two macros' pairs out of phase.
+     - low
+     - The grid counts the offset from each macro's west edge in either
+       orientation. The section gives the pairs' phases in the 4.8 um
+       period (0.48 and 1.20 um for PSB0, 1.09 and 1.81 um for PSB1, the
+       core's at 1.58 and 2.30 um), all clear of the bands from 2.5 to
+       4.1 um. The phases differ, and need not match.
+     - The floorplan check's M7 supply item (0 of 4,159 supply shapes in a
+       band) and the grid check of the floorplan stage (R59).
+   * - D5
+     - Tests of the new states: one stall writes 167 plane sets, so
+       neither the address wrap at 256 writes nor the pointer wrap at 512
+       is reached, and a full buffer, a reset with the pointers' top bits
+       unequal and an access right after a reset are not named.
+     - medium
+     - The deep run fills all 258 places four times and checks the count,
+       the 24 triangles in flight, the closed input ports and STATUS. The
+       first fill drains with ps_ready low in half the cycles, the second
+       ends in a core reset of the minimum length with the buffer and
+       output stage full, after which the port, STATUS, counters and words
+       must read their reset values, and the third and fourth drain past
+       the address's wrap at 256 writes and the pointers' at 512. Every
+       plane set is compared with the model. The run fails on release
+       1.1's copy at the first fill (66 places held).
+     - The deep run in sign-off's bench and ``make deep-bench-bad``, in
+       continuous integration (R60).
+   * - D6
+     - CI: the section counted synthesis and placement only, and gave no
+       stream time against the 20 minutes.
+     - medium
+     - Continuous integration runs the level's lock, design and bench
+       checks, the count proof with its bad run, synthesis through
+       placement, the floorplan, scan and spare checks and sign-off's
+       early checks. On a clean clone of d3868fa, CI passed in 11 min 10 s
+       (its streams 665 s), beside the recorded sign-off run, against
+       9 min 53 s before the level.
+     - Continuous integration.
+   * - D7
+     - Reset and credits: most plane sets in a full buffer belong to
+       triangles whose credits have already left (rule 11), so a reset
+       takes credits from at most 24 triangles, not from 258 plane sets.
+     - low
+     - The section says so and points to the upstream rule after a core
+       reset.
+     - Specification.
+   * - D8
+     - Channel table: the first channel is 54.35 um, not 54.3, and only
+       the core is 1.4:1 (the die is 1.394:1).
+     - low
+     - Both corrected, with the store's x given.
+     - Specification; the floorplan check (R59).
+   * - D9
+     - Orientation distances: ps_data runs about 42 um from the middle
+       channel to its pins, not 33.25 um, and the rejected arrangement
+       would have run the lower half about 96 um, not 75 um.
+     - low
+     - Both corrected.
+     - Specification.
+   * - D10
+     - Spare count: every second point of the 16-point south row is eight
+       points, which would leave 59 clusters.
+     - low
+     - The section names the seven points left out (columns 1 to 13, odd).
+     - The spare check's counts (60 clusters, R59).
+   * - D11
+     - PARAMS: log2 of 64 entries is 6, yet the field reads 0 in the
+       64-entry releases.
+     - low
+     - The section and the interface specification define a PSB_LOG2 of
+       zero as 64 entries, as earlier releases define the bits as zero.
+       Releases 1.1 and 1.6 still read the same PARAMS and ID.
+     - The bench's registers test reads PSB_LOG2 = 8 (R59).
+   * - D12
+     - M7 share: 39 bands of 1.6 um cover 62.4 um against a third of the
+       die's 188.136 um.
+     - low
+     - The section gives the measured share, 33.2% of the width, as the
+       floorplan check reads it, against one third.
+     - The floorplan check (R59).
+   * - D13
+     - Estimates: the macro power and leakage and the macro paths' timing
+       rest on the kit's models of the smaller macro.
+     - low
+     - The section marks them as the specification's estimates, and
+       sign-off notes the typical-only views of the macros.
+     - Sign-off's IR and slack notes (R59).
+
+The reader also worked these cases and found them handled: the pointers
+through a fill, a wrap and a drain, which keep full and empty apart; the
+reservations, which never send a write to a full macro; the stall table at
+six setup cycles and release 1.1's figure of 0.70; the core height rule and
+the die, with one more row pair at 25,602 um2; the areas and utilizations;
+the vertical fit and the channels' placeable widths; the plane-set pins'
+span; the reset's length at any depth; the chain balance (15 x 803 + 129);
+and the absence of SLVT cells.
