@@ -2852,10 +2852,13 @@ floorplan and scan check with the pair of plane-set macros, the Vt share,
 the M7 bands, the spares, the swap, the port wires and the guard bands.
 
 Continuous integration runs the level's lock, design and bench checks on
-the patched copy, and its synthesis, floorplan and placement with sign-off's
-early checks and the floorplan and spare checks. Synthesis takes about 20 s
-and placement about 10 s on eight threads (R59), so the level adds a few
-minutes to one of the three streams, and CI stays within 20 minutes.
+the patched copy, all thirteen bench runs and the deep run's failure on
+release 1.1's copy, the stall run on that copy, the place count's proof with
+its bad run, and its synthesis, floorplan and placement with sign-off's
+early checks, the floorplan, scan and spare checks and the floorplan
+check's bad copies. Synthesis takes about 20 s and placement about 10 s on
+eight threads (R59). On a clean clone of d3868fa CI passed in 11 min 10 s,
+against 9 min 53 s before the level.
 ``make signoff`` builds the level in the second stream after release 1.4,
-once the first stream has built release 1.1's layout that [frozen] compares
-against.
+and signs it off once the first stream has signed off release 1.1, whose
+layout [frozen] compares against.
