@@ -658,6 +658,11 @@ patterns, and no fault coverage has been computed.
      - +1.9 ps, +14.8 ps
      - 1,362.3 ps, +5,642.7 ps
      - 1,460
+   * - 1.8 (tsu_deep, R59)
+     - +942.9 ps
+     - +3.1 ps, +16.1 ps
+     - 960.1 ps, +6,201.5 ps
+     - 1,460
 
 Every release meets the capture mode at both corners, so no layout was
 changed for it. The worst setup path of capture is a crossing, held to the
@@ -1301,3 +1306,103 @@ modes at sign-off (R50).
        SS at 0.322 mW; the top's bumps over the block are placed again
    * - Software
      - nothing changes; release 1.6 reads ID 0x54535502 as release 1.1 does
+
+Release 1.8, deep-buffer derivative
+===================================
+
+Release 1.8 is release 1.6's recipe with a plane-set buffer of 256 entries,
+for a rasterizer that stops taking plane sets for up to 1,000 clk cycles at
+a time (TSU specification, section Deep-buffer derivative). It has release
+1.1's ports, clocks, edges, pin order, pin layers and widths, the M7 bands
+and supply pins on M9, release 1.1's function and interface rules, and it
+meets the same port budgets. Its views are in ``views/1.8/`` and in
+``build/deep/views/`` after ``make deep-views``: the abstract, the timing
+models at SS and FF, and the constraints of the three modes at both corners.
+
+Software tells release 1.8 from every earlier release by one read of PARAMS
+(0x108). Its bits 31:24 (PSB_LOG2) read 8, and zero in releases 1.0 to 1.7.
+ID reads 0x54535502, as in releases 1.1 and 1.6. The buffer holds 258 plane
+sets against 66, so the rasterizer may hold ps_ready low for up to about
+1,540 clk cycles before plane setup stops, and a core reset with the buffer
+full drops up to 258 plane sets, whose triangles upstream treats as dropped
+as before.
+
+The abstract is 188.136 x 135.000 um (25,398 um2) against release 1.6's
+173.772 x 124.740 um and release 1.1's 191.916 x 137.700 um, with the 693
+pins in release 1.1's order along the same edges. M1 to M6 are closed over
+the die, and M7 is closed but for its 39 bands of 1.6 um every 4.8 um,
+33.2% of its width, which stay open for the top's routing. Every signal
+port's pin drives or is driven by one buffer within 10 um of it.
+
+.. include:: ../views/1.8/pins.rst
+
+.. list-table:: Port arcs of release 1.8's models against release 1.6's, largest change by port group (R59)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - SS
+     - FF
+   * - ret
+     - 118.6 ps (clock to output of ret_valid)
+     - 58.3 ps
+   * - scan_in, scan_out
+     - 115.9 ps (setup of scan_in[11])
+     - 60.8 ps
+   * - ps
+     - 100.6 ps (setup of ps_ready), output transition up to 7.4 ps
+     - 55.8 ps
+   * - apb
+     - 88.3 ps (hold of apb_pwdata[26])
+     - 48.7 ps
+   * - tri
+     - 79.6 ps (clock to output of tri_ready)
+     - 41.2 ps
+   * - vtx
+     - 59.8 ps (hold of vtx_valid)
+     - 29.8 ps
+   * - rst_n, presetn
+     - 60.7 ps
+     - 37.3 ps
+   * - clock pins
+     - pclk's minimum period up to 86.6 ps, clk's tree path up to 9.9 ps
+     - 47.9 ps and 3.5 ps
+
+Every port buffer still stands at its pin, so the changes come from the
+paths inside the block, which the larger core and the new placement
+lengthen or shorten: the registers behind each port lie at other distances
+from their buffers, and the clock tree is longer (mean arrival at SS
+283.3 ps against 266.2 ps). The pins' capacitance changes by at most
+2.8 fF. Every port meets the interface budgets at SS and FF in every mode
+at sign-off (R59).
+
+.. list-table:: What the top redoes for release 1.8
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View or step
+     - For release 1.8
+   * - Abstract (LEF)
+     - new outline and pin positions, release 1.1's pins, layers, widths and
+       order: the top places the block in its slot and routes to the pins
+       again
+   * - GDS
+     - replaced; the top's boundary DRC, LVS and supply connections to the
+       M9 straps are run again
+   * - Netlist
+     - replaced, with the two fakeram7_256x256 macros in place of the two
+       fakeram7_64x256; flat netlists and the top's LVS take the new file
+   * - Timing models, SPEF and constraints
+     - replaced and read again at SS and FF, with arcs moving by up to
+       118.6 ps at SS against release 1.6's; the constraints of the func,
+       shift and capture modes come with the views
+   * - Scan
+     - the same 16 chains and ports, 803 flops on each clk chain and 129 on
+       pclk; the capture mask holds 1,460 flops, as before
+   * - Power grid and IR drop
+     - the same supply pins on M9 over a larger die, with the block's power
+       on the workload at 45.71 mW and leakage at TT at 0.938 mW (R59)
+   * - Software
+     - PARAMS[31:24] reads 8; a driver that sizes its stall budget by the
+       buffer reads it once
+
