@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from a clean build of the commit named, R09, R10,
-R13 to R15, R19 to R26, R29, R33 to R35, R39, R40, R44, R45, R49 and R50 in the working checkout, and R54 there on R51's build. R10, R11 and R12 have one layout,
+R13 to R15, R19 to R26, R29, R33 to R35, R39, R40, R44, R45, R49, R50 and R58 to R60 in the working checkout, and R54 there on R51's build. R10, R11 and R12 have one layout,
 byte for byte, and R14 and R15 the ECO layout of release 1.1 on it. Slack
 before R03 is placement with ideal clocks; from R03 on it is the sign-off
 command's, with extracted parasitics at every corner. Setup slack is the
@@ -595,6 +595,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - as R55
      - 68,037
      - 10,351
+   * - R58
+     - working checkout before 959290c, the RTL patch without the place count's rewrite: synthesis and placement of tsu_deep
+     - placement; the 9-bit place count short of ps_ready
+     - -29.5
+     - -56.9
+     - not timed
+     - not routed
+     - not routed
+     - 65,329
+     - 10,102
+   * - R59
+     - c708c90 to d3868fa, working checkout: tsu_deep's trial layout to GDS, views and sign-off
+     - all checks but record; views read back 65 of 68
+     - +12.3
+     - 0
+     - +3.1
+     - 0 (27 gcell edges above the adjusted capacity, all with free tracks)
+     - 0
+     - 67,898
+     - 10,381
+   * - R60
+     - d3868fa, working checkout, R59's layout: ``make deep-signoff`` with ``--record``
+     - SIGNOFF PASS tsu_deep, 31 checks; project checks pass
+     - +12.3
+     - 0
+     - +3.1
+     - as R59
+     - 0
+     - 67,898
+     - 10,381
 
 Records
 -------
@@ -657,3 +687,10 @@ Records
   spare grid that fixed them, the recorded layout with its figures against
   release 1.1 and its pictures (R50), and the clean-checkout sign-off with
   its release bars and the views read back (R51 to R53).
+* ``r54_scan_capture.rst``: release 1.7, scan capture on every level (R54 to
+  R57).
+* ``r58_deep_buffer.rst``: release 1.8, the deep-buffer derivative: the
+  first placement and the place count's fix (R58), the trial layout with
+  its pictures (R59), the recorded layout with its figures against release
+  1.6 (R60), and the clean-checkout sign-off with its release bars and the
+  views read back (R61 to R63).
