@@ -180,10 +180,21 @@ each case with the model the more pessimistic:
    FAIL model_ports_hold_ff 687 ports, largest gap 3.8 ps at ps_ready (model +32.7, netlist +36.5), at most 2 ps
 
 The netlist's hold path at ps_ready ends at ``used_q[3]``, through the
-pop's select of the place count, the short path that the patch made. In
-release 1.6 the same port's model and netlist agreed within 0.1 ps. The
-cause inside the model writer was not found, and the misses stay in as
-listed.
+pop's select of the place count, the short path that the patch made. Both
+paths were timed again, one session in each timer, from the same netlist,
+SPEF and hand-off constraints. The cells and wires agree but for one
+AND-OR cell on each path, whose delay the layout tool's timer, which
+writes the model, takes differently from sign-off's:
+
+.. code-block:: text
+
+   ps_ready to used_q[3], hold at SS    _092983_ (AO33x2)   20.7 ps in the layout tool, 28.3 ps in sign-off's timer
+   ret_ready to u_out_gate, setup at SS _079148_ (AO221x1)  47.4 ps in the layout tool, 44.1 ps in sign-off's timer
+
+So the model carries the layout tool's delay of these cells, and the
+read-back, which times the netlist in sign-off's timer, reads the gap.
+In release 1.6 the same ports met the bar, because their worst paths run
+through other cells. The misses stay in as listed.
 
 R61 to R63: from a clean checkout
 ---------------------------------
