@@ -44,8 +44,11 @@ store at 0.325 of the core's width. The floorplan and scan check passed
 (26 of 26), and the spare check read a reach of 23.2 um over the placed
 cells with 60 clusters.
 
-The congestion picture and the layout picture were read before routing.
-Global route left no overflow, with 27 gcell edges above the adjusted
+The trial ran from synthesis to the routed database in under a minute, so
+its placement slack and global route were judged from the logs, and the
+congestion picture (drawn from a global route of the tree's database) and
+the layout picture were read once the trial had been routed, not before
+its detailed routing. Global route left no overflow, with 27 gcell edges above the adjusted
 capacity by 28 tracks, all with free tracks (release 1.6: 29, then 16 after
 repair). The guides run hottest at the south end of the middle channel,
 where the write data enter between the macros, and in plane setup's
