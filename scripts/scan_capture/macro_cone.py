@@ -42,10 +42,10 @@ def main():
     args = parser.parse_args()
 
     outputs = output_pins(args.models)
-    for macro in MACROS:
-        if macro not in outputs:
-            sys.exit(f"macro_cone: no model of {macro}")
     text = Path(args.netlist).read_text()
+    for macro in MACROS:
+        if re.search(rf"^\s*{macro}\s", text, re.M) and macro not in outputs:
+            sys.exit(f"macro_cone: no model of {macro}")
     readers = {}
     sources = []
     flops = []
