@@ -2,6 +2,82 @@
 TSU releases
 ============
 
+Release 1.8, deep-buffer derivative
+===================================
+
+Release 1.8 is the 900 MHz block with a plane-set buffer of 256 entries on
+two fakeram7_256x256 macros, for a rasterizer that stops taking plane sets
+for up to 1,000 clk cycles at a time and for at most half of the time (TSU
+specification, section Deep-buffer derivative). It is release 1.6's recipe:
+release 1.1's sources with release 1.3's revision patch and the
+derivative's patch, synthesized at 1,111 ps and laid out anew with release
+1.3's spare cells, every port buffer at its pin and release 1.5's threshold
+swap. Its ports, clocks, edges, pin order, layers and M7 bands are release
+1.1's, and so are its function and interface rules but for the deeper
+buffer. Release 1.8 is commit 0c26c27, and its figures are those that
+run R60 recorded (committed in e1ed82a).
+
+Changes against release 1.6
+---------------------------
+
+* The buffer holds 258 plane sets (256 in the macros, one each in the
+  output and skid registers) against 66. Under the rasterizer's pattern of
+  1,000 cycles without ps_ready and 1,000 with it, the plane-set port moves
+  0.1666 plane sets a cycle, 0.9996 of plane setup's rate at six setup
+  cycles, against 0.1145 (0.687) for release 1.1's buffer on the same
+  stimulus (R60).
+* PARAMS[31:24] (PSB_LOG2) reads 8, and zero in releases 1.0 to 1.7, so one
+  read tells the derivative from every earlier release. ID reads
+  0x54535502, as in releases 1.1 and 1.6 (TSU interface specification,
+  section Registers, table PARAMS).
+* The buffer's place count is formed with and without a pop, because
+  ps_ready arrives half a period late and the 9-bit count's ripple adder
+  missed setup by 29.5 ps at placement (R58). The buffer is proved equal to
+  release 1.1's at 256 entries, register by register.
+* The die is 188.136 x 135.000 um, 25,398 um2 against the limit of 25,600,
+  at 65.2% starting utilization (65.9% with spares and port buffers). The
+  two macros stand side by side flush north, PSB0 mirrored with its pins
+  east and PSB1 with its pins west across a 20.16 um channel, 9.12 um
+  inside the east edge as in release 1.6.
+* Setup at SS keeps +12.3 ps, hold +3.1 ps at FF and +16.1 ps at SS, the
+  scoreboard loop +162.0 ps. IR drop is 2.50%, power on the workload
+  45.71 mW (release 1.6: 45.48 mW), leakage at TT 0.938 mW, no SLVT cell
+  (R60).
+* The hand-off views in ``views/1.8/`` include the constraints of the func,
+  shift and capture modes at SS and FF beside the abstract and the timing
+  models, and ``views/1.8/pins.rst`` gives the pins against release 1.6's.
+
+Known limitations
+-----------------
+
+* The stall goal holds for the released build of six setup cycles, and at
+  five. At three the port's limit of one plane set every two cycles while
+  ps_ready is high caps the share at 0.75.
+* Plane setup stops during a stall whenever a stretch of L stalled and H
+  ready cycles gives L - 2H > 1,548, for example two 1,000-cycle stalls with
+  one ready cycle between them. The bench runs the regular pattern only.
+* Power on the workload is 0.23 mW above release 1.6's and 0.21 mW above
+  release 1.1's, from the longer clock tree of the larger core.
+* The timing models differ from the netlist by up to 7.7 ps at ps_ready
+  (hold at SS) and 3.3 ps at ret_ready (setup at SS), over the read-back's
+  2 ps, with the model the more pessimistic in each case. The layout tool,
+  which writes the model, takes the delay of one AND-OR cell on each of
+  these paths differently from sign-off's timer (AO33x2 20.7 against
+  28.3 ps, AO221x1 47.4 against 44.1 ps). The views read back 65 of 68
+  checks.
+* The port arcs differ from release 1.6's models by up to 118.6 ps at SS
+  (ret_valid's clock to output), so the top's timing against release 1.6's
+  views does not carry over.
+* Release 1.6's and 1.1's limitations of the capture mode hold (section
+  Release 1.7).
+
+Not run
+-------
+
+* No top has placed, routed or timed the derivative.
+* No functional fix has been made on its spares.
+* No stall pattern other than the regular one was simulated.
+
 Release 1.7, scan capture
 =========================
 
@@ -543,9 +619,11 @@ Release 1.0
 
 Release 1.0 hands the TSU to chip integration as a flat ASAP7 hard macro at
 900 MHz with seven SRAM macros. The layout holds 66,538 placed cells and
-passes sign-off at SS and FF in both modes. The release commit and the
-sign-off run that gave its figures are named in the README, and the runs
-table lists every run.
+passes sign-off at SS and FF in both modes. It is commit dbbcb4c, signed off
+in run R12 (31 checks, with the release bars on the same build), and its
+figures were recorded by run R11 at 97128f4. Releases 1.0 and 1.1 were
+signed off again from one clean checkout in run R30. The runs table lists
+every run.
 
 Delivered
 ---------
@@ -623,3 +701,49 @@ Not run
 * No capture mode (scan_mode 1, scan_en 0) is constrained or timed.
 * No ATPG or fault coverage figure was made for the scan chains; the shift
   simulation checks every chain end to end.
+
+Figures of each release
+=======================
+
+The figures below complete the release sections above, each with the run
+that made it.
+
+.. list-table:: Sign-off figures not given in the sections above
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Figures
+   * - 1.0
+     - setup +32.3 ps at SS, hold +1.5 ps at FF and +10.7 ps at SS, loop
+       +258.1 ps, strip throughput 0.1633 x 6 = 0.98, SLVT 0%, power
+       45.49 mW with 0.99 mW of leakage, IR drop 2.34%, die 191.916 x
+       137.700 um at 52.92%, 40 M7 bands (33.35% of the width), planted
+       faults 14 of 14 (R12) and 15 of 15 (R30)
+   * - 1.1
+     - ECO of 973 cells added, 904 removed, none resized or moved, and
+       2,443 nets rerouted (limits 1,030, 904, 0, 0 and 2,500); hold at SS
+       +10.7 ps, leakage 0.99 mW, port skew 8.8 ps (R15); planted faults 5
+       of 5 (R30); views read back 52 of 54 (R15's views)
+   * - 1.2
+     - hold at SS +8.6 ps, leakage 1.10 mW (R26); the SLVT share is largest
+       in plane setup, 33.1% of its cells (R25)
+   * - 1.3
+     - hold at SS +10.1 ps, leakage 1.10 mW, placed utilization 55.60%, the
+       1,148 spares and ties within the placed count, planted faults 2 of 2
+       (R35)
+   * - 1.4
+     - 22 nets rerouted against at most 26, V0, M8, V8 and M9 unchanged,
+       planted faults 3 of 3 (R40); views read back 54 of 54 for releases
+       1.3 and 1.4 (R43); OPEN on the same two pending items in R46, R51
+       and R55
+   * - 1.5
+     - views read back 53 of 54 (R48); planted fault 1 of 1, a clock buffer
+       added to the swap list and refused by the swap check (R45)
+   * - 1.6
+     - starting utilization 64.84%, VSS IR drop 2.17%, 36 M7 bands (33.15%
+       of the width), planted fault 1 of 1, a port buffer moved 20 um (R50);
+       R51 rebuilt releases 1.0 to 1.5 byte for byte (36 files)
+   * - 1.7
+     - the capture figures were recorded by run R54 at f8f0a1f
+
