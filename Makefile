@@ -232,14 +232,18 @@ signoff:
 	@mkdir -p $(SIGNOFF_STREAMS) && rm -f $(SIGNOFF_STREAMS)/release11.done
 	@echo "sign-off streams: logs in $(SIGNOFF_STREAMS)"
 	@status=0; \
-	{ $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) release10-signoff eco-signoff \
-	    && touch $(SIGNOFF_STREAMS)/release11.done; \
-	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) lp-signoff compact-signoff; } \
+	{ stream=0; \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) release10-signoff eco-signoff \
+	    && touch $(SIGNOFF_STREAMS)/release11.done || stream=1; \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) lp-signoff compact-signoff || stream=1; \
+	  exit $$stream; } \
 	  > $(SIGNOFF_STREAMS)/first.log 2>&1 & first=$$!; \
-	{ $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) grade-signoff spare-signoff meco-signoff deep-views; \
+	{ stream=0; \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) grade-signoff spare-signoff meco-signoff deep-views || stream=1; \
 	  while [ ! -e $(SIGNOFF_STREAMS)/release11.done ] && kill -0 $$first 2> /dev/null; do sleep 30; done; \
 	  [ -e $(SIGNOFF_STREAMS)/release11.done ] || { echo "FAIL release 1.1 was not signed off, so release 1.8's sign-off cannot run"; exit 1; }; \
-	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) deep-signoff; } \
+	  $(MAKE) --no-print-directory SIGNOFF_THREADS=$(STREAM_SIGNOFF_THREADS) deep-signoff || stream=1; \
+	  exit $$stream; } \
 	  > $(SIGNOFF_STREAMS)/second.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	cat $(SIGNOFF_STREAMS)/first.log $(SIGNOFF_STREAMS)/second.log; \
