@@ -15,7 +15,14 @@ derivative's patch, synthesized at 1,111 ps and laid out anew with release
 swap. Its ports, clocks, edges, pin order, layers and M7 bands are release
 1.1's, and so are its function and interface rules but for the deeper
 buffer. Release 1.8 is commit 0c26c27, and its figures are those that
-run R60 recorded (committed in e1ed82a).
+run R60 recorded (committed in e1ed82a). A clean checkout of it rebuilt
+releases 1.0 to 1.7 byte for byte as run R55 had built them (43 files and
+the 42 constraint files of their views) and release 1.8 as R60 had, and
+``make signoff`` gave ``SIGNOFF PASS`` for release 1.8 and the six levels
+signed off before, and ``SIGNOFF OPEN`` for release 1.4 on its two pending
+items (run R61, 168 minutes). Release 1.8's release bars pass (run R62).
+Commit 443bfca then made ``make signoff`` keep each stream's failures,
+which R61's run had lost, and changed no built file.
 
 Changes against release 1.6
 ---------------------------

@@ -202,7 +202,57 @@ through other cells. The misses stay in as listed.
 R61 to R63: from a clean checkout
 ---------------------------------
 
-Filled in from the clean checkout's run.
+The first start of R61, on a clean checkout of e1ed82a, stopped after 40
+minutes: the capture simulation's macro cone asked for a model of every
+plane-set macro it knew, and the 64-entry levels' model folder holds no
+fakeram7_256x256.
+
+.. code-block:: text
+
+   macro_cone: no model of fakeram7_256x256
+   FAIL scan capture: no bench
+
+It now asks only for the macros that the netlist holds (0c26c27), and
+release 1.0's capture passed 40 of 40 again on R55's build before the
+restart. ``make signoff`` on a clean checkout of 0c26c27 (R61) then took
+168 minutes in two streams, against 145 for R55's seven levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS tsu_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS tsu_1ghz_spare: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN tsu_1ghz_meco (not signed off): 30 passed; open: frozen, goals; not applicable: antenna, levels
+   SIGNOFF PASS tsu_deep: 32 passed; not applicable: antenna, levels
+
+The 43 files of releases 1.0 to 1.6 that R55 compared (netlists, final
+DEFs, GDS, abstracts, SS and FF models, swap lists) came out byte for byte
+as R55 and R51 built them, and the 42 constraint files of those levels'
+views, the capture files of release 1.7 among them, as R55 built them.
+Release 1.8's netlist, final DEF, GDS, abstract, models, swap list and
+constraints (9 files) came out as R60 built them. The project's checks
+passed on every layout. Release 1.4 reads OPEN on its two pending items
+alone, with the command at 1.6d.
+
+R61's ``make signoff`` ended with status 0 although release 1.4 is not
+signed off: each stream's group of make calls returned the status of its
+last call only, so the second stream's failure on release 1.4 was lost
+behind release 1.8's pass. 443bfca keeps each stream's failures, which was
+tried on a copy of the recipe with the make calls replaced by stubs
+(release 1.4 failing gives status 1, every level passing 0, release 1.1
+failing stops release 1.8's sign-off with its message and gives 1). It
+changes no built file, and R61 was not run again.
+
+R62 ran the release bars on R61's build, beside R61's last runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu_deep: 32 passed; not applicable: antenna, levels
+
+R63_TEXT
 
 Not run or open
 ---------------

@@ -625,6 +625,36 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 0
      - 67,898
      - 10,381
+   * - R61
+     - 0c26c27, clean checkout, ``make signoff`` in two streams (168 min)
+     - SIGNOFF PASS for tsu, tsu_eco, tsu_lp, tsu_1ghz, tsu_1ghz_spare, tsu_compact and tsu_deep; tsu_1ghz_meco OPEN on its two pending items; releases 1.0 to 1.7 byte for byte as R55 (43 files and 42 constraint files), release 1.8 as R60 (9 files); project checks pass on every level
+     - +12.3
+     - 0
+     - +3.1
+     - as R59
+     - 0
+     - 67,898
+     - 10,381
+   * - R62
+     - R61's build, ``signoff run --release`` for tsu_deep
+     - SIGNOFF PASS, 32 checks
+     - as R61
+     - as R61
+     - as R61
+     - as R61
+     - as R61
+     - 67,898
+     - 10,381
+   * - R63
+     - R61's build, release 1.8's views read back against R61's sign-off of tsu_deep
+     - R63_ROW
+     - not timed
+     - not timed
+     - not timed
+     - as R61
+     - as R61
+     - 67,898
+     - 10,381
 
 Records
 -------
