@@ -252,7 +252,9 @@ R62 ran the release bars on R61's build, beside R61's last runs:
 
    SIGNOFF PASS tsu_deep: 32 passed; not applicable: antenna, levels
 
-R63_TEXT
+R63 read release 1.8's views back on R61's build against R61's sign-off
+of tsu_deep: 65 of 68 checks pass, the capture files' among them, and the
+three misses are R59's, at the same ports and by the same figures (above).
 
 Not run or open
 ---------------

@@ -647,7 +647,7 @@ Cells exclude taps and macros; area is the placed standard-cell area.
      - 10,381
    * - R63
      - R61's build, release 1.8's views read back against R61's sign-off of tsu_deep
-     - R63_ROW
+     - views read back: 65 of 68; the three misses are the model against the netlist at ret_ready (3.3 ps) and ps_ready (7.7 ps at SS, 3.8 ps at FF), the model the more pessimistic
      - not timed
      - not timed
      - not timed
