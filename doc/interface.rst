@@ -112,7 +112,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 5 ns, asynchronous to clk
+     - APB clock, 5 ns, asynchronous to clk. pclk may stop between
+       transfers, after the completing edge. The core runs without it.
    * - presetn
      - in
      - 1
@@ -211,7 +212,9 @@ ordering rules at the ports:
 4. A triangle that names a slot not written since the last core reset gets a
    credit and no plane set, and CNT_ERR_UNWRITTEN counts it once.
 5. A triangle that names one slot twice or three times has zero area, so
-   every emission is culled and counted in CNT_ZERO_AREA. It gets a credit.
+   every emission that has no input error (section Clipping precondition)
+   is culled and counted in CNT_ZERO_AREA. Rule 4 comes first. It gets a
+   credit.
 6. At most 24 triangles lie between leaving the input queue and their credit
    transfer. At that limit the next triangle waits in the queue, and once
    the queue is full vtx_ready and tri_ready fall. While a configuration
@@ -324,9 +327,16 @@ edge of pclk. apb_pready is high for exactly one cycle per transfer, and
 apb_pslverr and apb_prdata are valid in that cycle. Every transfer crosses to
 the core clock and back. A transfer starts at the pclk edge P that ends its
 setup phase, or at a later edge if the bridge is still closing an earlier
-handshake. A read, a write to CONTROL and every error response then complete
-at the 7th to 9th pclk edge after P, with the func clocks, so such a transfer
-takes 8 to 10 pclk cycles. A configuration write also waits until the block
+handshake, at the latest at the third pclk edge after the earlier
+transfer's completing edge with the func clocks (sooner if a core reset has
+cleared that handshake). While the bridge sees the core in reset, a transfer
+starts at the second pclk edge after the first that samples rst_n high. It
+waits in its access phase until then and completes normally, with the
+core's state after the reset, and the windows of section Resets count from
+that start. A read, a write to CONTROL and every error response then
+complete at the 7th to 9th pclk edge after P (after the start, where a core
+reset delayed it), with the func clocks, so such a transfer takes 8 to 10
+pclk cycles. A configuration write also waits until the block
 is empty and reclassified (section Configuration writes), which can take as
 long as the streaming ports allow. These figures are derived from the built
 bridge and core logic (``tsu_apb_bridge``, ``tsu_config``).
@@ -422,8 +432,9 @@ Registers
    * - 0x10C
      - ID
      - R
-     - 0x54535503
-     - block identifier (0x54535502 in releases 1.1 to 1.3)
+     - 0x54535501 in release 1.0, 0x54535503 in release 1.4, 0x54535502 in
+       every other release
+     - block identifier
    * - 0x140
      - CNT_TRIANGLES
      - R
@@ -481,7 +492,7 @@ stepping may change the revision and nothing else of ID.
      - Meaning
    * - 0
      - CLEAR
-     - writing 1 sets every counter to 0 and, from release 1.4 on, clears
+     - writing 1 sets every counter to 0 and, in release 1.4 only, clears
        STATUS.ERROR. Writing 0 has no effect.
    * - 31:1
      -
@@ -498,8 +509,8 @@ stepping may change the revision and nothing else of ID.
      - the input queue holds an entry or a triangle is in flight
    * - 1
      - ERROR
-     - set when the core answers a transfer with an error (release 1.4 on;
-       zero in earlier releases)
+     - set when the core answers a transfer with an error (release 1.4
+       only; zero in every other release)
    * - 7:2
      -
      - zero
@@ -539,7 +550,7 @@ derivative). Earlier releases read zero there, for 64 entries.
 Error flag
 ----------
 
-From release 1.4 on (ID 0x54535503), STATUS.ERROR records that the core has
+In release 1.4 only (ID 0x54535503), STATUS.ERROR records that the core has
 answered a transfer with an error, for each of the four kinds listed under
 APB. It is set in the clk cycle at which the core decodes such a transfer and
 stays set until CONTROL is written with bit 0 at 1 or a core reset. An APB
@@ -610,6 +621,10 @@ Requests that meet
        the new one (section Configuration writes).
    * - Counter event and CONTROL.CLEAR in one clk cycle
      - The clear wins and the event is not counted.
+   * - APB transfer presented while the bridge sees rst_n low
+     - The transfer waits until the bridge sees rst_n high, then completes
+       normally. A read returns the value after the reset, and a write
+       takes effect (section APB).
    * - APB transfer overlapping a core reset
      - PSLVERR and read data 0. A write may or may not take effect (section
        Resets).
@@ -722,7 +737,9 @@ fourth or fifth edge after P, before the bridge would drive apb_pready, so
 apb_pready and apb_pslverr stay low and the transfer never completes. The
 core has taken the request before the first pclk edge after P and executes
 it in full, so a write takes effect, a configuration write included, and an
-error transfer sets STATUS.ERROR. Counted from the first pclk edge that
+error transfer sets STATUS.ERROR. The APB reset also clears the open level,
+so after an abandoned configuration write the ports reopen once the core has
+finished it. Counted from the first pclk edge that
 samples presetn high, that edge being the first, the bridge can start the
 next transfer at the sixth edge (five edges after it), or later while the
 core is still closing the handshake of the abandoned one. That transfer completes normally with its own answer.

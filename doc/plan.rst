@@ -210,7 +210,10 @@ from the RTL at ``SETUP_CYCLES`` = 4 and counts clk edges along the same path.
 A directed simulation of the RTL at ``SETUP_CYCLES`` = 6 (one triangle whose
 new vertex is written in the same cycle, ret_ready and ps_ready high) gave 54
 cycles from acceptance to ret_valid and 55 to ps_valid, as the table
-predicts for that value.
+predicts for that value. Each count runs from the clk edge that accepts the
+triangle to the first clk edge that samples ret_valid (ps_valid) high: the
+block loads ret_valid at the 53rd edge, the 54th samples it, and ps_valid
+is first sampled high at the 55th or 56th.
 
 .. list-table:: Latency per unit (clk cycles)
    :header-rows: 1
@@ -278,7 +281,8 @@ predicts for that value.
      - 2
      - credit FIFO to the ret_valid flop. Built, the done flag of the
        triangle table is registered before the ret_valid flop.
-   * - Acceptance to ret_valid
+   * - Acceptance to ret_valid, counted from the clk edge that accepts the
+       triangle to the first clk edge that samples ret_valid high
      - 53
      - 53
      - sum of the rows above (built 54 at ``SETUP_CYCLES`` = 5 and 6)
@@ -936,9 +940,9 @@ mid-capture without an error.
 APB reset alone
 ---------------
 
-An APB reset clears the bridge: its transfer state, the request, the
-synchronizers, the sticky flag and the apb_pready, apb_pslverr and
-apb_prdata flops. The core keeps its configuration, counters and traffic. A
+An APB reset clears the bridge: its transfer state, the request, the open
+level, the synchronizers, the sticky flag and the apb_pready, apb_pslverr
+and apb_prdata flops. The core keeps its configuration, counters and traffic. A
 core action already taken runs to completion and its acknowledge is
 discarded. After the reset the bridge waits three pclk cycles, and then
 keeps apb_pready low for a new transfer until the synchronized acknowledge
@@ -950,8 +954,11 @@ Both resets
 -----------
 
 With both resets asserted, every register of the block is cleared as above.
-The bridge starts no transfer until its own reset has ended. A transfer that
-starts while rst_n is still low, or less than three pclk edges after it has
+The bridge starts no transfer until its own reset has ended. A transfer
+presented while the bridge sees rst_n low starts only once it sees rst_n
+high, at the second pclk edge after the first that samples it high, and
+completes normally. Only a transfer that starts before the bridge sees the
+core reset, while rst_n is low or less than three pclk edges after it has
 risen, can overlap the core reset as the bridge sees it and then ends with
 PSLVERR. The first transfer that starts later completes normally. The exact
 windows are given in the interface specification, section Resets.
