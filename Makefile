@@ -264,8 +264,8 @@ signoff-scripts: scan-shift scan-shift-bad scan-capture scan-capture-bad four-st
 
 # continuous integration in three streams side by side, after the patched sources that they share
 CI_FIRST := cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad
-CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench lp-function grade-function grade-early deep-ci
-CI_THIRD := spare-ci meco-function compact-ci
+CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench eco-early lp-function lp-early grade-function grade-early deep-ci
+CI_THIRD := spare-ci meco-function meco-early compact-ci
 CI_STREAMS := $(BUILD)/ci
 ci:
 	$(MAKE) --no-print-directory eco-source spare-source meco-source deep-source
@@ -273,7 +273,8 @@ ci:
 	@status=0; start=$$(date +%s); \
 	for stream in first second third; do \
 	  case $$stream in first) goals="$(CI_FIRST)";; second) goals="$(CI_SECOND)";; third) goals="$(CI_THIRD)";; esac; \
-	  { $(MAKE) --no-print-directory $$goals > $(CI_STREAMS)/$$stream.log 2>&1; echo $$? > $(CI_STREAMS)/$$stream.status; } & \
+	  { $(MAKE) --no-print-directory $$goals > $(CI_STREAMS)/$$stream.log 2>&1; echo $$? > $(CI_STREAMS)/$$stream.status; \
+	    echo "ci stream $$stream took $$(( $$(date +%s) - start )) s" >> $(CI_STREAMS)/$$stream.log; } & \
 	done; \
 	wait; \
 	for stream in first second third; do \

@@ -36,6 +36,12 @@ $(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum | $(ECO_SRC)/applied
 	  || (tail -30 $(ECO_BUILD)/synth/synth.log; exit 1)
 	@cat $(ECO_BUILD)/synth/results.txt
 
+# sign-off's early checks on the level's synthesized netlist, every mode at every corner, for continuous
+# integration, which does not lay out the level
+.PHONY: eco-early
+eco-early: $(ECO_BUILD)/synth/tsu.v
+	signoff run signoff/tsu_eco.toml --early $(ECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/eco_early
+
 # the edit list: the changed registers' cones, and the patch's size before any layout step
 eco-edits: $(ECO_FLOW)/edits.tcl
 # the committed [frozen] exceptions must name exactly the cells that the patch sweeps

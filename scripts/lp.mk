@@ -187,6 +187,12 @@ lp-arcs: $(LP_LIST)
 lp-function: eco-source
 	signoff run signoff/tsu_lp.toml --only lock,design -j 4 --out $(BUILD)/signoff/lp_function
 
+# sign-off's early checks on the level's synthesized netlist (release 1.1's), every mode at every corner,
+# for continuous integration
+.PHONY: lp-early
+lp-early: $(ECO_BUILD)/synth/tsu.v
+	signoff run signoff/tsu_lp.toml --early $(ECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/lp_early
+
 # the guard bands against sign-off: each endpoint's slack in the layout tool's timer, with the swap's
 # parasitics, against sign-off's, at SS in func for setup and at FF in both modes for hold; then the check
 # seen failing on a copy of the flow's table that reads 5 ps more than the timer did

@@ -141,6 +141,12 @@ meco-signoff: $(MECO_VIEWS)/tsu.gds
 meco-function: meco-source
 	signoff run signoff/tsu_1ghz_meco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/meco_function
 
+# sign-off's early checks on the stepping's synthesized netlist, every mode at every corner, for continuous
+# integration
+.PHONY: meco-early
+meco-early: $(MECO_BUILD)/synth/tsu.v
+	signoff run signoff/tsu_1ghz_meco.toml --early $(MECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/meco_early
+
 # the layers that the plan keeps, compared as merged shapes of the GDS; it stands in for sign-off's [frozen]
 # layer check, which counts every new V1 via as a change of M1 even where its landing lies inside a pin
 MECO_DEVICE_LAYERS := nwell=1/0,fin=2/0,gate=7/0,gcut=10/0,active=11/0,nselect=12/0,pselect=13/0,sdt=88/0,slvt=97/0,lvt=98/0
