@@ -262,22 +262,23 @@ signoff-scripts: scan-shift scan-shift-bad scan-capture scan-capture-bad four-st
 	python3 scripts/vt_share.py $(FLOW_BUILD)/final.def 0.32
 	python3 scripts/lef_m7_open.py $(VIEWS)/tsu.lef flow/config.tcl
 
-# continuous integration in three streams side by side, after the patched sources that they share
+# continuous integration in four streams side by side, after the patched sources that they share
 CI_FIRST := cases function place loop-slack check-floorplan check-floorplan-bad equiv-layout equiv-rtl equiv-rtl-bad early four-state four-state-bad
-CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench eco-early lp-function lp-early grade-function grade-early deep-ci
-CI_THIRD := spare-ci meco-function meco-early compact-ci
+CI_SECOND := eco-unit eco-formal eco-formal-bad eco-bench lp-function deep-ci
+CI_THIRD := spare-ci meco-function compact-ci
+CI_FOURTH := eco-early lp-early meco-early grade-function grade-early
 CI_STREAMS := $(BUILD)/ci
 ci:
 	$(MAKE) --no-print-directory eco-source spare-source meco-source deep-source
 	@mkdir -p $(CI_STREAMS)
 	@status=0; start=$$(date +%s); \
-	for stream in first second third; do \
-	  case $$stream in first) goals="$(CI_FIRST)";; second) goals="$(CI_SECOND)";; third) goals="$(CI_THIRD)";; esac; \
+	for stream in first second third fourth; do \
+	  case $$stream in first) goals="$(CI_FIRST)";; second) goals="$(CI_SECOND)";; third) goals="$(CI_THIRD)";; fourth) goals="$(CI_FOURTH)";; esac; \
 	  { $(MAKE) --no-print-directory $$goals > $(CI_STREAMS)/$$stream.log 2>&1; echo $$? > $(CI_STREAMS)/$$stream.status; \
 	    echo "ci stream $$stream took $$(( $$(date +%s) - start )) s" >> $(CI_STREAMS)/$$stream.log; } & \
 	done; \
 	wait; \
-	for stream in first second third; do \
+	for stream in first second third fourth; do \
 	  echo "== ci stream $$stream"; cat $(CI_STREAMS)/$$stream.log; \
 	  [ "$$(cat $(CI_STREAMS)/$$stream.status)" = 0 ] || { echo "FAIL ci stream $$stream"; status=1; }; \
 	done; \

@@ -186,10 +186,14 @@ project's check that stands in for it.
 Continuous integration
 ======================
 
-``make ci`` first makes the patched sources and then runs three streams
+``make ci`` first makes the patched sources and then runs four streams
 side by side, with a log of each in ``build/ci/``. ``.ci/run`` runs it on a
-clean clone. Every early check holds the functional, shift and capture
-modes at every corner.
+clean clone. Every level that ``make signoff`` builds has sign-off's early
+check here, in the functional, shift and capture modes at every corner: on
+its placed DEF for the levels that CI places (releases 1.0, 1.2, 1.3, 1.6
+and 1.8), and on its synthesized netlist for the others (releases 1.1 and
+1.5 on release 1.1's synthesis, release 1.4 on the stepping's). A netlist
+has no taps, so those three early checks leave out the tap rule.
 
 .. list-table:: Streams of make ci
    :header-rows: 1
@@ -208,8 +212,7 @@ modes at every corner.
    * - second
      - Release 1.1's configuration-unit bench, the saturation proof and its
        bad input, and the sign-off bench on the patched copy. Release 1.5's
-       lock and design checks. The grade's lock, design and bench checks at
-       1,000 ps and its early checks on the placed DEF. Release 1.8's lock,
+       lock and design checks. Release 1.8's lock,
        design and bench checks, all thirteen of its bench runs, the deep run
        failing on release 1.1's copy, the stall run on that copy, the proof of
        its place count and its bad run, and its floorplan, scan, spare and
@@ -221,6 +224,11 @@ modes at every corner.
        lock, design and bench checks on the patched copy. Release 1.6's lock
        and design checks, and its floorplan, spare and early checks on the
        placed design.
+   * - fourth
+     - The early checks of releases 1.1 and 1.5 on release 1.1's synthesized
+       netlist and of release 1.4 on the stepping's. The grade's lock,
+       design and bench checks at 1,000 ps and its early checks on the
+       placed DEF.
 
 Building one level
 ==================

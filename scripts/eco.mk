@@ -40,7 +40,7 @@ $(ECO_BUILD)/synth/tsu.v: $(STAMPS)/eco_synth.sum | $(ECO_SRC)/applied
 # integration, which does not lay out the level
 .PHONY: eco-early
 eco-early: $(ECO_BUILD)/synth/tsu.v
-	signoff run signoff/tsu_eco.toml --early $(ECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/eco_early
+	signoff run signoff/tsu_eco.toml --early $(ECO_BUILD)/synth/tsu.v -j $(THREADS) --out $(BUILD)/signoff/eco_early
 
 # the edit list: the changed registers' cones, and the patch's size before any layout step
 eco-edits: $(ECO_FLOW)/edits.tcl

@@ -191,7 +191,7 @@ lp-function: eco-source
 # for continuous integration
 .PHONY: lp-early
 lp-early: $(ECO_BUILD)/synth/tsu.v
-	signoff run signoff/tsu_lp.toml --early $(ECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/lp_early
+	signoff run signoff/tsu_lp.toml --early $(ECO_BUILD)/synth/tsu.v -j $(THREADS) --out $(BUILD)/signoff/lp_early
 
 # the guard bands against sign-off: each endpoint's slack in the layout tool's timer, with the swap's
 # parasitics, against sign-off's, at SS in func for setup and at FF in both modes for hold; then the check

@@ -145,7 +145,7 @@ meco-function: meco-source
 # integration
 .PHONY: meco-early
 meco-early: $(MECO_BUILD)/synth/tsu.v
-	signoff run signoff/tsu_1ghz_meco.toml --early $(MECO_BUILD)/synth/tsu.v -j 4 --out $(BUILD)/signoff/meco_early
+	signoff run signoff/tsu_1ghz_meco.toml --early $(MECO_BUILD)/synth/tsu.v -j $(THREADS) --out $(BUILD)/signoff/meco_early
 
 # the layers that the plan keeps, compared as merged shapes of the GDS; it stands in for sign-off's [frozen]
 # layer check, which counts every new V1 via as a change of M1 even where its landing lies inside a pin

@@ -163,7 +163,7 @@ signing off (`doc/use.rst`).
 
 | Command | Does |
 |---|---|
-| `make ci` | continuous integration in three streams, logs in `build/ci/` |
+| `make ci` | continuous integration in four streams, with every level's early check, logs in `build/ci/` |
 | `make signoff` | every level rebuilt to GDS and views, signed off and checked, in two streams, logs in `build/signoff/streams/` |
 | `signoff run signoff/tsu.toml --release` | the sign-off command on a built level with the release bars (`--record` writes `runs/signoff.csv`) |
 | `tb/run.sh` | the twelve bench runs |
