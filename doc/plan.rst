@@ -2864,8 +2864,8 @@ release 1.1's copy, the stall run on that copy, the place count's proof with
 its bad run, and its synthesis, floorplan and placement with sign-off's
 early checks, the floorplan, scan and spare checks and the floorplan
 check's bad copies. Synthesis takes about 20 s and placement about 10 s on
-eight threads (R59). On a clean clone of d3868fa CI passed in 11 min 10 s,
-against 9 min 53 s before the level.
+eight threads (R59). CI's duration is given in Building and signing off,
+section Continuous integration.
 ``make signoff`` builds the level in the second stream after release 1.4,
 and signs it off once the first stream has signed off release 1.1, whose
 layout [frozen] compares against.

@@ -193,7 +193,12 @@ check here, in the functional, shift and capture modes at every corner: on
 its placed DEF for the levels that CI places (releases 1.0, 1.2, 1.3, 1.6
 and 1.8), and on its synthesized netlist for the others (releases 1.1 and
 1.5 on release 1.1's synthesis, release 1.4 on the stepping's). A netlist
-has no taps, so those three early checks leave out the tap rule.
+has no taps, so those three early checks leave out the tap rule. On a
+clean clone of 83e48d2 with an empty HOME, CI passed in 13 min 46 s, its
+streams taking 730 to 814 s. With a copy of the functional constraints of
+both clock grades that leaves ret_ready without an input delay, each of
+the three early checks on a synthesized netlist failed (constrained, 25 of
+26 items), and make with it.
 
 .. list-table:: Streams of make ci
    :header-rows: 1

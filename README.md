@@ -45,7 +45,10 @@ those that run R60 recorded (committed in e1ed82a). `make signoff` from a
 clean checkout of 0c26c27 (run R61, 168 minutes) gave `SIGNOFF PASS` for
 release 1.8 and the six levels signed off before, and `SIGNOFF OPEN` for
 release 1.4, with releases 1.0 to 1.7 built byte for byte as R55 built
-them, and release 1.8's release bars pass (run R62). The
+them, and release 1.8's release bars pass (run R62). The commits after
+0c26c27 change documents, the exit status of `make signoff` and
+continuous integration, which now runs sign-off's early check on every
+level, and no built file. The
 die is 188.136 x 135.000 um, 25,398 um2 against at most 25,600, with a
 starting utilization of 65.2% (65.9% with spares and port buffers) and
 67,898 placed cells. Setup at SS keeps +12.3 ps, and hold +3.1 ps at FF and
